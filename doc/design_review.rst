@@ -125,3 +125,103 @@ SR-1 to SR-4. The last column names the test or run that covers each row. Bench 
      - Sticky flags live in the core. Each clear is held in ``hclk`` until delivered and applied
        once. A new error wins over a clear in the same cycle.
      - bench ``ahb`` and ``range``
+
+Release 1.1 review
+------------------
+
+The release 1.1 change (PSUM_STALLS and the release code in the ID) was reviewed before its RTL
+patch, by a reviewer who had no part in it and read only the requirements, ``interface.rst`` and
+the ECO plan (``plan.rst``, Release 1.1 ECO). Bench runs here are those of the patched bench
+(``eco/tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ER-1
+     - With a stall held through a COUNTER_CLEAR, any PSUM_STALLS value read afterwards was legal,
+       because the specification bounded neither when the clear acts nor how old a copy may be.
+     - medium
+     - The clear acts at one edge C within 16 ``hclk`` plus 16 ``clk_core`` cycles of its data
+       phase, stalls up to C are dropped and later ones counted, and a read returns the counts
+       of an edge at most that long before it.
+     - bench ``ahb`` (clear in a held stall, checked against the window and exactly after the
+       stall ends)
+   * - ER-2
+     - After ``hresetn`` alone in mid-stall, the first read could return 0, the old count or
+       the current one; a clear in flight at the bus reset was undefined; a ``rst_core_n``
+       pulse between two edges was promised a reset.
+     - medium
+     - The copies read 0 (STATUS 0x08) until the first copy after the reset; the core keeps
+       counting; a clear written before the reset may be applied or dropped and the reset never
+       clears by itself. ``rst_core_n`` stays low for at least one ``clk_core`` cycle.
+     - bench ``reset_bus`` and ``reset_core`` (reset in mid-stall, read in the first cycle
+       after each reset)
+   * - ER-3
+     - The plan did not say how the clear lines up with the new event register, and a plain
+       reading counted the stall in the clear's own cycle.
+     - medium
+     - The plan states the alignment: the clear register rises at C and zeroes the counters at
+       the next edge, which drops the event register's content of C, as for the 1.0 counters.
+     - bench ``ahb``; reference model self-test (clear and stall in one cycle)
+   * - ER-4
+     - A three-bit event register copied from the 1.0 counters leaves two flops that always
+       hold 0.
+     - medium
+     - The new event register is one bit, so the ECO adds 97 flops.
+     - flop count of the ECO netlist (``runs/eco_1_1.rst``)
+   * - ER-5
+     - The ``psum_ready`` slack figure assumed that the stall gate and event register sit by the
+       pins, and the 1.0 port paths whose nets gain a load were not timed again.
+     - medium
+     - The new cells are placed next to the cells they connect to, so the gate and event
+       register sit by the output skid. Sign-off times every port path of the ECO layout.
+     - ``signoff run signoff/sgu_eco.toml`` (slack, clocks, port budgets)
+   * - ER-6
+     - Hold repair could insert the withdrawn HB cells, and the SLVT share of the new cells was
+       not stated.
+     - medium
+     - The ECO repairs with the flow's approved list, so hold buffers are BUFx2 or larger. 1.0
+       has 1.88% SLVT.
+     - cell audit and SLVT share on the ECO layout (``make eco-checks``)
+   * - ER-7
+     - Each new cell displaces fill, so counting fill breaks the removed and moved targets.
+     - medium
+     - The targets count cells and nets, not fill. A trial comparison of the 1.0 DEF with a
+       copy that lost one fill cell and moved another reported no change.
+     - ``frozen`` and ``goals`` in the ECO sign-off
+   * - ER-8
+     - Rerouting only the changed nets can leave a new pin under a 1.0 wire, open or shorted.
+     - medium
+     - The detailed router may reroute 1.0 nets next to the new cells. They count among the
+       rerouted nets, and the target allows for them.
+     - ``routing`` and ``drc`` in the ECO sign-off; ``nets_rerouted``
+   * - ER-9
+     - The plan did not rebuild the hand-off views, although the ports' loads and arcs change.
+     - medium
+     - The ECO writes its own views and runs the view check on them; ``integration.rst`` lists
+       what differs at the ports.
+     - ``make eco-views``, view check at SS and FF
+   * - ER-10
+     - The plan had no testbench or model change, and the 1.0 bench checks ID 0x5347_5501.
+     - medium
+     - The testbench patch and the reference model cover the new register; the ECO sign-off
+       runs the patched bench with coverage and mutants.
+     - ECO sign-off (bench, coverage, mutants, gate-level simulation)
+   * - ER-11
+     - The length of the core chain that takes the new flops was not given.
+     - low
+     - The plan gives the chain lengths (at most 1,262 after the ECO).
+     - scan shift simulation of the ECO netlist
+   * - ER-12
+     - The plan's crossing sentence mixed up copy and snapshot bits, PSUM_STALLS was defined
+       twice, and the specification carried a release note.
+     - low
+     - Reworded: one definition in edge terms, and the constraint is the clock-to-clock
+       ``set_max_delay``, which names no bit.
+     - crossings and exceptions in the ECO sign-off

@@ -229,7 +229,8 @@ change nothing. Writes to read-only registers are ignored with an OKAY response.
    * - 0x000
      - ID
      - RO
-     - 0x5347_0000 + ``FEATURE_BANKS`` x 0x1000 + ``PSUM_BANKS`` x 0x100 + 0x01 (0x5347_5501 at five banks)
+     - 0x5347_0000 + ``FEATURE_BANKS`` x 0x1000 + ``PSUM_BANKS`` x 0x100 + release code
+       (0x5347_5502 at five banks). The release code is 0x02 in release 1.1 and 0x01 in 1.0.
    * - 0x004
      - CTRL
      - RW
@@ -274,10 +275,25 @@ change nothing. Writes to read-only registers are ignored with an OKAY response.
      - RUN_CYCLES
      - RO
      - ``clk_core`` cycles in state RUN
+   * - 0x030
+     - PSUM_STALLS
+     - RO
+     - ``clk_core`` edges at which ``psum_valid`` is high and ``psum_ready`` is low, whatever the
+       tile state (new in release 1.1, an unmapped offset in 1.0)
 
 The tile state codes are 0 CLEAR, 1 LOAD, 2 RUN, 3 DRAIN and 4 FLUSH. The counters are 32 bits and
-wrap. STATUS and the counters are copies that follow the core within a few cycles of each clock.
-A read never waits on the core.
+wrap. STATUS and the counters are copies of the core's, so a read never waits on the core.
+
+The counters live in the core and count events at ``clk_core`` edges. A COUNTER_CLEAR acts on
+all of them at one ``clk_core`` edge C, within 16 ``hclk`` cycles plus 16 ``clk_core`` cycles of
+the data phase of its write: events at edges up to and including C are dropped, and events at
+later edges are counted. A read returns the counts of one ``clk_core`` edge, at most 16 ``hclk``
+cycles plus 16 ``clk_core`` cycles before the read's address phase, so a counter read while its
+events have stopped for that long is exact. The core reset clears every counter, and while
+STATUS shows the core in reset the counters read 0.
+
+PSUM_STALLS shows how long the stream engine holds the output off. Together with EVICTIONS it
+tells whether the stream engine limits the rate of a unit.
 
 RANGE_ERROR and ORDER_ERROR are sticky in the core. Writing 1 to a bit of STATUS sends a clear
 request to the core, which applies it exactly once. Until it has been applied, reads may still
@@ -291,8 +307,8 @@ No port accepts a transfer while the logic behind it is in reset.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_core_n`` may fall at any time. It passes through a synchronizer for both edges, so
-``clk_core`` must run. By the third ``clk_core`` edge after the pin falls, ``edge_ready``,
+``rst_core_n`` may fall at any time and must stay low for at least one ``clk_core`` cycle. It
+passes through a synchronizer for both edges, so ``clk_core`` must run. By the third ``clk_core`` edge after the pin falls, ``edge_ready``,
 ``active_ready``, ``fill_ready`` and ``psum_valid`` are low, and they change only on clock
 edges. The core leaves reset on the fourth edge after the pin rises.
 The reset clears the tile state, every queue and every partial sum, and the block then clears its
@@ -307,9 +323,13 @@ hclk reset alone
 ~~~~~~~~~~~~~~~~
 
 ``hresetn`` is sampled on ``hclk`` edges like any other AHB input, and a transfer in the first
-address phase after it rises is taken. The reset returns every register to its reset value (CTRL
-and TILE_BASE 0; the counter and STATUS copies follow the core again within a few cycles). A
-running tile finishes, because the core holds its own base. ENABLE then reads 0 in the core, so
+address phase after it rises is taken. The reset returns every register to its reset value: CTRL
+and TILE_BASE read 0, and the counter and STATUS copies read 0 and 0x08 (core in reset) until the
+first copy after the reset arrives, within 16 ``hclk`` cycles plus 16 ``clk_core`` cycles of the
+rise. The counters themselves live in the core and keep counting through the bus reset. A
+COUNTER_CLEAR or STATUS clear whose write came before the reset may be applied or dropped, and the
+bus reset never clears a counter or a flag by itself. A running tile finishes, because the core
+holds its own base. ENABLE then reads 0 in the core, so
 the block waits in LOAD with ``fill_ready`` low until ENABLE is set again.
 
 Where requests meet
@@ -339,6 +359,17 @@ Where requests meet
      - the core takes the later value
    * - COUNTER_CLEAR and a counter event in one core cycle
      - the counter becomes 0 and the event is not counted
+   * - COUNTER_CLEAR at edge C and a ``psum_ready`` stall at C (new in release 1.1)
+     - PSUM_STALLS becomes 0 and that stall is not counted; stalls at later edges are counted
+   * - a ``psum_ready`` stall while ``rst_core_n`` is low (new in release 1.1)
+     - the core reset clears PSUM_STALLS, and ``psum_valid`` is low from the third ``clk_core``
+       edge after the pin falls, so no stall is counted until the core leaves reset
+   * - ``hresetn`` alone while ``psum_ready`` stalls (new in release 1.1)
+     - the core keeps counting; PSUM_STALLS reads 0 until the first copy after the reset arrives,
+       then the core's count, stalls during the bus reset included
+   * - a read of PSUM_STALLS while stalls continue (new in release 1.1)
+     - the read returns the count of an edge at most 16 ``hclk`` plus 16 ``clk_core`` cycles
+       earlier and never waits
    * - STATUS clear and a new error in one core cycle
      - the flag stays set
    * - back-to-back AHB transfers

@@ -316,6 +316,116 @@ sign-off's parasitics is not part of the flow. Two builds of one commit at one t
 an empty build folder and one in a folder where sign-off had run, gave byte-identical final DEFs
 (``runs/reproducible_build.rst``).
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the read-only counter PSUM_STALLS at 0x030 (``interface.rst``) and moves the
+ID's release code to 0x02. The level above places this layout 64 times from the 1.0 abstract, so
+the change is made as a functional ECO on the 1.0 routed database: every 1.0 cell keeps its
+master and place, the ports, pins, pin order, outline and clock tree stay, and only the new logic
+is placed and routed. The RTL and testbench changes are patches in ``eco/``, applied to a copy,
+so that the frozen sources still build release 1.0.
+
+Logic that changes
+~~~~~~~~~~~~~~~~~~
+
+- ``sgu_ctrl`` gains a one-bit event register, loaded at every ``clk_core`` edge with
+  ``psum_valid`` and not ``psum_ready``, and a ninth 32-bit counter, which adds it. The counter
+  has the same reset and COUNTER_CLEAR as the other eight. The clear register rises at the edge C
+  of the specification and zeroes every counter at the next edge, which drops the event
+  registers' content of edge C, so the stall at C is dropped and the stall at the next edge is
+  counted, exactly as for the 1.0 counters.
+- The status word of ``sgu_core_cdc`` grows from 262 to 294 bits. The new counter takes bits
+  293:262 of the snapshot (``status_held``, on the snapshot clock gate) and of the ``hclk`` copy
+  (``status_copy``, on the capture clock gate). The bits of the 1.0 word keep their positions.
+- ``sgu_ahb_regs`` maps offset 0x030, reads the new counter there, and gives 0x02 as the ID's low
+  byte. The address decode, the error response and the read multiplexer change with it.
+
+The new registers are 97 flops: the event bit and 32 counter bits on ``clk_core``, 32 snapshot
+bits on the gated ``clk_core``, and 32 copy bits on the gated ``hclk``. A trial synthesis of the
+patched RTL and a functional comparison with the 1.0 database found about 280 gates to add and
+about 130 to remove, nearly all in the read multiplexer and the counter's incrementer.
+
+Crossing into hclk
+~~~~~~~~~~~~~~~~~~
+
+The new counter reaches ``hclk`` in the existing status handshake. Its snapshot bits load in the
+same ``clk_core`` cycle as the rest of the word and stay stable while the request toggle is in
+flight, and the copy bits load only when the synchronized request toggles. No synchronizer is
+added, and the sign-off crossing entry for ``status_held`` covers the new bits as qualified data.
+The paths from the new snapshot bits to the new copy bits are bounded like every ``clk_core`` to
+``hclk`` path, by the clock-to-clock ``set_max_delay`` of 1.0 ns, which names no bit.
+
+Scan and clock tree
+~~~~~~~~~~~~~~~~~~~
+
+Every new flop becomes an SDFH scan flop, as the 1.0 flops did. The 65 ``clk_core`` flops join the
+end of the core chain whose last flop lies nearest to them, and the 32 ``hclk`` flops join the end
+of the ``hclk`` chain, which grows from 318 to 350 flops. The core chains hold 1,184 or 1,197
+flops, so the chosen one ends with at most 1,262, within the 1,500 limit. The chains still end at
+the west edge, the new flops keep the chains' inversion rule (each flop passes on QN), and the
+chain list and the shift simulation are taken from the new database. The ECO adds no scan port.
+
+Each new flop is hung on the nearest existing leaf net of its own clock tree (the clock port's,
+or its clock gate's), at most four new flops a leaf. No clock buffer is added or moved, so the
+tree's cells and places stay and only its sinks grow. The event register is a port register of
+``psum_ready``, so it takes a leaf near the partial-sum port registers.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The netlist update puts each new cell next to the cells it connects to, and the legaliser moves
+the new cells alone into the nearest free sites, with every 1.0 cell locked. So the stall gate
+and the event register sit near the output skid and the ``psum_*`` pins, the counter beside the
+1.0 counters, and the copy and read logic beside the register slave on the west edge. The core is
+at 50.7% utilization, so there is room without moving anything. Fill cells give way and are
+placed again afterwards; fill carries no logic, and the sign-off comparison of the ECO layout with
+the 1.0 layout does not count it (a test run that removed one fill cell and moved another
+reported no change).
+
+Nets whose pins change lose their wires and are routed again. The detailed router may also
+reroute 1.0 signal nets next to the new cells, where their wires block a new pin, so those count
+among the rerouted nets too. New ports are not allowed, and every input port keeps its buffer.
+
+Repair uses the approved cell list of release 1.0 and leaves every 1.0 cell as it is: hold is
+mended with BUFx2 or larger buffers (the HB cells are withdrawn), and SLVT only where setup needs
+it. Release 1.0 has 1.88% SLVT, so the cap of 32% is far off.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``psum_ready`` arrives 500 ps after the clock, which leaves 576 ps less the setup time and the
+  derates for the wire and one gate into the event register, placed beside the pins. Its hold,
+  with no input delay at the fast corner, may need a few hold buffers, as the 1.0 input registers
+  did.
+- The new gate loads the ``psum_valid`` flop's output net and the buffered ``psum_ready`` net
+  beside their 1.0 loads, so the 1.0 port paths of both move by a few picoseconds. Sign-off times
+  them again.
+- The path from the event register to the counter is flop to flop, a full cycle across the
+  block, and the counter has the same incrementer and clear as the 1.0 counters.
+- The read path goes from the ``hclk`` copy through the read multiplexer to ``hrdata``, which has
+  1.67 ns of output budget on a 3.333 ns clock.
+- Scan shift at 100 MHz adds the new chain links, which have 10 ns.
+
+Views and tests
+~~~~~~~~~~~~~~~
+
+The ECO writes its own hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC, pin
+order, cell audit, chain list) from the ECO database, and the view check runs on them at SS and
+FF. The port differences from 1.0 go into ``integration.rst``. The testbench patch checks
+PSUM_STALLS against the bench's own count of stall cycles, the clear, each reset alone, the first
+access after each reset and the new ID, and the reference model gives the register map of both
+releases and the counter.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO configuration ``signoff/sgu_eco.toml`` sets these goals from the plan above, before any
+ECO run. They count cells and nets, not fill: at most 600 cells added (97 flops, about 300 gates
+and room for hold buffers), at most 200 removed, none moved or resized, and at most 2,000 nets
+routed again (about 850 changed by the netlist, the scan and clock links, the hold buffers' nets,
+and room for 1.0 nets that the router moves).
+
 Verification
 ------------
 

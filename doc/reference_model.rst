@@ -2,12 +2,13 @@ Reference model
 ===============
 
 The reference model (``model/sgu_ref.py``) gives the expected results of a pass and measures the
-sustained rate. It runs on Python 3 with NumPy. It has three parts:
+sustained rate. It runs on Python 3 with NumPy. It has four parts:
 
 - the arithmetic, bit-exact on integer bit patterns,
 - a transaction-level model of a pass, which gives the kept edges, the range drops, the products
   of every destination key and the counters that do not depend on order,
-- a queue-level cycle model of the datapath, which gives the sustained rate.
+- a queue-level cycle model of the datapath, which gives the sustained rate,
+- the register map of each release and a cycle-level model of the PSUM_STALLS counter.
 
 Arithmetic
 ----------
@@ -19,9 +20,9 @@ is taken as zero of its sign, although the datapath never produces one.
 
 The self-test checks 35 listed cases (overflow of 0x6000 x 0x6000, the flush of 0x1BFF x 0x1BFF,
 ties to even at 1.0 + 2^-24, signed zeros, infinities and NaN), a spread of products against the
-exactly rounded product, and 20,000 random sums against the exactly rounded sum. It exits 1 on the
-first wrong result. ``python3 model/sgu_ref.py check mul 6000 6000 7f800001`` shows a failing case
-and exits 1.
+exactly rounded product, and 20,000 random sums against the exactly rounded sum. It also runs
+the register cases described below, and exits 1 if any case gives a wrong result.
+``python3 model/sgu_ref.py check mul 6000 6000 7f800001`` shows a failing case and exits 1.
 
 Pass model
 ----------
@@ -53,6 +54,54 @@ of the next tile, DRAIN, FLUSH and the end marker. It carries the values as well
 its output pairs must add up to the pass model's sums, which ``rate --cross-check`` checks. The
 rate table and the choice of queue depths are in ``runs/model_rate.rst``.
 
+The rate model keeps ``psum_ready`` high throughout. The collector sends a beat in every cycle in
+which it holds pairs, so the model never sees a PSUM_STALLS cycle, and its rate is that of a
+stream engine that never holds the output off.
+
+Registers
+---------
+
+``register_map(release)`` gives the registers of release ``"1.0"`` or ``"1.1"`` as a dictionary
+from offset to name and access, following the Registers table of ``interface.rst``. Release 1.1
+adds PSUM_STALLS at 0x030, which is an unmapped offset in 1.0. ``id_value(feature_banks,
+psum_banks, release)`` gives the ID register, whose low byte is the release code (0x01 in 1.0,
+0x02 in 1.1).
+
+``psum_stall_counts`` models PSUM_STALLS in core cycles. It takes ``psum_valid`` and
+``psum_ready`` as sampled at each ``clk_core`` edge, the cycles in which COUNTER_CLEAR acts and
+the cycles in which the core is in reset, and returns the count after every edge. An edge with
+``psum_valid`` high and ``psum_ready`` low adds one, and the count wraps at 32 bits. A clear or a
+core reset leaves 0 in its own cycle, and a stall in that cycle is not counted. A start value
+lets a test begin close to the wrap. The copy into ``hclk`` is not modelled, so a register read
+can return a count a few core cycles older than the model's.
+
+The self-test checks these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - expected
+   * - ID, release 1.0, five and five banks
+     - 0x5347_5501
+   * - ID, release 1.1, five and five banks
+     - 0x5347_5502
+   * - ID, release 1.1, six feature and seven partial-sum banks
+     - 0x5347_6702
+   * - offsets mapped in 1.0 and in 1.1
+     - 0x000 to 0x02C, and 0x000 to 0x030
+   * - 0x030 in 1.1
+     - PSUM_STALLS, RO
+   * - 0x030 in 1.0, and 0x034 in 1.1
+     - unmapped
+   * - PSUM_STALLS, 20-cycle trace
+     - a clear with a stall gives 0 and the next stall gives 1, a clear without a stall gives 0,
+       a core reset in mid-stall gives 0 from its first cycle (with ``psum_valid`` still high at
+       that edge), and counting starts again from 0 after the reset
+   * - PSUM_STALLS, three stalls from 0xFFFF_FFFE
+     - 0xFFFF_FFFF, 0, 1
+
 Commands
 --------
 
@@ -69,7 +118,7 @@ Commands
    * - ``check mul A B EXPECTED``
      - exits 1 unless the result matches
    * - ``selftest``
-     - the arithmetic self-test
+     - the arithmetic and register self-test
    * - ``graph --out DIR``
      - the workload pass and its expected results as files in DIR
    * - ``pass DIR``

@@ -144,6 +144,70 @@ def fp32_from_fraction(value):
     return sign | (biased << 23) | (kept & 0x7FFFFF)
 
 
+# REGISTERS
+
+RELEASES = ("1.0", "1.1")
+RELEASE_CODES = {"1.0": 0x01, "1.1": 0x02}
+ID_BASE = 0x53470000
+COUNTER_MASK = 0xFFFFFFFF
+
+REGISTERS = [
+    (0x000, "ID", "RO", "1.0"),
+    (0x004, "CTRL", "RW", "1.0"),
+    (0x008, "STATUS", "RO, W1C", "1.0"),
+    (0x00C, "TILE_BASE", "RW", "1.0"),
+    (0x010, "TILES", "RO", "1.0"),
+    (0x014, "EDGES_ACCEPTED", "RO", "1.0"),
+    (0x018, "EDGES_KEPT", "RO", "1.0"),
+    (0x01C, "RANGE_DROPS", "RO", "1.0"),
+    (0x020, "UPDATES", "RO", "1.0"),
+    (0x024, "EVICTIONS", "RO", "1.0"),
+    (0x028, "REPEAT_STALLS", "RO", "1.0"),
+    (0x02C, "RUN_CYCLES", "RO", "1.0"),
+    (0x030, "PSUM_STALLS", "RO", "1.1"),
+]
+
+
+def release_level(release):
+    if release not in RELEASES:
+        raise ValueError("unknown release %s" % release)
+    return RELEASES.index(release)
+
+
+def register_map(release="1.1"):
+    level = release_level(release)
+    return {offset: (name, access) for offset, name, access, first in REGISTERS
+            if release_level(first) <= level}
+
+
+def id_value(feature_banks, psum_banks, release="1.1"):
+    release_level(release)
+    if feature_banks not in (5, 6, 7) or psum_banks not in (5, 6, 7):
+        raise ValueError("bank counts must be 5, 6 or 7")
+    return ID_BASE + feature_banks * 0x1000 + psum_banks * 0x100 + RELEASE_CODES[release]
+
+
+def psum_stall_counts(valid, ready, clears=(), resets=(), initial=0):
+    if len(valid) != len(ready):
+        raise ValueError("psum_valid and psum_ready need one value per cycle")
+    cycles = len(valid)
+    clear_cycles = set(clears)
+    reset_cycles = set(resets)
+    if any(not 0 <= cycle < cycles for cycle in clear_cycles | reset_cycles):
+        raise ValueError("clear and reset cycles must lie within the trace")
+
+    # A clear or a reset in a stall cycle leaves 0, so that stall is lost.
+    count = initial & COUNTER_MASK
+    counts = []
+    for cycle in range(cycles):
+        if cycle in reset_cycles or cycle in clear_cycles:
+            count = 0
+        elif valid[cycle] and not ready[cycle]:
+            count = (count + 1) & COUNTER_MASK
+        counts.append(count)
+    return counts
+
+
 # SELF TEST
 
 ARITHMETIC_CASES = [
@@ -184,6 +248,60 @@ ARITHMETIC_CASES = [
     ("add", 0x3F800000, 0x7F800001, 0x7FC00000),
 ]
 
+ID_CASES = [
+    ("1.0", 5, 5, 0x53475501),
+    ("1.1", 5, 5, 0x53475502),
+    ("1.1", 6, 7, 0x53476702),
+]
+
+MAP_CASES = [
+    ("1.0", 0x000, ("ID", "RO")),
+    ("1.0", 0x008, ("STATUS", "RO, W1C")),
+    ("1.0", 0x02C, ("RUN_CYCLES", "RO")),
+    ("1.0", 0x030, None),
+    ("1.1", 0x000, ("ID", "RO")),
+    ("1.1", 0x02C, ("RUN_CYCLES", "RO")),
+    ("1.1", 0x030, ("PSUM_STALLS", "RO")),
+    ("1.1", 0x034, None),
+]
+
+MAPPED_OFFSETS = {
+    "1.0": list(range(0x000, 0x030, 4)),
+    "1.1": list(range(0x000, 0x034, 4)),
+}
+
+# psum_valid, psum_ready, action in the cycle, PSUM_STALLS after the edge
+STALL_TRACE = [
+    (0, 1, "", 0),
+    (1, 0, "", 1),
+    (1, 0, "", 2),
+    (1, 1, "", 2),
+    (1, 0, "", 3),
+    (1, 0, "clear", 0),
+    (1, 0, "", 1),
+    (1, 1, "", 1),
+    (0, 0, "", 1),
+    (1, 0, "", 2),
+    (0, 1, "clear", 0),
+    (1, 0, "", 1),
+    (1, 0, "", 2),
+    (1, 0, "", 3),
+    (1, 0, "reset", 0),
+    (0, 0, "reset", 0),
+    (0, 0, "reset", 0),
+    (0, 0, "", 0),
+    (1, 0, "", 1),
+    (1, 1, "", 1),
+]
+
+WRAP_START = 0xFFFFFFFE
+WRAP_TRACE = [
+    (1, 0, "", 0xFFFFFFFF),
+    (1, 0, "", 0x00000000),
+    (1, 0, "", 0x00000001),
+    (1, 1, "", 0x00000001),
+]
+
 
 def check_case(operation, a, b, expected):
     if operation == "mul":
@@ -197,6 +315,64 @@ def check_case(operation, a, b, expected):
         return True
     print(text + " FAIL expected %08x" % expected)
     return False
+
+
+def check_trace(name, trace, initial=0):
+    valid = [row[0] for row in trace]
+    ready = [row[1] for row in trace]
+    clears = [cycle for cycle, row in enumerate(trace) if row[2] == "clear"]
+    resets = [cycle for cycle, row in enumerate(trace) if row[2] == "reset"]
+    counts = psum_stall_counts(valid, ready, clears, resets, initial)
+    passed = True
+    for cycle, (row, count) in enumerate(zip(trace, counts)):
+        if count != row[3]:
+            print("psum_stalls %s cycle %d = %08x FAIL expected %08x" % (name, cycle, count, row[3]))
+            passed = False
+    if passed:
+        print("psum_stalls %s, %d cycles from %08x ok" % (name, len(trace), initial))
+    return passed
+
+
+def register_text(entry):
+    return "unmapped" if entry is None else "%s %s" % entry
+
+
+def register_test():
+    failures = 0
+    for release, feature_banks, psum_banks, expected in ID_CASES:
+        value = id_value(feature_banks, psum_banks, release)
+        text = "id %s banks %d %d = %08x" % (release, feature_banks, psum_banks, value)
+        if value == expected:
+            print(text + " ok")
+        else:
+            print(text + " FAIL expected %08x" % expected)
+            failures += 1
+
+    for release, offset, expected in MAP_CASES:
+        entry = register_map(release).get(offset)
+        text = "map %s %03x %s" % (release, offset, register_text(entry))
+        if entry == expected:
+            print(text + " ok")
+        else:
+            print(text + " FAIL expected %s" % register_text(expected))
+            failures += 1
+
+    for release, expected in MAPPED_OFFSETS.items():
+        offsets = sorted(register_map(release))
+        text = "map %s offsets %03x to %03x, %d registers" % (release, offsets[0], offsets[-1], len(offsets))
+        if offsets == expected:
+            print(text + " ok")
+        else:
+            print(text + " FAIL expected %03x to %03x" % (expected[0], expected[-1]))
+            failures += 1
+
+    if not check_trace("trace", STALL_TRACE):
+        failures += 1
+    if not check_trace("wrap", WRAP_TRACE, WRAP_START):
+        failures += 1
+
+    cases = len(ID_CASES) + len(MAP_CASES) + len(MAPPED_OFFSETS) + 2
+    return cases, failures
 
 
 def self_test():
@@ -230,10 +406,14 @@ def self_test():
             print("add %08x %08x FAIL against the exact sum" % (a, b))
             failures += 1
 
+    register_cases, register_failures = register_test()
+    failures += register_failures
+
     if failures:
         print("self test: %d failed" % failures)
         return False
-    print("self test: %d cases and the exact sweeps passed" % len(ARITHMETIC_CASES))
+    print("self test: %d arithmetic cases, the exact sweeps and %d register cases passed"
+          % (len(ARITHMETIC_CASES), register_cases))
     return True
 
 
