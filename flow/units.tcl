@@ -4,8 +4,8 @@
 # by hand), repair buffers (rebuffer and split for setup, load_slew,
 # max_cap, max_length, fanout and wire for slew, load and length), logic
 # that setup repair rebuilt or cloned (remap, clone), the clock tree and
-# its macro and root buffers, hold buffers, and the scan enable tree of
-# the stitch stage.
+# its macro and root buffers, hold buffers, the scan enable tree of the
+# stitch stage, and the inverters and ties of an ECO's netlist update.
 set origins {
     port         {^input_buffer_|^input\d+$|^output\d+$}
     setup_buffer {^rebuffer\d+$|^split\d+$}
@@ -14,6 +14,7 @@ set origins {
     clock        {^clkbuf_|^clkload\d+$|^macro_clock\d+$|^[A-Za-z0-9]+(_[A-Za-z0-9]+)*_root\d*$}
     hold         {^hold\d+$}
     scan_enable  {^scan_enable_buffer_\d+_\d+$}
+    eco          {^eco\d+$}
 }
 
 proc added_origin {name} {
@@ -48,8 +49,10 @@ proc clean_name {name} {
     return [string map {\\ ""} $name]
 }
 
+# Gates that an ECO's netlist update brought in carry the prefix eco_
+# before their synthesized name.
 proc named_unit {name} {
-    set parts [split $name .]
+    set parts [split [regsub {^eco_} $name ""] .]
     if {[llength $parts] < 2} {
         return ""
     }

@@ -31,23 +31,36 @@ proc cell_area {master} {
 
 # SYNTHESIZED NETLIST
 # One flat module; every instance line names a master that the LEFs know.
-set netlist_path [required_file NETLIST "synthesized netlist"]
-set channel [open $netlist_path]
-set text [read $channel]
-close $channel
-set synthesized {}
-foreach {line master name} [regexp -all -inline -line {^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\($} $text] {
-    if {$master eq "module"} {
-        continue
+proc read_netlist {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set instances {}
+    foreach {line master name} [regexp -all -inline -line {^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $text] {
+        if {$master eq "module"} {
+            continue
+        }
+        if {[[ord::get_db] findMaster $master] eq "NULL"} {
+            error "unparsed line in $path: $line"
+        }
+        dict set instances [clean_name $name] $master
     }
-    if {[[ord::get_db] findMaster $master] eq "NULL"} {
-        error "unparsed line in $netlist_path: $line"
+    if {[dict size $instances] == 0} {
+        error "$path has no instances"
     }
-    dict set synthesized [clean_name $name] $master
+    return $instances
 }
-unset text
-if {[dict size $synthesized] == 0} {
-    error "$netlist_path has no instances"
+
+set netlist_path [required_file NETLIST "synthesized netlist"]
+set synthesized [read_netlist $netlist_path]
+
+# ECO NETLIST
+# After a functional ECO, the netlist that the layout was updated to: its
+# cells that the synthesized netlist lacks came in with the update.
+set eco_netlist {}
+if {[info exists ::env(ECO_NETLIST)]} {
+    set eco_path [required_file ECO_NETLIST "ECO netlist"]
+    set eco_netlist [read_netlist $eco_path]
 }
 
 # WITHDRAWN LIST
@@ -83,6 +96,7 @@ set classes {
     clock        "clock-tree buffers"
     hold         "hold buffers"
     scan_enable  "scan-enable buffer tree"
+    eco          "brought in by an ECO's netlist update"
 }
 foreach {class label} $classes {
     set count($class) 0
@@ -92,6 +106,7 @@ foreach {class label} $classes {
 set physical {macro fill tap}
 
 set unknown {}
+set found_eco {}
 set resize_kinds {}
 set class_of {}
 set found {}
@@ -135,6 +150,9 @@ foreach inst [$block getInsts] {
                 dict incr resize_kinds "drive and Vt"
             }
         }
+    } elseif {[dict exists $eco_netlist $name]} {
+        dict set found_eco $name 1
+        set class eco
     } elseif {$type in {CORE_TIEHIGH CORE_TIELOW}} {
         set class tie
     } else {
@@ -183,6 +201,13 @@ dict for {name master} $synthesized {
     dict set removed_area $kind [expr {[value_or $removed_area $kind 0.0] + [cell_area $master_object]}]
 }
 
+dict for {name master} $eco_netlist {
+    if {![dict exists $synthesized $name] && ![dict exists $found_eco $name]
+            && [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+        lappend missing_registers "$name ($master, ECO netlist)"
+    }
+}
+
 set failures {}
 if {[llength $unknown]} {
     lappend failures "[llength $unknown] instances of unknown origin, first [lindex $unknown 0]"
@@ -192,7 +217,11 @@ if {[llength $missing_registers]} {
 }
 
 # BREAKDOWN
-set report [list "Cell cost of $::env(DEF)" "against $netlist_path" ""]
+set report [list "Cell cost of $::env(DEF)" "against $netlist_path"]
+if {[dict size $eco_netlist]} {
+    lappend report "and the ECO netlist $eco_path"
+}
+lappend report ""
 lappend report [format "%-46s %9s %12s" class count "area um2"]
 set total_count 0
 set total_area 0.0
@@ -239,7 +268,7 @@ foreach class {scan_flop resized} {
     lappend report [format "%-46s %+9d %+12.1f" [dict get $classes $class] 0 $growth($class)]
     set reached_area [expr {$reached_area + $growth($class)}]
 }
-foreach class {port setup_buffer setup_logic electrical tie clock hold scan_enable} {
+foreach class {port setup_buffer setup_logic electrical tie clock hold scan_enable eco} {
     lappend report [format "%-46s %+9d %+12.1f" [dict get $classes $class] $count($class) $area($class)]
     incr reached $count($class)
     set reached_area [expr {$reached_area + $area($class)}]
