@@ -179,9 +179,12 @@ the ECO plan (``plan.rst``, Release 1.1 ECO). Bench runs here are those of the p
      - The ``psum_ready`` slack figure assumed that the stall gate and event register sit by the
        pins, and the 1.0 port paths whose nets gain a load were not timed again.
      - medium
-     - The new cells are placed next to the cells they connect to, so the gate and event
-       register sit by the output skid. Sign-off times every port path of the ECO layout.
-     - ``signoff run signoff/sgu_eco.toml`` (slack, clocks, port budgets)
+     - Not as proposed: the netlist update placed the gate and event register between the pins
+       and the counter (x = 112 and 95 um), and repair buffered the wire. Sign-off times every
+       port path of the ECO layout: all pass, ``psum_valid`` clock to output moves by up to
+       10 ps and ``psum_ready`` by 1.4 ps in the model, and port skew rises from 10 to 28 ps
+       (``runs/eco_1_1.rst``).
+     - ``signoff run signoff/sgu_eco.toml`` (slack, clocks, port budgets); ``make eco-port-diff``
    * - ER-6
      - Hold repair could insert the withdrawn HB cells, and the SLVT share of the new cells was
        not stated.

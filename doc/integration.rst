@@ -236,6 +236,69 @@ What the views do not model
   whole block on M1 to M7, pin edges included, as the layout tool writes them.
 - The models have no power tables for the SRAMs beyond what their Liberty gives.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the counter PSUM_STALLS at 0x030 and reads 0x02 as the ID's release code
+(``interface.rst``). It is a functional ECO on the 1.0 layout (``plan.rst``, Release 1.1 ECO), so
+the level above keeps the 1.0 abstract and pin order, and only retimes with the 1.1 timing
+models. ``make eco-views`` writes the 1.1 views into ``build/eco/flow/f5p5/views/``, the same set
+of files as 1.0, with the same checks, and ``make eco-checks`` runs the view check on them at SS
+and FF. ``make eco-port-diff`` compares the 1.1 models with the 1.0 ones arc by arc. Figures
+below come from the release run ``release_1_1`` (``runs/eco_1_1.rst``).
+
+The table gives the largest change of any entry of each arc's table (slew and load), so it
+overstates the change at the usual operating point. Arcs that moved by less than 0.5 ps are
+left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - view or arc
+     - change at SS
+     - change at FF
+   * - LEF abstract (pins, obstructions, supplies)
+     - none, byte for byte
+     - none
+   * - south pin order, routed and committed
+     - none
+     - none
+   * - ``hrdata`` clock to output
+     - up to +297 ps (read multiplexer gains an input)
+     - up to +113 ps
+   * - ``haddr`` setup and hold
+     - setup up to +144 ps, hold -52 to +17 ps (address decode)
+     - setup up to +65 ps, hold -21 to +9 ps
+   * - ``hresetn`` setup, ``hreadyout`` clock to output
+     - +29 ps, -22 ps
+     - +12 ps, -9 ps
+   * - ``hwdata``, ``hsize``, ``hwrite``, ``hready``, ``hresp``
+     - within 6 ps
+     - within 3 ps
+   * - ``psum_valid`` clock to output
+     - up to +10 ps (the stall gate loads the output flop's net)
+     - up to +4 ps
+   * - ``psum_ready`` setup and hold
+     - +1.4 ps, -0.9 ps
+     - +0.9 ps, -0.7 ps
+   * - ``edge_data``, ``fill_data`` setup and hold
+     - within 6 ps (clock leaves shared with new flops)
+     - within 3 ps
+   * - ``scan_out`` clock to output, ``scan_in`` setup and hold
+     - up to +96 ps on chains 4 and 16, which end on new flops; within 7 ps
+     - up to +37 ps; within 3 ps
+   * - clock tree paths of ``clk_core`` and ``hclk``
+     - within 3 ps
+     - within 2 ps
+
+The AHB arcs keep more than a nanosecond of their 1.67 ns budgets, and sign-off of the 1.1 layout
+passes every port budget. Chain 4 grows from 1,197 to 1,262 flops and no longer inverts, since
+its flop count is now even; chain 16 grows from 318 to 350 and keeps its polarity
+(``sgu_scan_chains.txt`` of the 1.1 views). Power on the
+workload rises by 0.1 mW and the static drop does not change (``runs/eco_1_1.rst``), so the
+power-grid notes above hold for 1.1.
+
 Software
 --------
 
@@ -244,5 +307,9 @@ Software
   ``hclk`` plus 16 ``clk_core`` cycles.
 - After a core reset, rewrite TILE_BASE for the pass to restart, wait for the copy, and restart the
   pass from its first fill beat.
+- From release 1.1, PSUM_STALLS counts the cycles in which the stream engine holds the output
+  off. Read it with EVICTIONS and RUN_CYCLES: a count close to RUN_CYCLES means that the stream
+  engine sets the unit's rate. Check the ID's release code before reading 0x030, which is an
+  unmapped offset (ERROR) in release 1.0.
 - A pass ends with the end marker (four empty slots on ``psum_data``). Add up every pair of a key
   over the pass.

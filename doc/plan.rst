@@ -374,10 +374,13 @@ tree's cells and places stay and only its sinks grow. The event register is a po
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The netlist update puts each new cell next to the cells it connects to, and the legaliser moves
-the new cells alone into the nearest free sites, with every 1.0 cell locked. So the stall gate
-and the event register sit near the output skid and the ``psum_*`` pins, the counter beside the
-1.0 counters, and the copy and read logic beside the register slave on the west edge. The core is
+The netlist update puts each new cell near the cells it connects to, and the legaliser moves the
+new cells alone into the nearest free sites, with every 1.0 cell locked. The counter sits beside
+the 1.0 counters, and the copy and read logic beside the register slave on the west edge. The
+stall gate and the event register connect the ``psum_*`` pins at x = 196 um with the counter on
+the west edge, and the update put them between the two, at x = 112 um and 95 um
+(``runs/eco_1_1.rst``). The ``psum_ready`` path therefore carries about 85 um of wire, which
+repair buffered, and the event register is a port register on a leaf of its own. The core is
 at 50.7% utilization, so there is room without moving anything. Fill cells give way and are
 placed again afterwards; fill carries no logic, and the sign-off comparison of the ECO layout with
 the 1.0 layout does not count it (a test run that removed one fill cell and moved another
@@ -395,9 +398,8 @@ Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``psum_ready`` arrives 500 ps after the clock, which leaves 576 ps less the setup time and the
-  derates for the wire and one gate into the event register, placed beside the pins. Its hold,
-  with no input delay at the fast corner, may need a few hold buffers, as the 1.0 input registers
-  did.
+  derates for the wire and one gate into the event register. Its hold, with no input delay at
+  the fast corner, may need a few hold buffers, as the 1.0 input registers did.
 - The new gate loads the ``psum_valid`` flop's output net and the buffered ``psum_ready`` net
   beside their 1.0 loads, so the 1.0 port paths of both move by a few picoseconds. Sign-off times
   them again.

@@ -100,7 +100,7 @@ $(ECO_RUN_DIR)/final.odb: $(ECO_STAMP_DIR)/eco_final.hash
 ECO_KEEP := -o $(ECO_RUN_DIR)/final.odb -o $(ECO_RUN_DIR)/scan_chains.txt -o $(ECO_SYNTH_NETLIST)
 ECO_CHECKS := check-audit check-slvt check-utilization check-cell-cost check-views check-scan check-reset-x
 
-.PHONY: eco-src eco-synth eco eco-views eco-checks eco-checks-bad eco-signoff eco-bench
+.PHONY: eco-src eco-synth eco eco-views eco-checks eco-checks-bad eco-signoff eco-bench eco-port-diff
 eco-src: $(ECO_DESIGN)
 eco-synth: $(ECO_SYNTH_NETLIST)
 
@@ -126,6 +126,18 @@ eco-checks-bad:
 	  > $(ECO_BUILD)/checks/bad/cell_cost.log 2>&1
 	grep "CELL COST FAIL" $(ECO_BUILD)/checks/bad/cell_cost.log
 	grep -m 1 "missing:" $(ECO_BUILD)/checks/bad/cell_cost.txt
+
+# PORT DIFFERENCES
+# The 1.1 timing models against the 1.0 ones, arc by arc, at SS and FF.
+eco-port-diff: views eco-views
+	@for corner in ss ff; do \
+	  python3 scripts/lib_compare.py $(VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib $(ECO_RUN_DIR)/views/$(SYNTH_TOP)_$$corner.lib 0.5 \
+	    > $(ECO_BUILD)/port_diff_$$corner.txt || exit 1; \
+	  head -n 1 $(ECO_BUILD)/port_diff_$$corner.txt; \
+	done
+	@cmp $(VIEW_DIR)/$(SYNTH_TOP).lef $(ECO_RUN_DIR)/views/$(SYNTH_TOP).lef && echo "LEF: 1.0 and 1.1 are the same"
+	@cmp $(VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins $(ECO_RUN_DIR)/views/$(SYNTH_TOP)_south_routed.pins \
+	  && echo "pin order: 1.0 and 1.1 are the same"
 
 # TESTBENCH
 # The patched bench, its coverage and mutants, as sign-off runs them.
