@@ -35,3 +35,12 @@ GDS.
 An earlier pair on commit d3600d2, before the repair margins changed, also matched: the
 final DEF of a build in an empty folder equalled the one built in the previous working folder
 (``6d14ed06...``).
+
+Release 1.1
+-----------
+
+Release 1.1 leaves the 1.0 sources and flow as they were, so ``make signoff`` at the 1.1 commit
+must still build the 1.0 final DEF. In a fresh clone of commit ``dfec6f7`` with an empty build
+folder (run ``release_1_1``), ``make signoff`` gave ``final.def``
+``4d35ef83faad761154263b44b2e43357981c3b24dab8ab5c8e120b75e648f63f``, the hash above, byte for
+byte, and ``route.def`` ``7999edcf...`` as before.
