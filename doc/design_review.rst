@@ -150,8 +150,8 @@ the ECO plan (``plan.rst``, Release 1.1 ECO). Bench runs here are those of the p
      - The clear acts at one edge C within 16 ``hclk`` plus 16 ``clk_core`` cycles of its data
        phase, stalls up to C are dropped and later ones counted, and a read returns the counts
        of an edge at most that long before it.
-     - bench ``ahb`` (clear in a held stall, checked against the window and exactly after the
-       stall ends)
+     - bench ``psum_cases`` (a clear while ``psum_ready`` holds the flush, checked against the
+       window) and ``ahb`` (eight clears in traffic); every read in traffic against the bound
    * - ER-2
      - After ``hresetn`` alone in mid-stall, the first read could return 0, the old count or
        the current one; a clear in flight at the bus reset was undefined; a ``rst_core_n``
@@ -168,7 +168,7 @@ the ECO plan (``plan.rst``, Release 1.1 ECO). Bench runs here are those of the p
      - medium
      - The plan states the alignment: the clear register rises at C and zeroes the counters at
        the next edge, which drops the event register's content of C, as for the 1.0 counters.
-     - bench ``ahb``; reference model self-test (clear and stall in one cycle)
+     - bench ``psum_cases``; reference model self-test (clear and stall in one cycle)
    * - ER-4
      - A three-bit event register copied from the 1.0 counters leaves two flops that always
        hold 0.

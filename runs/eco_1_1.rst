@@ -170,6 +170,45 @@ Project checks on the ECO layout (``make eco-checks``)::
 The cell cost fails, as it must, when the ECO netlist names a register that the layout lacks
 (``make eco-checks-bad``).
 
+Release run
+-----------
+
+We cloned commit dfec6f7 into a new folder with an empty build folder and ran, at the pinned
+thread count, one whole sign-off at a time::
+
+    THREADS=8 make signoff
+    signoff run signoff/sgu.toml --release -j 8 --out build/signoff_release
+    THREADS=8 make eco-signoff
+    signoff run signoff/sgu_eco.toml --release -j 8 --out build/signoff_eco_release
+
+We call the four runs ``release_1_1``. ``make signoff`` took 20 minutes and built the 1.0 final
+DEF byte for byte (``4d35ef83...``, ``runs/reproducible_build.rst``); its sign-off and the 1.0
+``--release`` run (17 minutes) gave SIGNOFF PASS sgu with 29 checks passed. ``make eco-signoff`` took 18
+minutes: the patched sources, their synthesis, the ECO stages, GDS and views, then the sign-off
+and the project checks. Its final DEF equals that of ``eco_record`` (``81e4b4be...``).
+
+.. code-block:: text
+
+    PASS  frozen       7 of 7 items passed, 163 s
+    PASS  slack        42 of 42 items passed, 273 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_edges_per_cycle=3.74 synth_cells=56107 die_area_um2=31661 core_area_um2=30851
+      cell_area_um2=12639 wire_length_um=4.3398e+05 power_mw=98.397 period_ns=1.111
+      setup_slack_ns=0.048553 hold_slack_ns=0.005766 ...
+    SIGNOFF PASS sgu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    signoff run signoff/sgu_eco.toml --release (report.json: "release": true), 19 minutes
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sgu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every project check of ``make eco-signoff`` passed, as listed above, and so did the cell cost's
+bad input and the picture. The port comparison of the clean clone's 1.0 and 1.1 models
+(``scripts/lib_compare.py``, as ``make eco-port-diff`` runs it) equals the working build's, which
+``doc/integration.rst`` tabulates, and its two LEF files are the same byte for byte. The run table
+lists the 1.0 half of this run as ``release_1_1_base`` and the ECO half as ``release_1_1``. The 1.0 ``make signoff`` in the same folder passed all of its checks
+and bad inputs as in ``runs/release.rst``.
+
 What went wrong on the way
 --------------------------
 

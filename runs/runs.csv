@@ -17,3 +17,6 @@ macro-m6-margin-25-hold-15,5/5,signoff-slack-ir,68.6,0,11.2,1,0,78817,52.4,3.1,r
 signoff_record,5/5,signoff,48.6,0,5.8,1,0,72513,50.7,1.9,runs/release.rst
 release_1_0,5/5,signoff-release,48.6,0,5.8,1,0,72513,50.7,1.9,runs/release.rst
 eco-hold-10,5/5,final,25.6,0,11.5,1,0,73233,51.0,1.9,runs/closure.rst
+eco_record,5/5,signoff,48.6,0,5.8,-,0,72864,50.9,1.9,runs/eco_1_1.rst
+release_1_1_base,5/5,signoff-release,48.6,0,5.8,1,0,72513,50.7,1.9,runs/reproducible_build.rst
+release_1_1,5/5,signoff-release,48.6,0,5.8,-,0,72864,50.9,1.9,runs/eco_1_1.rst
