@@ -369,7 +369,7 @@ chain list and the shift simulation are taken from the new database. The ECO add
 Each new flop is hung on the nearest existing leaf net of its own clock tree (the clock port's,
 or its clock gate's), at most four new flops a leaf. No clock buffer is added or moved, so the
 tree's cells and places stay and only its sinks grow. The event register is a port register of
-``psum_ready``, so it takes a leaf near the partial-sum port registers.
+``psum_ready``, and its leaf's arrival counts in the port skew of sign-off's clock check.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
