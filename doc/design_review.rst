@@ -130,8 +130,8 @@ Release 1.1 review
 ------------------
 
 The release 1.1 change (PSUM_STALLS and the release code in the ID) was reviewed before its RTL
-patch, by a reviewer who had no part in it and read only the requirements, ``interface.rst`` and
-the ECO plan (``plan.rst``, Release 1.1 ECO). Bench runs here are those of the patched bench
+patch, by reading only the requirements, ``interface.rst`` and the ECO plan (``plan.rst``,
+Release 1.1 ECO), with no part in the change. Bench runs here are those of the patched bench
 (``eco/tb.patch``).
 
 .. list-table::
