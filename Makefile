@@ -14,12 +14,10 @@ help:
 	@echo "targets: test bench unit model refmodel synth place gds views signoff check-layout check-views"
 
 # TEST
-# The sign-off tool's function checks on release 1.0 and on the patched
-# sources of release 1.1, the latency test, the reference model's
-# self-test, and the flow through global placement with its checks.
+# The sign-off tool's function checks, the latency test, the reference
+# model's self-test, and the flow through global placement with its checks.
 test:
 	signoff run signoff/sgu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/test/function
-	$(MAKE) eco-bench
 	$(MAKE) unit
 	$(MAKE) refmodel-check
 	$(MAKE) ci-flow
