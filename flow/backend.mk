@@ -18,7 +18,7 @@ VIEW_DIR := $(RUN_DIR)/views
 BACKEND_COMMON := $(LAYOUT_COMMON) flow/backend.tcl
 
 # CLOCK TREE
-$(eval $(call content_stamp,cts,$(BACKEND_COMMON) flow/cts.tcl $(RUN_DIR)/place.odb,$(LAYOUT_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SCAN_ENABLE SCAN_ENABLE_FANOUT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN))
+$(eval $(call content_stamp,cts,$(BACKEND_COMMON) flow/cts.tcl flow/chains.tcl $(RUN_DIR)/place.odb,$(LAYOUT_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SCAN_ENABLE SCAN_ENABLE_FANOUT SCAN_CORE_CHAINS SCAN_MAX_FLOPS PORT_REGISTERS PORT_CLOCK_BUFFER PORT_CLOCK_FANOUT PORT_CLOCK_LEAD SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN))
 $(RUN_DIR)/cts.odb: $(STAMP_DIR)/cts.hash
 	$(call run_layout,cts)
 
@@ -34,7 +34,7 @@ $(RUN_DIR)/route.spef: $(RUN_DIR)/route.odb
 # ECO
 # The final database, DEF and netlist; with nothing to fix they are the
 # routed design as it stands.
-$(eval $(call content_stamp,eco,$(BACKEND_COMMON) flow/eco.tcl $(ECO_EDITS) $(RUN_DIR)/route.odb $(RUN_DIR)/route.spef,$(LAYOUT_SETTINGS) FILL_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_EDITS))
+$(eval $(call content_stamp,eco,$(BACKEND_COMMON) flow/eco.tcl $(ECO_EDITS) $(RUN_DIR)/route.odb $(RUN_DIR)/route.spef,$(LAYOUT_SETTINGS) FILL_CELLS SETUP_SLACK_MARGIN FINAL_HOLD_MARGIN ECO_EDITS))
 $(RUN_DIR)/final.odb: $(STAMP_DIR)/eco.hash
 	$(call run_layout,eco)
 
@@ -68,7 +68,7 @@ export VIEW_DIR VIEW_WORK
 $(RUN_DIR)/final.def: $(RUN_DIR)/final.odb
 	@test -s $@
 
-$(RUN_DIR)/scan_chains.txt: $(RUN_DIR)/stitch.odb
+$(RUN_DIR)/scan_chains.txt: $(RUN_DIR)/cts.odb
 	@test -s $@
 
 $(SETUP_DIR)/approved.txt: $(DONT_USE_FILE)

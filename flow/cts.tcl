@@ -7,6 +7,7 @@ restrict_cells 0
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # SCAN ENABLE TREE
 # The scan stage builds the tree.  Should the port still drive its loads
@@ -169,6 +170,186 @@ foreach {term siblings} $buffered {
     }
     puts "cts: [[$term getInst] getName] clocked through [$buffer getName] from [$best getName]"
 }
+
+# INPUT PORT REGISTERS
+# The registers of the input skid buffers take the streams' zero minimum
+# input delay, and behind their clock gates they are clocked after the
+# mean arrival.  They get a branch of their own: the clock gates and
+# flops whose clock loads are all such registers are grouped by place
+# under new leaf buffers, and each leaf buffer is fed from the net of the
+# tree that brings its registers nearest PORT_CLOCK_LEAD ahead of the mean
+# arrival at SS.  The port window allows 5% of the period either side.
+source flow/chains.tcl
+set port_registers [setting PORT_REGISTERS]
+proc is_port_register {inst pattern} {
+    return [expr {[string match SDF* [[$inst getMaster] getName]] && [regexp $pattern [$inst getName]]}]
+}
+
+set sinks {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} {
+            continue
+        }
+        set registers {}
+        foreach term [$gated getITerms] {
+            if {[$term isInputSignal]} {
+                lappend registers [$term getInst]
+            }
+        }
+        if {![llength $registers] || 0 in [lmap register $registers { is_port_register $register $port_registers }]} {
+            continue
+        }
+        set register [lindex $registers 0]
+    } elseif {[is_port_register $inst $port_registers]} {
+        set register $inst
+    } else {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf_driver [driver_of [$clock_pin getNet]]
+    if {$leaf_driver eq "" || ![is_clock_buffer [$leaf_driver getInst]]} {
+        continue
+    }
+    lappend sinks [list {*}[centre $inst] [list $clock_pin [$register findITerm CLK] [buffer_input [$leaf_driver getInst]]]]
+}
+
+set leaf_master [$db findMaster [setting PORT_CLOCK_BUFFER]]
+set emptied {}
+set port_leaves {}
+foreach group [split_by_place $sinks [setting PORT_CLOCK_FANOUT]] {
+    set name "port_clock_leaf_[llength $port_leaves]"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach item $group {
+        lassign [lindex $item 2] clock_pin register_pin feed_pin
+        lappend emptied [[$clock_pin getNet] getName]
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+    lassign [lindex $group 0 2] clock_pin register_pin feed_pin
+    [$buffer findITerm A] connect [$feed_pin getNet]
+    lappend port_leaves [list $buffer $register_pin]
+}
+foreach name [lsort -unique $emptied] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        drop_dead_drivers $block $net
+    }
+}
+detailed_placement
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [expr {[mean_clock_arrival clk_core ss] - [setting PORT_CLOCK_LEAD]}]
+
+# Each leaf buffer starts on the net above the leaf that its sinks had,
+# and may move one level higher.  Feeds higher still load the trunk with
+# long wires, which in a trial moved the mean arrival 30 ps later and put
+# the port registers outside the port window.
+foreach entry $port_leaves {
+    lassign $entry buffer register_pin
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set stage [expr {[rise_arrival $register_pin] - [rise_arrival [driver_of $feed]]}]
+    set candidates [list $feed]
+    set driver [driver_of $feed]
+    if {$driver ne "" && [is_clock_buffer [$driver getInst]]} {
+        lappend candidates [[buffer_input [$driver getInst]] getNet]
+    }
+    set best $feed
+    set best_gap Inf
+    foreach net $candidates {
+        set gap [expr {abs([rise_arrival [driver_of $net]] + $stage - $target)}]
+        if {$gap < $best_gap} {
+            set best $net
+            set best_gap $gap
+        }
+    }
+    if {$best ne $feed} {
+        $input disconnect
+        $input connect $best
+    }
+}
+estimate_parasitics -placement
+set arrivals [lmap entry $port_leaves { rise_arrival [lindex $entry 1] }]
+puts [format "cts: %d input port clock gates and flops under %d port clock leaves, arrivals %.1f to %.1f ps at SS against a mean of %.1f" \
+    [llength $sinks] [llength $port_leaves] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_clock_arrival clk_core ss]]
+
+# SCAN CHAINS ALONG THE TREE
+# Chains stitched by location before the tree pass from leaf to leaf, and
+# hold at FF then takes the early and late derates of both clock paths
+# below the point where they part.  Each clock's flops are taken again in
+# a depth-first walk of its tree, nearest load first, so that neighbours
+# in a chain share the lowest branch point, and the chains are stitched
+# anew.
+proc walk_tree {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads $term
+        }
+    }
+    while {[llength $loads]} {
+        lassign $::tree_cursor x y
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach term $loads {
+            lassign [centre [$term getInst]] load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set term [lindex $loads $best]
+        set loads [lreplace $loads $best $best]
+        set inst [$term getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match SDF* $master_name]} {
+            if {[[$term getMTerm] getName] eq "CLK"} {
+                lappend ::tree_order $inst
+                set ::tree_cursor [centre $inst]
+            }
+        } elseif {[is_buffer_master $master_name] || [string match ICG* $master_name]} {
+            set output [output_of $inst]
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                walk_tree [$output getNet]
+            }
+        }
+    }
+}
+
+set domains [scan_domains $block]
+set first_stages [first_stages $domains]
+set chains {}
+foreach clock {clk_core hclk} count [list [setting SCAN_CORE_CHAINS] 1] {
+    set port_name [get_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    set port [$block findBTerm $port_name]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set ::tree_cursor [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set ::tree_order {}
+    walk_tree [$port getNet]
+    set expected [llength [dict get $domains $port_name]]
+    if {[llength $::tree_order] != $expected || [llength [lsort -unique $::tree_order]] != $expected} {
+        error "cts: the $clock tree reaches [llength $::tree_order] scan flops, the domain has $expected"
+    }
+    lappend chains {*}[split_order $::tree_order $count]
+}
+set listing [stitch_chains $block $chains $first_stages [setting SCAN_CORE_CHAINS] [setting SCAN_MAX_FLOPS]]
+write_chain_list [file join [setting RUN_DIR] scan_chains.txt] $listing
+puts "cts: chains stitched along the tree, [lmap entry $listing { lindex $entry 2 }] flops"
 
 # PORT BUDGETS
 # The constraints are read again so that the port delays count from the

@@ -30,7 +30,7 @@ set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacita
 set edits [setting ECO_EDITS]
 puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps,\
     $limit_violations limit violations, [llength $edits] edit scripts"
-set needed [expr {$setup_slack < [setting SETUP_SLACK_MARGIN] || $hold_slack < 0 || $limit_violations \
+set needed [expr {$setup_slack < [setting SETUP_SLACK_MARGIN] || $hold_slack < [setting FINAL_HOLD_MARGIN] || $limit_violations \
     || [llength $edits]}]
 
 proc net_pins {net} {
@@ -64,8 +64,8 @@ if {$needed} {
     # EDITS AND REPAIR
     # The repair keeps the extracted parasitics of the nets it leaves as
     # they are; an estimate from the global routes would replace them all.
-    # On extracted wires only misses are repaired: a hold margin just under
-    # zero pads no endpoint that already meets hold.
+    # On extracted wires hold is repaired to FINAL_HOLD_MARGIN, which pads
+    # only the endpoints that meet hold by less.
     global_route -start_incremental
     foreach script $edits {
         puts "eco: edits from $script"
@@ -75,7 +75,7 @@ if {$needed} {
     restrict_cells 1
     repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
     restrict_cells 0
-    repair_timing -hold -hold_margin -0.01
+    repair_timing -hold -hold_margin [setting FINAL_HOLD_MARGIN]
 
     # PLACEMENT
     # Cells that kept their master and place are locked, so only new and

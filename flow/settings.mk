@@ -76,12 +76,22 @@ MIN_CLOCK_ROUTING_LAYER := M4
 CLOCK_WIRE_LAYER := M5
 # Repair margins in ps.  The worst paths are logic chains in the adders and
 # multipliers, which repair leaves at zero slack unless asked for more.  A
-# hold margin of 15 ps took 6,600 more buffers and 52% utilization.
+# hold margin of 15 ps took 6,600 more buffers and 52% utilization.  The
+# final stage repairs hold on its own extraction, which matched sign-off's
+# within 0.1 ps, so the earlier stages keep only a small hold margin.
 SETUP_SLACK_MARGIN := 25
-HOLD_SLACK_MARGIN := 10
+HOLD_SLACK_MARGIN := 3
+FINAL_HOLD_MARGIN := 1
 
 # CLOCK TREE
 MACRO_CLOCK_PINS := clk rclk wclk
+# Registers of the input skid buffers get a branch of their own, about
+# 35 ps ahead of the mean arrival at SS (21 ps at FF), inside the port
+# window of 55.6 ps.
+PORT_REGISTERS := ^u_stream_in\.u_(edge|active|fill)\.
+PORT_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
+PORT_CLOCK_FANOUT := 12
+PORT_CLOCK_LEAD := 35
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW := 40

@@ -4,14 +4,15 @@
 # by hand), repair buffers (rebuffer and split for setup, load_slew,
 # max_cap, max_length, fanout and wire for slew, load and length), logic
 # that setup repair rebuilt or cloned (remap, clone), the clock tree and
-# its macro and root buffers, hold buffers, the scan enable tree of the
-# stitch stage, and the inverters and ties of an ECO's netlist update.
+# its macro, root and port clock buffers, hold buffers, the scan enable
+# tree of the stitch stage, and the inverters and ties of an ECO's
+# netlist update.
 set origins {
     port         {^input_buffer_|^input\d+$|^output\d+$}
     setup_buffer {^rebuffer\d+$|^split\d+$}
     setup_logic  {^remap\d+$|^clone\d+$}
     electrical   {^load_slew\d+$|^max_cap\d+$|^max_length\d+$|^fanout\d+$|^wire\d+$}
-    clock        {^clkbuf_|^clkload\d+$|^macro_clock\d+$|^[A-Za-z0-9]+(_[A-Za-z0-9]+)*_root\d*$}
+    clock        {^clkbuf_|^clkload\d+$|^macro_clock\d+$|^port_clock_leaf_\d+$|^[A-Za-z0-9]+(_[A-Za-z0-9]+)*_root\d*$}
     hold         {^hold\d+$}
     scan_enable  {^scan_enable_buffer_\d+_\d+$}
     eco          {^eco\d+$}
