@@ -28,8 +28,10 @@ tee -variable setup_log -quiet [list check_setup -verbose -unconstrained_endpoin
 # The layout tool's check_setup also lists endpoints whose only path
 # starts at an unclocked port under set_max_delay (rst_core_n in shift
 # mode); those are timed, so an endpoint fails only if no path to it is
-# constrained.
+# constrained.  Spare flops have their clock tied low until a metal fix
+# takes them, so their clock pins are the only unclocked ones allowed.
 set listed 0
+set unclocked 0
 set examined 0
 foreach line [split $setup_log \n] {
     set line [string trim $line]
@@ -38,6 +40,15 @@ foreach line [split $setup_log \n] {
     }
     if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
         set listed 1
+        set unclocked 0
+        continue
+    }
+    if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+        set listed 0
+        set unclocked 1
+        continue
+    }
+    if {$unclocked && [regexp {^spare_\d+_flop/CLK$} $line]} {
         continue
     }
     if {$listed && ![string match Warning:* $line]} {

@@ -34,6 +34,9 @@ puts "place: $added input buffers added by hand"
 # TIMING-DRIVEN PLACEMENT
 # Goes on from the first placement, which the scan chains follow.
 global_placement -timing_driven -incremental -density [setting PLACE_DENSITY] -random_seed [setting PLACE_SEED]
+
+# SPARE CELLS
+source flow/spares.tcl
 estimate_parasitics -placement
 
 # REPAIR

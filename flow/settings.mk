@@ -79,6 +79,12 @@ CLOCK_WIRE_LAYER := M5
 # hold margin of 15 ps took 6,600 more buffers and 52% utilization.
 SETUP_SLACK_MARGIN := 25
 HOLD_SLACK_MARGIN := 10
+# Spare groups for metal-only fixes sit on a grid of this pitch in um over
+# the core.  A second grid offset by half a pitch doubles them inside each
+# dense region, given as boxes x0 y0 x1 y1 in um: the register slave,
+# control and status copy on the west, and the output and eviction path.
+SPARE_PITCH := 22
+SPARE_DENSE_REGIONS := 0 0 50 126.36 150 0 235 75
 
 # CLOCK TREE
 MACRO_CLOCK_PINS := clk rclk wclk
