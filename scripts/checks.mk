@@ -14,6 +14,7 @@ FLOORPLAN_DEF ?= $(PLACED_DEF)
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 RESET_X_NETLIST ?= $(SYNTH_NETLIST)
 COST_DEF ?= $(FINAL_DEF)
+SPARE_DEF ?= $(FINAL_DEF)
 COST_NETLIST ?= $(SYNTH_NETLIST)
 AUDIT_REPORT ?= $(CHECK_DIR)/cell_audit.txt
 COST_REPORT ?= $(CHECK_DIR)/cell_cost.txt
@@ -22,7 +23,7 @@ KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := rtl/macros/fakeram7_256x32.sv rtl/macros/fakeregfile_64x64.sv
 
 .PHONY: check-audit check-slvt check-utilization check-floorplan check-scan check-reset-x
-.PHONY: check-reset-x-rtl check-reset-x-netlist check-layout check-bad-inputs check-cell-cost
+.PHONY: check-reset-x-rtl check-reset-x-netlist check-layout check-bad-inputs check-cell-cost check-spares
 
 # APPROVED CELLS
 # The same list as the flow's setup, built afresh from the installed Liberty.
@@ -61,7 +62,12 @@ check-utilization:
 check-floorplan:
 	DEF=$(FLOORPLAN_DEF) $(CHECK_LAYOUT_RUN) scripts/floorplan_check.tcl
 
-check-layout: check-audit check-slvt check-utilization check-floorplan
+# SPARE CELLS
+# Complete spare groups within reach of every cell, and their share of the cells.
+check-spares:
+	DEF=$(SPARE_DEF) $(CHECK_LAYOUT_RUN) scripts/spare_check.tcl
+
+check-layout: check-audit check-slvt check-utilization check-floorplan check-spares
 
 # CELL COST
 # Every placed instance by origin against the synthesized netlist of the same run.
@@ -97,8 +103,8 @@ check-reset-x-netlist: $(CHECK_DIR)/cells/models.f
 
 # BAD INPUTS
 # Each check must fail on its bad input: a withdrawn cell, too much SLVT, a square die, a turned
-# macro, a cut scan chain, a ready flop without reset, a cell of unknown origin,
-# swapped south pins and a blocked supply layer in the abstract.
+# macro, a cut scan chain, a ready flop without reset, a cell of unknown origin, spare groups
+# out of reach or incomplete, swapped south pins and a blocked supply layer in the abstract.
 $(CHECK_DIR)/bad/turned_macro.def: $(FLOORPLAN_DEF)
 	@mkdir -p $(dir $@)
 	sed -E '0,/( fakeram7_256x32 .*\( -?[0-9]+ -?[0-9]+ \)) F?N( |;)/s//\1 S\2/' $< > $@
@@ -124,6 +130,8 @@ check-bad-inputs: $(CHECK_DIR)/bad/turned_macro.def $(CHECK_DIR)/bad/cut_chain.v
 	! $(MAKE) --no-print-directory check-cell-cost COST_DEF=tests/cases/cell_cost_unknown_origin.def \
 	  COST_NETLIST=tests/cases/cell_cost_unknown_origin.v COST_REPORT=$(CHECK_DIR)/bad/cell_cost.txt > $(CHECK_DIR)/bad/cell_cost.log 2>&1 \
 	  && grep "CELL COST FAIL" $(CHECK_DIR)/bad/cell_cost.log
+	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_groups_out_of_reach.def \
+	  > $(CHECK_DIR)/bad/spares.log 2>&1 && grep "SPARE CHECK FAIL: .*incomplete.*beyond 30 um" $(CHECK_DIR)/bad/spares.log
 	sed -E 's/^(    - fill_data\[)0(\] \+ NET )/\1@\2/; s/^(    - fill_data\[)1(\] \+ NET )/\10\2/; s/^(    - fill_data\[)@/\11/' \
 	  $(FINAL_DEF) > $(CHECK_DIR)/bad/swapped_pins.def
 	! $(MAKE) --no-print-directory check-pin-order PIN_ORDER_LAYOUT=$(CHECK_DIR)/bad/swapped_pins.def \

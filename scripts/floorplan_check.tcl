@@ -351,15 +351,28 @@ foreach index [lsort -integer [dict keys $inputs]] {
 }
 verdict "chain count" [expr {[dict size $inputs] == $core_chains + 1}] "[dict size $inputs] chains ([expr {$core_chains + 1}])"
 
-# Flops off the chains: only those with no scan twin (asynchronous clear) may stay off.
+# Flops off the chains: only those with no scan twin (asynchronous clear)
+# may stay off, and the spare flops must, since their clock is tied low.
 set loose {}
+set scanned_spares {}
+set spare_flops 0
 foreach inst $cells {
     set master [$inst getMaster]
-    if {[is_flop $master] && ![dict exists $chained $inst] && ![string match DFFASRHQN* [$master getName]]} {
+    if {![is_flop $master]} {
+        continue
+    }
+    if {[regexp {^spare_\d+_flop$} [$inst getName]]} {
+        incr spare_flops
+        if {[dict exists $chained $inst]} {
+            lappend scanned_spares [$inst getName]
+        }
+    } elseif {![dict exists $chained $inst] && ![string match DFFASRHQN* [$master getName]]} {
         lappend loose [$inst getName]
     }
 }
 verdict "unscanned flops" [expr {![llength $loose]}] "[llength $loose] flops with a scan twin are on no chain [lrange $loose 0 4]"
+verdict "spare flops" [expr {![llength $scanned_spares]}] \
+    "[llength $scanned_spares] of $spare_flops spare flops on a chain [lrange $scanned_spares 0 4]"
 
 # ROUTING LAYERS
 # Signals stay on M1 to M7: the router's range, the pins, and any signal wire already in the DEF.
