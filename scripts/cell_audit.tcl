@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] read_layout.tcl]
+source [file join [file dirname [info script]] .. flow spare_kinds.tcl]
 
 # APPROVED LIST
 if {![info exists ::env(APPROVED)] || ![file readable $::env(APPROVED)]} {
@@ -18,9 +19,21 @@ if {[dict size $approved] == 0} {
 }
 
 # MASTERS IN USE
+# Instances are also counted by class, with the spare groups apart.
 set counts {}
+set classes {"SRAM macros" 0 "fill, taps and end caps" 0 "spare cells" 0 "other standard cells" 0}
 foreach inst [$block getInsts] {
-    dict incr counts [[$inst getMaster] getName]
+    set master [$inst getMaster]
+    dict incr counts [$master getName]
+    if {[$master isBlock]} {
+        dict incr classes "SRAM macros"
+    } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
+        dict incr classes "fill, taps and end caps"
+    } elseif {[llength [spare_of [$inst getName]]]} {
+        dict incr classes "spare cells"
+    } else {
+        dict incr classes "other standard cells"
+    }
 }
 if {[dict size $counts] == 0} {
     error "$::env(DEF) has no instances"
@@ -57,6 +70,10 @@ foreach name [lsort [dict keys $counts]] {
 set report [list "Cell audit of $::env(DEF) against $::env(APPROVED)" ""]
 lappend report [format "%-32s %-20s %-5s %7s  %s" master class Vt count verdict]
 lappend report {*}$rows
+lappend report "" [format "%-32s %7s" class count]
+dict for {class number} $classes {
+    lappend report [format "%-32s %7d" $class $number]
+}
 lappend report "" "[dict size $counts] masters, [llength [$block getInsts]] instances, $withdrawn withdrawn masters, $exceptions exceptions"
 if {[info exists ::env(REPORT)]} {
     set channel [open $::env(REPORT) w]

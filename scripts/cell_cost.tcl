@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] read_layout.tcl]
 source [file join [file dirname [info script]] .. flow units.tcl]
+source [file join [file dirname [info script]] .. flow spare_kinds.tcl]
 
 proc required_file {variable what} {
     if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
@@ -97,6 +98,7 @@ set classes {
     hold         "hold buffers"
     scan_enable  "scan-enable buffer tree"
     eco          "brought in by an ECO's netlist update"
+    spare        "spare cells"
 }
 foreach {class label} $classes {
     set count($class) 0
@@ -106,6 +108,7 @@ foreach {class label} $classes {
 set physical {macro fill tap}
 
 set unknown {}
+set odd_spares {}
 set found_eco {}
 set resize_kinds {}
 set class_of {}
@@ -127,6 +130,13 @@ foreach inst [$block getInsts] {
         set class fill
     } elseif {$type eq "CORE_WELLTAP"} {
         set class tap
+    } elseif {[llength [set spare [spare_of $name]]]} {
+        lassign $spare group kind
+        if {$group eq "" || ![dict exists $spare_masters $kind]} {
+            lappend odd_spares "$name ($master_name)"
+            continue
+        }
+        set class spare
     } elseif {[dict exists $synthesized $name]} {
         dict set found $name 1
         set before [dict get $synthesized $name]
@@ -212,6 +222,9 @@ set failures {}
 if {[llength $unknown]} {
     lappend failures "[llength $unknown] instances of unknown origin, first [lindex $unknown 0]"
 }
+if {[llength $odd_spares]} {
+    lappend failures "[llength $odd_spares] spare cells of unknown kind, first [lindex $odd_spares 0]"
+}
 if {[llength $missing_registers]} {
     lappend failures "[llength $missing_registers] synthesized registers or macros missing, first [lindex $missing_registers 0]"
 }
@@ -268,7 +281,7 @@ foreach class {scan_flop resized} {
     lappend report [format "%-46s %+9d %+12.1f" [dict get $classes $class] 0 $growth($class)]
     set reached_area [expr {$reached_area + $growth($class)}]
 }
-foreach class {port setup_buffer setup_logic electrical tie clock hold scan_enable eco} {
+foreach class {port setup_buffer setup_logic electrical tie clock hold scan_enable eco spare} {
     lappend report [format "%-46s %+9d %+12.1f" [dict get $classes $class] $count($class) $area($class)]
     incr reached $count($class)
     set reached_area [expr {$reached_area + $area($class)}]
@@ -294,6 +307,9 @@ if {[llength $failures]} {
     set report [concat $report [list ""] [lmap failure $failures { string cat "FAIL " $failure }]]
     foreach line [lrange $unknown 0 19] {
         lappend report "  unknown: $line"
+    }
+    foreach line [lrange $odd_spares 0 19] {
+        lappend report "  spare of unknown kind: $line"
     }
     foreach line [lrange $missing_registers 0 19] {
         lappend report "  missing: $line"
