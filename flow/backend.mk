@@ -142,6 +142,24 @@ $(UNIT_PICTURE): $(UNIT_PICTURE_DEF) flow/unit_picture.tcl flow/units.tcl flow/u
 .PHONY: unit-picture
 unit-picture: $(UNIT_PICTURE)
 
+# SPARE PICTURE
+# The final layout with the spare groups marked and the reach of each,
+# drawn the same way as the unit picture.
+SPARE_PICTURE := runs/$(SYNTH_TOP)_spares.png
+SPARE_PICTURE_DEF ?= $(RUN_DIR)/final.def
+
+$(SPARE_PICTURE): $(SPARE_PICTURE_DEF) flow/spare_picture.tcl flow/spare_kinds.tcl flow/spare_picture.py
+	@mkdir -p $(UNIT_PICTURE_DIR)
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SPARE_PICTURE_DEF) PICTURE_BOXES=$(UNIT_PICTURE_DIR)/spare_boxes.tsv \
+	  openroad -no_init -no_splash -exit flow/spare_picture.tcl > $(UNIT_PICTURE_DIR)/spare_picture.log 2>&1 \
+	  || { tail -n 20 $(UNIT_PICTURE_DIR)/spare_picture.log; exit 1; }
+	@$(or $(PYTHON_EXE),python3) flow/spare_picture.py $(UNIT_PICTURE_DIR)/spare_boxes.tsv $@.partial.png
+	@mv $@.partial.png $@
+
+.PHONY: spare-picture
+spare-picture: $(SPARE_PICTURE)
+
 # WORST PATHS
 # The functional setup paths at SS, one an endpoint, on the final
 # database and the SPEF given (sign-off's own, when it has run).
