@@ -4,11 +4,12 @@ BUSBITCHARS "[]" ;
 DESIGN sgu ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 10000 ) ;
-COMPONENTS 5 ;
+COMPONENTS 6 ;
     - u_ctrl.busy_reg SDFHx1_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
     - u_ctrl._001_ INVx2_ASAP7_75t_R + PLACED ( 6480 1080 ) N ;
     - hold1 BUFx2_ASAP7_75t_R + PLACED ( 7560 1080 ) N ;
     - spare_inverter INVx1_ASAP7_75t_R + PLACED ( 8640 1080 ) N ;
+    - loose_buffer BUFx2_ASAP7_75t_R + PLACED ( 9720 1080 ) N ;
     - TAP_TAPCELL_ROW_0_1 TAPCELL_ASAP7_75t_L + PLACED ( 0 1080 ) N ;
 END COMPONENTS
 END DESIGN
