@@ -24,12 +24,13 @@ test:
 	$(MAKE) check-floorplan
 
 # SIGN-OFF
-# The layout to GDS with its ECO stage and hand-off views, then the whole
-# sign-off and the project's own checks on the same layout.
+# The layout to GDS with its ECO stage and hand-off views, and release
+# 1.0's final DEF, where the frozen check starts; then the whole sign-off
+# and the project's own checks on the same layout.
 signoff:
-	$(MAKE) gds views
+	$(MAKE) gds views release-1.0-def
 	signoff run signoff/sgu.toml -j $(THREADS)
-	$(MAKE) check-layout check-cell-cost check-views check-scan check-reset-x check-bad-inputs check-views-bad
+	$(MAKE) check-layout check-cell-cost check-drop check-views check-scan check-reset-x check-bad-inputs check-views-bad
 
 include tools/tools.mk
 -include model/model.mk
@@ -40,4 +41,4 @@ include tools/tools.mk
 -include flow/backend.mk
 -include scripts/checks.mk
 -include scripts/view_check.mk
--include flow/eco/eco.mk
+-include flow/releases.mk

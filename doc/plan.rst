@@ -323,8 +323,10 @@ Release 1.1 adds the read-only counter PSUM_STALLS at 0x030 (``interface.rst``) 
 ID's release code to 0x02. The level above places this layout 64 times from the 1.0 abstract, so
 the change is made as a functional ECO on the 1.0 routed database: every 1.0 cell keeps its
 master and place, the ports, pins, pin order, outline and clock tree stay, and only the new logic
-is placed and routed. The RTL and testbench changes are patches in ``eco/``, applied to a copy,
-so that the frozen sources still build release 1.0.
+is placed and routed. The RTL and testbench changes were patches in ``eco/``, applied to a copy,
+so that the frozen sources still built release 1.0. Release 1.2 applied both patches to ``rtl/``
+and ``tb/``. The ECO's patches, make targets and configuration stay at commit dfec6f7, and its
+stage scripts stay in ``flow/eco/`` for the next ECO.
 
 Logic that changes
 ~~~~~~~~~~~~~~~~~~
@@ -427,6 +429,367 @@ ECO run. They count cells and nets, not fill: at most 600 cells added (97 flops,
 and room for hold buffers), at most 200 removed, none moved or resized, and at most 2,000 nets
 routed again (about 850 changed by the netlist, the scan and clock links, the hold buffers' nets,
 and room for 1.0 nets that the router moves).
+
+Release 1.2 re-implementation
+-----------------------------
+
+Release 1.2 is a new layout of the 1.1 function for the die's next tape-out. It drops into the
+die in place of 1.1: the outline, ports, pin shapes, pin order and supply pins stay, and the RTL
+is 1.1's, unchanged. Three things change in the implementation. The layout gets spare cells, so
+that a later fix can be made in metal only. Hold repair costs less, where its cost comes from the
+implementation and not from the function. The static drop gets margin under its 2% limit.
+Release 1.2 is built by ``make signoff`` from its commit. Releases 1.0 and 1.1 stay buildable
+from commits d16fb1e and dfec6f7 (``flow/releases.mk``).
+
+Where 1.1 spends its hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured the layout of run ``release_1_1`` before planning. The cell cost check gives the hold
+buffers by the pin that they pad (``scripts/cell_cost.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - class
+     - buffers
+     - where
+   * - scan hops, flop QN to SI
+     - 4,641
+     - all units, most in the partial-sum crossbar and banks and the collector
+   * - scan enable, SE pins
+     - 666
+     - all units
+   * - flop D, input port registers
+     - 1,841
+     - the edge, active and fill skid buffers
+   * - flop D, other registers
+     - 1,154
+     - all units
+   * - SRAM write inputs
+     - 197
+     - ``wdata_in``, ``waddr_in``, ``wd_in``
+   * - other logic and clock gates
+     - 822
+     - 542 of them in control and registers
+   * - all
+     - 9,321
+     - 5.9% of the standard-cell area
+
+``scripts/scan_hops.tcl`` follows each scan hop back from SI to the QN that drives it and takes
+the two flops' clock arrivals at FF in the shift mode, on the layout's own extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - capture minus launch arrival
+     - hops
+     - to another leaf
+     - to another clock gate
+     - padded
+     - buffers
+   * - below -5 ps
+     - 192
+     - 192
+     - 190
+     - 105
+     - 105
+   * - -5 to 0 ps
+     - 9,730
+     - 5,487
+     - 5,402
+     - 1,890
+     - 2,084
+   * - 0 to 5 ps
+     - 9,426
+     - 5,588
+     - 5,500
+     - 2,571
+     - 2,888
+   * - 5 ps and above
+     - 189
+     - 189
+     - 186
+     - 180
+     - 284
+   * - all
+     - 19,537
+     - 11,456
+     - 11,278
+     - 4,746
+     - 5,361
+
+(The script counts every buffer and inverter on a hop, the 5,361 include the repair's buffers on
+long hops.) Skew is not the cause: 98% of the hops see less than 5 ps between the two clock
+arrivals. The cause is where the two clock paths part. Chains are stitched by location before the
+tree exists, so 59% of the hops go to a flop on another leaf, mostly behind another clock gate,
+and the branch point of the two clock paths is then high in the tree. Hold at FF takes 5% early
+derate on the launch path and 5% late derate on the capture path below that point, which on
+about 150 ps of unshared tree is up to 15 ps. Hops to another leaf carry 4,911 of the buffers,
+hops within a leaf 450.
+
+The input port registers have the streams' zero minimum input delay, counted from the mean clock
+arrival of all registers. The skid-buffer registers sit behind clock gates, whose delay puts them
+about 11 ps after the mean at FF. With 8 ps of uncertainty, the FF hold time, the late derate on
+their whole clock path and the flow's 10 ps hold margin, each D needed two or three buffers after
+its port buffer.
+
+The SE buffers pad the scan enable tree, which the layout times from its port with zero minimum
+input delay. Sign-off holds ``scan_en`` constant in both modes, so no sign-off check needs them.
+
+The flow's hold margin is 10 ps in the clock-tree and routing stages. The final stage repairs
+on its own extraction, and in 1.0 and 1.1 its worst hold slack matched sign-off's within 0.1 ps
+(+5.7 against +5.8 ps at FF). A trial in 1.0 raised the margin to 15 ps and took 6,600 more
+buffers, so the margin sets a large share of the count.
+
+Power and drop of 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Power on the workload at TT is 98.4 mW (estimate, typical-only SRAM views). The sign-off figure
+adds the specification's 35 mW for the ten SRAMs to the instance power of the layout. By group,
+from sign-off's instance table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - group
+     - instances
+     - power (mW)
+   * - SRAMs, specification's figure
+     - 10
+     - 35.0
+   * - SRAMs, Liberty
+     - 10
+     - 37.7
+   * - registers
+     - 19,556
+     - 11.1
+   * - clock network (tree buffers and clock gates)
+     - 3,071
+     - 9.0
+   * - combinational logic and repair buffers
+     - 40,524
+     - 5.0
+   * - hold buffers
+     - 9,321
+     - 0.5
+   * - scan enable tree
+     - 392
+     - 0.0
+
+Hold buffers draw 0.5 mW, so cutting them gains little power. The drop is set by the
+partial-sum register files, each of which draws 5 mW through its pins on the north edge. The worst
+points are g_psum_bank[4] on VSS (13.2 mV, 1.89%) and g_psum_bank[3] on VDD (12.8 mV, 1.83%).
+The standard cells around them sit at 9.7 mV (VSS) and 11.2 mV (VDD). The north-east corner is
+the farthest point of the die from a bump row, and the register files are the largest single
+loads there.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - change
+     - cause removed
+     - expected gain
+   * - scan chains ordered along the clock tree, after the tree is built
+     - hops whose clock paths part high in the tree
+     - scan-hop buffers from 4,641 to about 500
+   * - no hold repair on ``scan_en`` and ``test_mode`` in the layout
+     - repair of a timing that no sign-off mode has
+     - SE buffers from 666 to 0
+   * - input skid registers on a branch of their own, ahead of the mean arrival
+     - input registers about 11 ps after the mean arrival, behind clock gates
+     - D buffers at input registers from 1,841 to about 700
+   * - hold margin of 3 ps in the clock-tree and routing stages, instead of 10 ps
+     - margin over what the final stage needs
+     - fewer buffers in every class
+   * - spare-cell groups over the whole standard-cell area
+     - no metal-only fix possible
+     - about 1% of the cells, every cell within 30 um of a group
+   * - denser M9, wider M5 straps over the register files
+     - spreading in M9 and the register files' own straps
+     - drop from 1.89% to about 1.6% (VSS) and from 1.83% to about 1.6% (VDD)
+
+We expect about 3,000 hold buffers in all. A clock-tree stage trial of these changes on the 1.0
+placement inserted 2,134 (against 7,947 in 1.0's clock-tree stage), 56 of them on scan hops. Power should fall by about 0.4 mW with the hold
+buffers and rise by less than 0.05 mW with the spares' leakage, so 1.2 should stay at or under
+1.1's 98.4 mW. Setup is not expected to change: the changes touch hold paths, the clock arrival
+of the input registers and free space.
+
+Scan chains and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan stage still swaps every flop for a scan flop, and the first placement still stitches
+chains by location, since timing-driven placement needs the SI nets. Once the tree is built, and
+before any timing repair, the clock-tree stage stitches every chain again. It walks each clock's
+tree from its port, depth first, and at every net takes the load nearest to the last flop
+visited: a flop goes into the order, a buffer or clock gate is walked into. Consecutive flops then
+share the lowest possible branch point, and the order stays local because the tree is built by
+location. The ``clk_core`` order is cut into 16 chains of equal length (about 1,220 flops), the
+``hclk`` order makes chain 16, and no chain ends on a synchronizer's first stage. Chains stay in
+one domain and under 1,500 flops. Their heads and tails move away from the west edge, which costs
+up to about 250 um of wire on each of 34 port connections, at 10 ns of shift period. The chain
+list in the views is written from the final order, and the scan shift simulation runs through
+every chain.
+
+Port registers' clock
+~~~~~~~~~~~~~~~~~~~~~
+
+The input port registers are the registers of the edge, active and fill skid buffers, most of them
+behind clock gates. After the tree is built they get a branch of their own. The clock gates and
+flops whose clock loads are all input skid registers (207 on the 1.0 placement) are grouped by
+place, at most 12 a group, and each group hangs on a new leaf buffer (BUFx8, LVT) at its centre.
+The leaf buffer is fed from the net above the leaf that its sinks had, or from one level higher,
+whichever brings its registers nearer 35 ps ahead of the mean arrival at SS. The port window is the
+mean plus or minus 5% of the period (55.6 ps) at every corner, so the lead stays well inside it.
+Feeding the leaves from higher in the tree loads the trunk with long wires. A trial on the 1.0
+placement that let them go to the first level moved the mean arrival 30 ps later and put some
+port registers 160 ps ahead of it, far outside the window.
+
+The same trial with one level up gave arrivals 3 to 38 ps ahead of the mean at SS and took the
+hold buffers at input register D pins at the clock-tree stage from 1,770 to 734. The rest is
+the launch side: the input delay counts from a register near the mean, whose early derate at FF
+takes about 8 ps off the data arrival, so a register needs more than about 15 ps of lead at FF to
+need no buffer. More lead costs margin in the port window, so we keep 35 ps at SS. The output
+skid's registers keep their leaves, because an early clock there would add hold on the paths into
+them.
+
+Hold margin
+~~~~~~~~~~~
+
+The clock-tree and routing stages repair hold to 3 ps, and the final stage repairs the misses on
+its own extraction to 1 ps. Sign-off's hold slack then stays at or above 0 at SS, TT and FF,
+within the 0.1 ps that flow and sign-off differed by in 1.0 and 1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix must be able to invert, gate, select or compare a signal, add drive or delay,
+and add a state bit. The 1.1 ECO needed one new register, an AND of two signals and an
+incrementer stage. A group therefore holds, all LVT like the flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - cell
+     - per group
+     - use
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - gating, decode
+   * - INVx1, BUFx2
+     - 1 each
+     - polarity, drive, hold delay
+   * - AO22x1
+     - 1
+     - a two-input select or an AND-OR term
+   * - XOR2x1
+     - 1
+     - compare, parity, an incrementer bit
+   * - SDFHx1
+     - 1
+     - a state bit, with scan
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the low tie holds every input of the group, the high tie is for the fix
+
+Every input is tied to the group's TIELO, the flop's clock too, and every output is left open.
+A group covers about 3.5 um of a row. The groups stand on a grid of 22 um over the whole core,
+11 columns by 6 rows, so that any point lies within 22 um (Manhattan) of a grid node and a cell
+is within 30 um of a complete group after legalisation. A grid node that falls on an SRAM moves to
+the nearest free row. A second grid, offset by half a pitch, doubles the density over the two
+regions where fixes are most likely: the register slave, control and status copy on the west
+(x below 50 um), where the 1.1 ECO landed, and the output and eviction path in the south-east
+(x from 150 to 235 um, y below 75 um). This gives 88 groups and 792 cells, about 1.1% of the
+standard cells. The spares are created after the timing-driven global placement, are
+legalised with the rest and are kept from every repair (dont_touch on the gates and tie nets).
+The flop is left free, since a dont_touch flop stops the tree builder. The cell audit and the cell
+cost check count spares as a class of their own, and ``scripts/spare_check.tcl`` checks that
+every placed standard cell has a complete group with all its cells within 30 um.
+
+Grid
+~~~~
+
+We took the 1.1 database, rebuilt its grid in a separate session and ran sign-off's own
+static analysis on it, with every instance's power from the sign-off run. With the unchanged grid
+it gave 1.887% (VSS) and 1.833% (VDD), the sign-off figures. Setting one group of layers to
+nearly no resistance at a time shows where the drop at the worst register file comes from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - layers without resistance
+     - VSS at g_psum_bank[4] (mV)
+     - VDD at g_psum_bank[3] (mV)
+   * - none
+     - 13.21
+     - 12.83
+   * - M9
+     - 5.48
+     - 5.76
+   * - M9 and M8
+     - 3.11
+     - 3.33
+   * - M9 to M5
+     - 2.03
+     - 2.17
+
+About three quarters of the drop is spreading in M9 from bumps 43 um apart, each of which feeds
+one 2 um M9 strap, to the register files in the north-east corner. M9 runs north to south and
+sets the limit: a wider M8 changed nothing. About 2 mV is local to each register file, in its
+0.12 um M5 straps and their M4 vias. Two changes follow:
+
+- M9 gets three straps a rail in every 21.6 um instead of two (2 um at a 7.2 um pitch, 1.6 um
+  apart). The first strap of each rail still lies under every bump column, and M9 carries no
+  signals.
+- The register files' M5 straps take the kit's 0.216 um power width at the same 1.08 um pitch,
+  with two bar cuts to M4. The feature RAMs keep their 0.12 um straps.
+
+On the rebuilt 1.1 grid the two together gave 1.571% on VSS and 1.553% on VDD. They take about
+30 M5 tracks' length over the register files (0.6% of M5) and nothing on M6 or M7. M9 alone gave
+1.778% and 1.737%, and denser M5 straps on every macro took 3.8% of M5 for 1.64%.
+
+Targets of 1.2
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - figure
+     - goal
+     - checked by
+   * - abstract: ports, pins, pin order, outline
+     - unchanged from 1.0
+     - sign-off's frozen check, from the 1.0 final DEF
+   * - hold buffers, all
+     - at most 5,000
+     - cell cost check
+   * - hold buffers on scan hops
+     - at most 1,000
+     - cell cost check
+   * - spare cells
+     - every standard cell within 30 um of a complete group, 0.8% to 1.5% of the cells
+     - ``scripts/spare_check.tcl``
+   * - power at TT on the workload
+     - at most 98.4 mW
+     - sign-off goal ``power_mw``
+   * - static drop on each rail
+     - at most 1.8%
+     - sign-off goal ``ir_drop_pct`` and the drop check
+   * - every 1.1 target
+     - met as in 1.1
+     - sign-off and the project's checks
+
+The hold-buffer goals are the ones asked for, well above the expected 3,000. The drop goal keeps
+a tenth of the limit as margin, since the drop rests on estimated power.
 
 Verification
 ------------

@@ -567,5 +567,24 @@ foreach {class label} $classes {
     }
 }
 
+# HOLD GOALS
+# The release's bounds on hold buffers, in all and on scan hops (SI pins).
+set goal_failures {}
+set hold_total [llength [value_or $class_of hold {}]]
+set scan_hold [value_or $hold_pins "flop SI" 0]
+foreach {variable figure label} [list HOLD_BUFFERS_MAX $hold_total "hold buffers" SCAN_HOLD_BUFFERS_MAX $scan_hold "hold buffers on scan hops"] {
+    if {![info exists ::env($variable)] || ![string is integer -strict $::env($variable)]} {
+        error "no bound on $label given in $variable"
+    }
+    lappend report [format "%-50s %6d, at most %d" $label $figure $::env($variable)]
+    if {$figure > $::env($variable)} {
+        lappend goal_failures "$figure $label, over $::env($variable)"
+    }
+}
+
 write_report $report
+if {[llength $goal_failures]} {
+    puts "CELL COST FAIL: [join $goal_failures {; }]"
+    exit 1
+}
 puts "CELL COST PASS: $cell_count standard cells and $total_count instances, every one classed"

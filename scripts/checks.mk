@@ -23,7 +23,7 @@ KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := rtl/macros/fakeram7_256x32.sv rtl/macros/fakeregfile_64x64.sv
 
 .PHONY: check-audit check-slvt check-utilization check-floorplan check-scan check-reset-x
-.PHONY: check-reset-x-rtl check-reset-x-netlist check-layout check-bad-inputs check-cell-cost check-spares
+.PHONY: check-reset-x-rtl check-reset-x-netlist check-layout check-bad-inputs check-cell-cost check-spares check-drop
 
 # APPROVED CELLS
 # The same list as the flow's setup, built afresh from the installed Liberty.
@@ -70,11 +70,41 @@ check-spares:
 check-layout: check-audit check-slvt check-utilization check-floorplan check-spares
 
 # CELL COST
-# Every placed instance by origin against the synthesized netlist of the same run.
+# Every placed instance by origin against the synthesized netlist of the
+# same run, and the release's bounds on hold buffers.
+HOLD_BUFFERS_MAX ?= 5000
+SCAN_HOLD_BUFFERS_MAX ?= 1000
+
 check-cell-cost: $(CHECK_DIR)/cells/approved.txt
 	@mkdir -p $(CHECK_DIR)
 	DEF=$(COST_DEF) NETLIST=$(COST_NETLIST) WITHDRAWN=$(CHECK_DIR)/cells/withdrawn.tsv REPORT=$(COST_REPORT) \
+	  HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX) SCAN_HOLD_BUFFERS_MAX=$(SCAN_HOLD_BUFFERS_MAX) \
 	  $(CHECK_LAYOUT_RUN) scripts/cell_cost.tcl
+
+# STATIC DROP PER RAIL
+# Each rail's worst drop from the last whole sign-off run, against the
+# release's bound, which keeps a tenth of the specification's 2% limit.
+DROP_MAX_PCT ?= 1.8
+DROP_LOGS ?= $(BUILD)/signoff/$(SYNTH_TOP)/ir/VDD.log $(BUILD)/signoff/$(SYNTH_TOP)/ir/VSS.log
+
+check-drop:
+	tclsh scripts/drop_per_rail.tcl $(DROP_MAX_PCT) $(DROP_LOGS)
+
+# SCAN HOPS
+# Clock arrivals at both ends of every scan hop at FF in the shift mode,
+# on the layout's own extraction, and the buffers on each hop.  A
+# measurement, not a check.
+HOPS_DEF ?= $(FINAL_DEF)
+HOPS_SPEF ?= $(RUN_DIR)/final.spef
+HOPS_REPORT ?= $(CHECK_DIR)/scan_hops.txt
+
+.PHONY: scan-hops
+scan-hops:
+	@mkdir -p $(CHECK_DIR)
+	DEF=$(HOPS_DEF) SDC=$(SDC_SHIFT_FILE) SPEF=$(HOPS_SPEF) REPORT=$(HOPS_REPORT) \
+	  $(CHECK_LAYOUT_RUN) scripts/scan_hops.tcl > $(CHECK_DIR)/scan_hops.log 2>&1 \
+	  || { tail -n 5 $(CHECK_DIR)/scan_hops.log; exit 1; }
+	@cat $(HOPS_REPORT)
 
 # SCAN SHIFT SIMULATION
 check-scan: $(CHECK_DIR)/cells/models.f
@@ -132,10 +162,16 @@ check-bad-inputs: $(CHECK_DIR)/bad/turned_macro.def $(CHECK_DIR)/bad/cut_chain.v
 	  && grep "CELL COST FAIL" $(CHECK_DIR)/bad/cell_cost.log
 	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_groups_out_of_reach.def \
 	  > $(CHECK_DIR)/bad/spares.log 2>&1 && grep "SPARE CHECK FAIL: .*incomplete.*beyond 30 um" $(CHECK_DIR)/bad/spares.log
+	! $(MAKE) --no-print-directory check-cell-cost COST_DEF=tests/cases/cell_cost_hold_over.def \
+	  COST_NETLIST=tests/cases/cell_cost_unknown_origin.v COST_REPORT=$(CHECK_DIR)/bad/cell_cost_hold.txt \
+	  HOLD_BUFFERS_MAX=1 SCAN_HOLD_BUFFERS_MAX=0 > $(CHECK_DIR)/bad/cell_cost_hold.log 2>&1 \
+	  && grep "CELL COST FAIL: 2 hold buffers, over 1; 1 hold buffers on scan hops, over 0" $(CHECK_DIR)/bad/cell_cost_hold.log
 	sed -E 's/^(    - fill_data\[)0(\] \+ NET )/\1@\2/; s/^(    - fill_data\[)1(\] \+ NET )/\10\2/; s/^(    - fill_data\[)@/\11/' \
 	  $(FINAL_DEF) > $(CHECK_DIR)/bad/swapped_pins.def
 	! $(MAKE) --no-print-directory check-pin-order PIN_ORDER_LAYOUT=$(CHECK_DIR)/bad/swapped_pins.def \
 	  > $(CHECK_DIR)/bad/pin_order.log 2>&1 && grep "PIN ORDER FAIL" $(CHECK_DIR)/bad/pin_order.log
 	! $(MAKE) --no-print-directory check-abstract ABSTRACT_LEF=tests/cases/abstract_blocked_supply.lef \
 	  > $(CHECK_DIR)/bad/abstract.log 2>&1 && grep "ABSTRACT FAIL" $(CHECK_DIR)/bad/abstract.log
+	! $(MAKE) --no-print-directory check-drop DROP_LOGS=tests/cases/ir_rail_over_limit.txt > $(CHECK_DIR)/bad/drop.log 2>&1 \
+	  && grep "DROP FAIL: VSS drops 1.89%" $(CHECK_DIR)/bad/drop.log
 	@echo "every check failed on its bad input"

@@ -9,6 +9,25 @@ synth = "build/flow/$run/synth/netlist.v"
 def = "build/flow/$run/final.def"
 gds = "build/flow/$run/sgu.gds"
 
+# FROZEN ABSTRACT
+# Release 1.2 replaces 1.1 in the die, which places it from the 1.0
+# abstract: the 1.0 final DEF, rebuilt from commit d16fb1e by make
+# release-1.0-def, is where the comparison starts.
+[frozen]
+start = "build/releases/1.0/build/flow/f5p5/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# GOALS OF RELEASE 1.2
+# No more power than release 1.1 (98.4 mW, estimate), and a tenth of the
+# drop limit kept as margin on estimated power.
+[[goal]]
+figure = "power_mw"
+max = 98.4
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.8
+
 # MODES
 [[mode]]
 name = "func"
