@@ -30,7 +30,7 @@ test:
 signoff:
 	$(MAKE) gds views release-1.0-def
 	signoff run signoff/sgu.toml -j $(THREADS)
-	$(MAKE) check-layout check-cell-cost check-drop check-views check-scan check-reset-x check-bad-inputs check-views-bad
+	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x check-bad-inputs check-views-bad
 
 include tools/tools.mk
 -include model/model.mk

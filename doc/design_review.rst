@@ -132,7 +132,7 @@ Release 1.1 review
 The release 1.1 change (PSUM_STALLS and the release code in the ID) was reviewed before its RTL
 patch, by reading only the requirements, ``interface.rst`` and the ECO plan (``plan.rst``,
 Release 1.1 ECO), with no part in the change. Bench runs here are those of the patched bench
-(``eco/tb.patch``).
+(``eco/tb.patch`` at commit dfec6f7, the bench in ``tb/`` since release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +228,100 @@ Release 1.1 ECO), with no part in the change. Bench runs here are those of the p
      - Reworded: one definition in edge terms, and the constraint is the clock-to-clock
        ``set_max_delay``, which names no bit.
      - crossings and exceptions in the ECO sign-off
+
+Release 1.2 review
+------------------
+
+The release 1.2 plan (``plan.rst``, Release 1.2 re-implementation) was reviewed before the first
+1.2 layout, by reading only the requirements, ``interface.rst`` and that section, with no part in
+the plan. The plan was fixed as below before any 1.2 layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - RR-1
+     - The grid change added a third M9 strap per rail. The M8 and M9 straps are the block's
+       supply pins, so every one of the 64 placements would see new supply pin shapes, and the
+       frozen check from the 1.0 DEF does not list supply pins.
+     - high
+     - The M9 change is dropped; only the register files' M5 straps widen (1.678% and 1.633% on
+       the rebuilt 1.1 grid, under the 1.8% goal). The 1.2 LEF, supply pins and obstructions
+       included, is compared with 1.1's.
+     - ``make port-diff`` (LEF and routed pin order against 1.1), sign-off ``frozen``, ``ir``
+   * - RR-2
+     - The die sees the block's port timing, which the block's sign-off counts from its own
+       mean arrival: a shift of the mean, earlier ready outputs from the early skid branch, the
+       scan ports' new wires and scan_en without hold repair all change what the die sees.
+     - high
+     - The ready registers keep their leaves; only data and valid registers take the early
+       branch. The 1.2 timing model is compared with 1.1's at SS and FF, arc by arc, and every
+       change worse than 1.1 is explained in ``integration.rst``, which also states that
+       ``scan_en`` and ``test_mode`` change only with the clocks stopped and that the chain
+       list is new.
+     - ``make port-diff``, ``integration.rst`` port table
+   * - RR-3
+     - The plan said setup would not change, but the input skid registers and their clock gates
+       are clocked about 45 ps earlier than in 1.1, which shortens the port budgets (631 and
+       466 ps) and the clock-gate enable paths from the pop logic.
+     - medium
+     - The plan states the loss; sign-off times these paths at SS; the record gives their worst
+       slack before and after.
+     - sign-off ``slack`` (setup at SS, both modes), ``runs/recovery_1_2.rst``
+   * - RR-4
+     - The power figure holds the SRAMs twice (Liberty power plus the specification's 35 mW),
+       so its 98.4 mW says little about the standard cells.
+     - medium
+     - The figure is sign-off's own and is compared like with like: the goal bounds the same
+       figure as 1.1's, so a rise in the standard cells' power fails it. The plan and the record
+       state its parts and give the standard cells' power by group.
+     - goal ``power_mw``, ``make power-groups``
+   * - RR-5
+     - The drop analysis loads each register file with 5 mW, not the specification's 4 mW, so
+       its figures are not the required ones.
+     - medium
+     - Sign-off's drop run loads each SRAM with its Liberty power plus the specification's
+       figure (9.0 and 5.55 mW), more than the specification asks, so its figures are
+       pessimistic. The plan states this. No change: the loads are sign-off's.
+     - goal ``ir_drop_pct``, ``make check-drop``
+   * - RR-6
+     - A 1 ps final hold target rests on one worst-slack match (+5.7 against +5.8 ps) from
+       layouts repaired to 10 ps, when about 1,300 endpoints lie in each ps of slack.
+     - medium
+     - The final stage repairs to 2 ps. The record compares the flow's and sign-off's hold
+       slack at FF endpoint by endpoint, and the margin is raised if any differs by more.
+     - sign-off ``slack`` (hold at SS, TT, FF, both modes), ``runs/recovery_1_2.rst``
+   * - RR-7
+     - The spare pool was said to serve fixes like the 1.1 ECO, but PSUM_STALLS needed 64 flops
+       and an incrementer, and the west region holds 22 groups.
+     - medium
+     - The plan states what the pool serves (a few gates and state bits in one place), that a
+       change of 1.1's size needs new base layers, and how a spare flop gets a reset and scan.
+     - ``make check-spares``
+   * - RR-8
+     - CI checks the chains of the placement, which the clock-tree stage stitches again, so the
+       final chains were checked only by the scan shift simulation.
+     - low
+     - ``make signoff`` runs the floorplan check's chain rules (domain, length, first-stage
+       end, every flop on a chain) on the routed layout as well. The plan states how a cut avoids
+       a first stage.
+     - ``make check-floorplan-final``, ``make check-scan``, sign-off ``crossings``
+   * - RR-9
+     - The grid rationale said three quarters of the drop was in M9; the table gives 58% (VSS)
+       and 55% (VDD) for M9, and three quarters for M9 with M8.
+     - low
+     - Text corrected; the grid change is chosen from the runs of each change.
+     - the drop runs on the rebuilt 1.1 grid, ``plan.rst``
+   * - RR-10
+     - The 30 um coverage rests on 4.5 um of slack beyond the 22 um grid, which a node moved off
+       an SRAM or a corner node can use up.
+     - low
+     - The check, not the grid, is the guarantee: ``spare_check.tcl`` measures every placed
+       cell against the far corner of each complete group.
+     - ``make check-spares``
+

@@ -547,8 +547,11 @@ Power and drop of 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
 Power on the workload at TT is 98.4 mW (estimate, typical-only SRAM views). The sign-off figure
-adds the specification's 35 mW for the ten SRAMs to the instance power of the layout. By group,
-from sign-off's instance table:
+is the instance power of the layout, SRAMs included at their Liberty power, plus the
+specification's 35 mW for the ten SRAMs. The static drop run adds the same figures per SRAM, so
+it loads each register file with 9.0 mW and each feature RAM with 5.55 mW, more than the
+specification's 4 and 3 mW, and is pessimistic by that much. By group, from sign-off's instance
+table (``make power-groups``):
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +582,9 @@ from sign-off's instance table:
      - 392
      - 0.0
 
-Hold buffers draw 0.5 mW, so cutting them gains little power. The drop is set by the
+The standard cells draw 25.6 mW of it. Hold buffers draw 0.5 mW, so cutting them gains little
+power. The power goal bounds the same figure as 1.1's, so any rise in the standard cells' power
+fails it. The drop is set by the
 partial-sum register files, each of which draws 5 mW through its pins on the north edge. The worst
 points are g_psum_bank[4] on VSS (13.2 mV, 1.89%) and g_psum_bank[3] on VDD (12.8 mV, 1.83%).
 The standard cells around them sit at 9.7 mV (VSS) and 11.2 mV (VDD). The north-east corner is
@@ -602,24 +607,32 @@ Changes
    * - no hold repair on ``scan_en`` and ``test_mode`` in the layout
      - repair of a timing that no sign-off mode has
      - SE buffers from 666 to 0
-   * - input skid registers on a branch of their own, ahead of the mean arrival
+   * - input skid data and valid registers on a branch of their own, ahead of the mean arrival
      - input registers about 11 ps after the mean arrival, behind clock gates
      - D buffers at input registers from 1,841 to about 700
-   * - hold margin of 3 ps in the clock-tree and routing stages, instead of 10 ps
+   * - hold margin of 3 ps in the clock-tree and routing stages, instead of 10 ps, and 2 ps in the
+       final stage
      - margin over what the final stage needs
      - fewer buffers in every class
    * - spare-cell groups over the whole standard-cell area
      - no metal-only fix possible
      - about 1% of the cells, every cell within 30 um of a group
-   * - denser M9, wider M5 straps over the register files
-     - spreading in M9 and the register files' own straps
-     - drop from 1.89% to about 1.6% (VSS) and from 1.83% to about 1.6% (VDD)
+   * - wider M5 straps over the register files
+     - the register files' own straps and vias
+     - drop from 1.89% to about 1.68% (VSS) and from 1.83% to about 1.63% (VDD)
 
 We expect about 3,000 hold buffers in all. A clock-tree stage trial of these changes on the 1.0
 placement inserted 2,134 (against 7,947 in 1.0's clock-tree stage), 56 of them on scan hops. Power should fall by about 0.4 mW with the hold
-buffers and rise by less than 0.05 mW with the spares' leakage, so 1.2 should stay at or under
-1.1's 98.4 mW. Setup is not expected to change: the changes touch hold paths, the clock arrival
-of the input registers and free space.
+buffers and rise by less than 0.05 mW with the spares' leakage and the port clock leaves, so 1.2
+should stay at or under 1.1's 98.4 mW.
+
+Setup changes on the paths into the input skid registers and their clock gates, which are now
+clocked about 35 ps ahead of the mean at SS instead of after it. Their port budgets are 631 ps
+(edge and active) and 466 ps (fill) less that lead and the registers' own lateness in 1.1, about
+45 ps in all, for paths that are a port buffer and a wire. The clock gates' enables come from the
+valid pins and from the pop logic behind the skid buffers. Sign-off times all of them at SS, and
+the record gives their worst slack before and after. Paths out of the skid registers lose the same
+lead in hold and gain it in setup.
 
 Scan chains and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -631,18 +644,23 @@ tree from its port, depth first, and at every net takes the load nearest to the 
 visited: a flop goes into the order, a buffer or clock gate is walked into. Consecutive flops then
 share the lowest possible branch point, and the order stays local because the tree is built by
 location. The ``clk_core`` order is cut into 16 chains of equal length (about 1,220 flops), the
-``hclk`` order makes chain 16, and no chain ends on a synchronizer's first stage. Chains stay in
-one domain and under 1,500 flops. Their heads and tails move away from the west edge, which costs
-up to about 250 um of wire on each of 34 port connections, at 10 ns of shift period. The chain
-list in the views is written from the final order, and the scan shift simulation runs through
-every chain.
+``hclk`` order makes chain 16. Where a cut would end a chain on a synchronizer's first stage, the
+last flop of the chain that is not a first stage moves to its end. Chains stay in one domain and
+under 1,500 flops, and ``make signoff`` runs the chain rules of the floorplan check on the routed
+layout as well as on the placed one, since CI sees only the chains of the placement. Their heads and tails move away from the west edge, which costs
+up to about 250 um of wire on each of 34 port connections, at 10 ns of shift period. Every chain's
+contents change, so the chain list in the views, written from the final order, replaces 1.1's and
+the die's scan patterns must be generated again. The scan shift simulation runs through every
+chain.
 
 Port registers' clock
 ~~~~~~~~~~~~~~~~~~~~~
 
-The input port registers are the registers of the edge, active and fill skid buffers, most of them
-behind clock gates. After the tree is built they get a branch of their own. The clock gates and
-flops whose clock loads are all input skid registers (207 on the 1.0 placement) are grouped by
+The input port registers are the data and valid registers of the edge, active and fill skid
+buffers, most of them behind clock gates. After the tree is built they get a branch of their own.
+The ready registers drive the ready outputs and keep their leaves, so the ready outputs' timing
+stays as in 1.1. The clock gates and flops whose clock loads are all input skid data and valid
+registers (207 on the 1.0 placement, ready registers included) are grouped by
 place, at most 12 a group, and each group hangs on a new leaf buffer (BUFx8, LVT) at its centre.
 The leaf buffer is fed from the net above the leaf that its sinks had, or from one level higher,
 whichever brings its registers nearer 35 ps ahead of the mean arrival at SS. The port window is the
@@ -662,9 +680,12 @@ them.
 Hold margin
 ~~~~~~~~~~~
 
-The clock-tree and routing stages repair hold to 3 ps, and the final stage repairs the misses on
-its own extraction to 1 ps. Sign-off's hold slack then stays at or above 0 at SS, TT and FF,
-within the 0.1 ps that flow and sign-off differed by in 1.0 and 1.1.
+The clock-tree and routing stages repair hold to 3 ps, and the final stage repairs on its own
+extraction to 2 ps. The flow and sign-off differed by 0.1 ps in worst hold slack in 1.0 and 1.1,
+but with a 10 ps margin few endpoints sat near the worst. With a 2 ps target many more do, so the
+record compares the flow's and sign-off's hold slack at FF endpoint by endpoint, and the final
+margin is raised if any endpoint differs by more than 2 ps. The 2 ps also leave a little room
+for a metal-only fix that adds a load to a leaf net.
 
 Spare cells
 ~~~~~~~~~~~
@@ -711,7 +732,16 @@ standard cells. The spares are created after the timing-driven global placement,
 legalised with the rest and are kept from every repair (dont_touch on the gates and tie nets).
 The flop is left free, since a dont_touch flop stops the tree builder. The cell audit and the cell
 cost check count spares as a class of their own, and ``scripts/spare_check.tcl`` checks that
-every placed standard cell has a complete group with all its cells within 30 um.
+every placed standard cell has a complete group with all its cells within 30 um. The grid alone
+does not guarantee that near the corners and beside the SRAMs, so the check, not the grid, is
+the guarantee.
+
+The pool serves fixes of a few gates and state bits in one place: a polarity or gating error, a
+missed term in a select, a hold or drive problem, a status bit or two. The west region holds 22
+groups, so 22 flops. A change the size of 1.1's PSUM_STALLS (64 flops, an incrementer and its
+clear) needs new base layers, as 1.1 had. A spare flop has no reset pin, so a reset needs a NOR
+or AO22 of the group in front of D, and its SI and SE are tied low, so a bit added this way is
+outside scan unless a chain is rewired and the chain list issued again.
 
 Grid
 ~~~~
@@ -741,20 +771,18 @@ nearly no resistance at a time shows where the drop at the worst register file c
      - 2.03
      - 2.17
 
-About three quarters of the drop is spreading in M9 from bumps 43 um apart, each of which feeds
-one 2 um M9 strap, to the register files in the north-east corner. M9 runs north to south and
-sets the limit: a wider M8 changed nothing. About 2 mV is local to each register file, in its
-0.12 um M5 straps and their M4 vias. Two changes follow:
+M9 alone carries 58% of the drop on VSS and 55% on VDD, and M9 with M8 about three quarters:
+current spreads from bumps 43 um apart, each of which feeds one 2 um M9 strap, to the register
+files in the north-east corner. About 2 mV is local to each register file, in its 0.12 um M5
+straps and their M4 vias. The M8 and M9 straps are the block's supply pins in the abstract, which
+1.2 must keep, so the change stays below them:
 
-- M9 gets three straps a rail in every 21.6 um instead of two (2 um at a 7.2 um pitch, 1.6 um
-  apart). The first strap of each rail still lies under every bump column, and M9 carries no
-  signals.
 - The register files' M5 straps take the kit's 0.216 um power width at the same 1.08 um pitch,
   with two bar cuts to M4. The feature RAMs keep their 0.12 um straps.
 
-On the rebuilt 1.1 grid the two together gave 1.571% on VSS and 1.553% on VDD. They take about
-30 M5 tracks' length over the register files (0.6% of M5) and nothing on M6 or M7. M9 alone gave
-1.778% and 1.737%, and denser M5 straps on every macro took 3.8% of M5 for 1.64%.
+On the rebuilt 1.1 grid this gave 1.678% on VSS and 1.633% on VDD, for about 30 M5 tracks' length
+over the register files (0.6% of M5) and nothing on M6 or M7. A third M9 strap per rail in every
+21.6 um, with the wider M5 straps, took VSS to 1.571%, but it changes the supply pins.
 
 Targets of 1.2
 ~~~~~~~~~~~~~~
@@ -769,6 +797,10 @@ Targets of 1.2
    * - abstract: ports, pins, pin order, outline
      - unchanged from 1.0
      - sign-off's frozen check, from the 1.0 final DEF
+   * - abstract and timing model against 1.1
+     - LEF (supply pins and obstructions included) and routed pin order unchanged; port timing
+       differences listed and explained
+     - ``make port-diff``, ``integration.rst``
    * - hold buffers, all
      - at most 5,000
      - cell cost check

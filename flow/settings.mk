@@ -81,7 +81,7 @@ CLOCK_WIRE_LAYER := M5
 # within 0.1 ps, so the earlier stages keep only a small hold margin.
 SETUP_SLACK_MARGIN := 25
 HOLD_SLACK_MARGIN := 3
-FINAL_HOLD_MARGIN := 1
+FINAL_HOLD_MARGIN := 2
 # Spare groups for metal-only fixes sit on a grid of this pitch in um over
 # the core.  A second grid offset by half a pitch doubles them inside each
 # dense region, given as boxes x0 y0 x1 y1 in um: the register slave,
@@ -91,10 +91,11 @@ SPARE_DENSE_REGIONS := 0 0 50 126.36 150 0 235 75
 
 # CLOCK TREE
 MACRO_CLOCK_PINS := clk rclk wclk
-# Registers of the input skid buffers get a branch of their own, about
-# 35 ps ahead of the mean arrival at SS (21 ps at FF), inside the port
-# window of 55.6 ps.
-PORT_REGISTERS := ^u_stream_in\.u_(edge|active|fill)\.
+# The data and valid registers of the input skid buffers get a branch of
+# their own, about 35 ps ahead of the mean arrival at SS (21 ps at FF),
+# inside the port window of 55.6 ps.  The ready registers, which drive
+# output ports, keep their leaves.
+PORT_REGISTERS := ^u_stream_in\.u_(edge|active|fill)\.(head|spare)_
 PORT_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 PORT_CLOCK_FANOUT := 12
 PORT_CLOCK_LEAD := 35

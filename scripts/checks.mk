@@ -22,7 +22,7 @@ COST_REPORT ?= $(CHECK_DIR)/cell_cost.txt
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := rtl/macros/fakeram7_256x32.sv rtl/macros/fakeregfile_64x64.sv
 
-.PHONY: check-audit check-slvt check-utilization check-floorplan check-scan check-reset-x
+.PHONY: check-audit check-slvt check-utilization check-floorplan check-floorplan-final check-scan check-reset-x
 .PHONY: check-reset-x-rtl check-reset-x-netlist check-layout check-bad-inputs check-cell-cost check-spares check-drop
 
 # APPROVED CELLS
@@ -59,8 +59,15 @@ check-utilization:
 	DEF=$(UTILIZATION_DEF) $(CHECK_LAYOUT_RUN) scripts/utilization.tcl
 
 # FLOORPLAN AND SCAN OF THE PLACED DESIGN
+FLOORPLAN_UTILIZATION ?= 40 50
+
 check-floorplan:
-	DEF=$(FLOORPLAN_DEF) $(CHECK_LAYOUT_RUN) scripts/floorplan_check.tcl
+	DEF=$(FLOORPLAN_DEF) FLOORPLAN_UTILIZATION="$(FLOORPLAN_UTILIZATION)" $(CHECK_LAYOUT_RUN) scripts/floorplan_check.tcl
+
+# The same rules on the routed layout, whose chains the clock-tree stage
+# stitched again, with the routed utilization bounds.
+check-floorplan-final:
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FINAL_DEF) FLOORPLAN_UTILIZATION="49 51"
 
 # SPARE CELLS
 # Complete spare groups within reach of every cell, and their share of the cells.
@@ -105,6 +112,14 @@ scan-hops:
 	  $(CHECK_LAYOUT_RUN) scripts/scan_hops.tcl > $(CHECK_DIR)/scan_hops.log 2>&1 \
 	  || { tail -n 5 $(CHECK_DIR)/scan_hops.log; exit 1; }
 	@cat $(HOPS_REPORT)
+
+# POWER BY GROUP
+# The instance power of the last whole sign-off run, summed by group.
+POWER_TABLE ?= $(BUILD)/signoff/$(SYNTH_TOP)/power/instances.tsv
+
+.PHONY: power-groups
+power-groups:
+	python3 scripts/power_groups.py $(POWER_TABLE)
 
 # SCAN SHIFT SIMULATION
 check-scan: $(CHECK_DIR)/cells/models.f

@@ -33,7 +33,9 @@ foreach inst [$block getInsts] {
 
 # UTILIZATION
 # The placed design sits between 40% and the routed target of 50%, so that the clock tree, hold
-# buffers and repair, which add up to ten points, end near 50%.
+# buffers and repair, which add up to ten points, end near 50%.  On a routed layout the bounds
+# are the routed ones, given in FLOORPLAN_UTILIZATION.
+lassign [setting FLOORPLAN_UTILIZATION] lowest highest
 set used 0.0
 foreach inst [concat $cells $macros] {
     set master [$inst getMaster]
@@ -42,8 +44,8 @@ foreach inst [concat $cells $macros] {
     }
 }
 set utilization [expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
-verdict utilization [expr {$utilization >= 40.0 && $utilization <= 50.0}] \
-    [format "%.1f%% of the core (40 to 50%%)" $utilization]
+verdict utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
+    [format "%.1f%% of the core (%s to %s%%)" $utilization $lowest $highest]
 
 # MACROS
 foreach inst $macros {
