@@ -172,13 +172,15 @@ foreach {term siblings} $buffered {
 }
 
 # INPUT PORT REGISTERS
-# The registers of the input skid buffers take the streams' zero minimum
-# input delay, and behind their clock gates they are clocked after the
-# mean arrival.  They get a branch of their own: the clock gates and
-# flops whose clock loads are all such registers are grouped by place
-# under new leaf buffers, and each leaf buffer is fed from the net of the
-# tree that brings its registers nearest PORT_CLOCK_LEAD ahead of the mean
-# arrival at SS.  The port window allows 5% of the period either side.
+# The data and valid registers of the input skid buffers take the
+# streams' zero minimum input delay, and behind their clock gates they are
+# clocked after the mean arrival.  They get a branch of their own: the
+# clock gates and flops whose clock loads are all such registers are
+# grouped by place under new leaf buffers, and each leaf buffer is fed
+# from the net of the tree that brings its registers nearest
+# PORT_CLOCK_LEAD ahead of the mean arrival at SS.  The port window allows
+# 5% of the period either side.  A second buffer in front of each leaf,
+# to land nearer the lead, spread the arrivals over 50 ps in a trial.
 source flow/chains.tcl
 set port_registers [setting PORT_REGISTERS]
 proc is_port_register {inst pattern} {
@@ -220,9 +222,8 @@ set leaf_master [$db findMaster [setting PORT_CLOCK_BUFFER]]
 set emptied {}
 set port_leaves {}
 foreach group [split_by_place $sinks [setting PORT_CLOCK_FANOUT]] {
-    set name "port_clock_leaf_[llength $port_leaves]"
-    set buffer [odb::dbInst_create $block $leaf_master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $leaf_master "port_clock_leaf_[llength $port_leaves]"]
+    set net [odb::dbNet_create $block "port_clock_[llength $port_leaves]"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
@@ -363,13 +364,13 @@ report_clock_latency -corner ss > [report_path cts.latency]
 report_clock_latency -corner ff >> [report_path cts.latency]
 
 # TIMING REPAIR
-# Setup is judged at SS and hold at FF, both corners loaded.  Hold repair
-# has no SLVT, whose buffers only delay less.
+# Setup is judged at SS.  Hold waits for the routing stage: repaired here
+# on the placement's wire estimates, it padded paths that the routed wires
+# then made long enough, and a trial took 4,148 buffers against 2,953.
 restrict_cells 1
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
 restrict_cells 0
-repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

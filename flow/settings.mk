@@ -92,9 +92,10 @@ SPARE_DENSE_REGIONS := 0 0 50 126.36 150 0 235 75
 # CLOCK TREE
 MACRO_CLOCK_PINS := clk rclk wclk
 # The data and valid registers of the input skid buffers get a branch of
-# their own, about 35 ps ahead of the mean arrival at SS (21 ps at FF),
-# inside the port window of 55.6 ps.  The ready registers, which drive
-# output ports, keep their leaves.
+# their own, about 35 ps ahead of the mean arrival at SS, inside the port
+# window of 55.6 ps.  Less lead leaves hold buffers at their D inputs,
+# more puts them on the paths out of the skid buffers.
+# The ready registers, which drive output ports, keep their leaves.
 PORT_REGISTERS := ^u_stream_in\.u_(edge|active|fill)\.(head|spare)_
 PORT_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 PORT_CLOCK_FANOUT := 12
