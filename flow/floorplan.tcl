@@ -163,19 +163,32 @@ foreach name $south {
 puts "floorplan: [llength $south] south pins, [format %.3f $step] um apart"
 
 # WEST PINS
-# Scan ports first, by chain; then AHB, clocks and resets.
+# Scan ports first, by chain; then AHB, clocks and resets where release
+# 1.0 placed them, from the pin file, since the die places every release
+# from the 1.0 abstract.
 source flow/scan_ports.tcl
 place_scan_ports $block $margin $core_top [setting WEST_PIN_LAYER]
+set channel [open [setting WEST_PINS_FILE]]
 set west {}
-foreach term [$block getBTerms] {
-    set name [$term getName]
-    if {[$term getSigType] in {POWER GROUND} || $name in $south || [string match scan_in* $name] || [string match scan_out* $name]} {
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
         continue
     }
+    lassign $line name layer y
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "floorplan: west pin file names $name, which the netlist lacks"
+    }
+    place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
     lappend west $name
 }
-set_io_pin_constraint -pin_names $west -region left:*
-place_pins -hor_layers [setting WEST_PIN_LAYER] -ver_layers [setting SOUTH_PIN_LAYER]
+close $channel
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND} || $name in $south || $name in $west || [regexp {^scan_(in|out)\[} $name]} {
+        continue
+    }
+    error "floorplan: port $name is in neither pin file"
+}
 puts "floorplan: [llength $west] west pins"
 
 # POWER GRID

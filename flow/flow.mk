@@ -18,7 +18,7 @@ export PLATFORM_DIR TECH_LEF SC_LEFS SC_GDS MACRO_LEFS MACRO_LIBS RC_FILE RCX_RU
 export LIBS_SS LIBS_FF LIBS_TT SYNTH_LIBS FLOP_VT DONT_USE_FILE
 export SYNTH_TOP RTL_FILELIST SDC_FILE SDC_SHIFT_FILE SDC_DIR SYNTH_PARAMETERS CLOCK_GATE_CELL SYNTH_NETLIST
 export CORE_SITES CORE_ROWS CORE_MARGIN SITE FEATURE_MACRO PSUM_MACRO MACRO_PIN_CHANNEL MACRO_PAIR_GAP
-export MACRO_HALO SOUTH_PINS_FILE SOUTH_PIN_LAYER WEST_PIN_LAYER TAP_CELL TAP_DISTANCE
+export MACRO_HALO SOUTH_PINS_FILE WEST_PINS_FILE SOUTH_PIN_LAYER WEST_PIN_LAYER TAP_CELL TAP_DISTANCE
 export PDN_RAIL_PITCH SCAN_CORE_CHAINS SCAN_MAX_FLOPS SCAN_ENABLE SCAN_BUFFER SCAN_ENABLE_FANOUT
 export PORT_BUFFER PLACE_DENSITY PLACE_SEED SPARE_PITCH SPARE_DENSE_REGIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER
 export MACROS MACRO_CLOCK_PINS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FINAL_HOLD_MARGIN PORT_REGISTERS PORT_CLOCK_BUFFER PORT_CLOCK_FANOUT PORT_CLOCK_LEAD CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW ROUTE_LAYER_ADJUSTMENT FILL_CELLS
@@ -75,7 +75,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.hash
 
 # FLOORPLAN, SCAN, PLACEMENT
 # One saved database a stage; each reads the one before.
-$(eval $(call content_stamp,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_ports.tcl $(SOUTH_PINS_FILE) $(SYNTH_NETLIST),$(LAYOUT_SETTINGS) CORE_SITES CORE_ROWS CORE_MARGIN MACRO_PIN_CHANNEL MACRO_PAIR_GAP MACRO_HALO SOUTH_PIN_LAYER WEST_PIN_LAYER TAP_CELL TAP_DISTANCE PDN_RAIL_PITCH))
+$(eval $(call content_stamp,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_ports.tcl $(SOUTH_PINS_FILE) $(WEST_PINS_FILE) $(SYNTH_NETLIST),$(LAYOUT_SETTINGS) CORE_SITES CORE_ROWS CORE_MARGIN MACRO_PIN_CHANNEL MACRO_PAIR_GAP MACRO_HALO SOUTH_PIN_LAYER WEST_PIN_LAYER TAP_CELL TAP_DISTANCE PDN_RAIL_PITCH))
 $(RUN_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.hash
 	$(call run_layout,floorplan)
 
@@ -111,7 +111,7 @@ $(RUN_DIR)/equiv/passed: $(RUN_DIR)/place.odb $(EQUIV_SCRIPT_FILES)
 
 # TARGETS
 .PHONY: setup synth floorplan scan stitch place picture check-placed
-.PHONY: equiv early ci-flow synth-counts south-pins check-south-pins flow-clean
+.PHONY: equiv early ci-flow synth-counts south-pins west-pins check-south-pins flow-clean
 setup: $(DONT_USE_FILE)
 synth: $(SYNTH_NETLIST)
 floorplan: $(RUN_DIR)/floorplan.odb
@@ -130,6 +130,10 @@ ci-flow: check-south-pins check-placed equiv early
 
 south-pins:
 	tclsh flow/south_pins.tcl doc/interface.rst $(SOUTH_PINS_FILE)
+
+# The west pins where release 1.0 placed them, from its final DEF.
+west-pins: release-1.0-def
+	tclsh flow/west_pins.tcl $(RELEASE_1_0_DEF) $(WEST_PINS_FILE)
 
 check-south-pins:
 	@mkdir -p $(FLOW_DIR)

@@ -12,3 +12,17 @@ report_checks -corner ss -path_delay max -group_path_count [setting WORST_COUNT]
     -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 \
     > [setting WORST_REPORT]
 puts "worst paths: [setting WORST_REPORT]"
+
+# PORT PATHS
+# The worst setup slack from the stream inputs, and into the clock gates of
+# the input skid buffers, whose registers take the port clock branch.
+proc worst_setup {args} {
+    set paths [find_timing_paths -corner ss -path_delay max {*}$args]
+    if {![llength $paths]} {
+        error "worst paths: no path for $args"
+    }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+set stream_inputs [get_ports -filter "direction == input" {edge_* active_* fill_*}]
+puts "worst paths: from the stream inputs [worst_setup -from $stream_inputs] ps"
+puts "worst paths: into the input skid clock gates [worst_setup -to [get_pins {u_stream_in.u_edge.clockgate*/ENA u_stream_in.u_active.clockgate*/ENA u_stream_in.u_fill.clockgate*/ENA}]] ps"
