@@ -8,6 +8,7 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+source flow/chains.tcl
 
 # SCAN ENABLE TREE
 # The scan stage builds the tree.  Should the port still drive its loads
@@ -27,14 +28,22 @@ if {[llength [$scan_net getITerms]] > [setting SCAN_ENABLE_FANOUT]} {
 # SRAM CLOCK PINS
 # Left in place, the SRAMs get a tree of their own that is clocked well
 # ahead of the flops, which costs hold buffers on every macro input.  Their
-# clock pins come off before the tree and are hung on the register tree
-# of the same clock net after it.
+# clock pins (MACRO_CLOCK_PINS, the register file's write clock among them)
+# come off before the tree and are hung on the register tree of the same
+# clock net after it.
 set macro_clocks {}
-foreach pin [all_registers -clock_pins] {
-    set term [sta::sta_to_db_pin $pin]
-    if {$term eq "NULL" || ![[[$term getInst] getMaster] isBlock]} {
+set macro_terms {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
         continue
     }
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getName] in [setting MACRO_CLOCK_PINS] && [$term getNet] ne "NULL"} {
+            lappend macro_terms $term
+        }
+    }
+}
+foreach term $macro_terms {
     set net [$term getNet]
     set siblings {}
     foreach other [$net getITerms] {
@@ -130,22 +139,36 @@ dict for {key group} $groups {
 
 # The wire up the macro's pin edge can land it well after the registers.
 # Each buffer's feed then moves up the tree, to the net whose arrival plus
-# the buffer's own delay comes nearest the mean arrival at the registers
-# of the same clock net, at SS.
+# the buffer's own delay comes nearest the mean arrival at SS of the
+# registers that launch into the macro's inputs, or of every register of
+# the same clock net where none does.  The SRAM's 50 ps hold time is
+# then padded against launches of its own clock arrival.
 proc rise_arrival {term} {
     return [get_property [sta::db_to_sta_pin $term] arrival_max_rise]
 }
 estimate_parasitics -placement
 set means {}
 foreach {term siblings} $buffered {
-    if {![dict exists $means $siblings]} {
-        set total 0.0
-        foreach sibling $siblings {
-            set total [expr {$total + [rise_arrival $sibling]}]
+    set launches {}
+    foreach input [[$term getInst] getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] ni [setting MACRO_CLOCK_PINS] && [$input getNet] ne "NULL"} {
+            foreach source [source_flops $input] {
+                dict set launches [$source findITerm CLK] 1
+            }
         }
-        dict set means $siblings [expr {$total / [llength $siblings]}]
     }
-    set mean [dict get $means $siblings]
+    if {[dict size $launches]} {
+        set mean [expr {[tcl::mathop::+ {*}[lmap pin [dict keys $launches] { rise_arrival $pin }]] / double([dict size $launches])}]
+    } else {
+        if {![dict exists $means $siblings]} {
+            set total 0.0
+            foreach sibling $siblings {
+                set total [expr {$total + [rise_arrival $sibling]}]
+            }
+            dict set means $siblings [expr {$total / [llength $siblings]}]
+        }
+        set mean [dict get $means $siblings]
+    }
     set buffer [[driver_of [$term getNet]] getInst]
     set input [buffer_input $buffer]
     set stage [expr {[rise_arrival $term] - [rise_arrival [driver_of [$input getNet]]]}]
@@ -181,7 +204,6 @@ foreach {term siblings} $buffered {
 # PORT_CLOCK_LEAD ahead of the mean arrival at SS.  The port window allows
 # 5% of the period either side.  A second buffer in front of each leaf,
 # to land nearer the lead, spread the arrivals over 50 ps in a trial.
-source flow/chains.tcl
 set port_registers [setting PORT_REGISTERS]
 proc is_port_register {inst pattern} {
     return [expr {[string match SDF* [[$inst getMaster] getName]] && [regexp $pattern [$inst getName]]}]
