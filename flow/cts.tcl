@@ -198,12 +198,15 @@ foreach {term siblings} $buffered {
 # The data and valid registers of the input skid buffers take the
 # streams' zero minimum input delay, and behind their clock gates they are
 # clocked after the mean arrival.  They get a branch of their own: the
-# clock gates and flops whose clock loads are all such registers are
-# grouped by place under new leaf buffers, and each leaf buffer is fed
+# clock gates whose clock loads are all such registers are grouped by
+# place under new leaf buffers, and each leaf buffer is fed
 # from the net of the tree that brings its registers nearest
 # PORT_CLOCK_LEAD ahead of the mean arrival at SS.  The port window allows
 # 5% of the period either side.  A second buffer in front of each leaf,
 # to land nearer the lead, spread the arrivals over 50 ps in a trial.
+# Flops without a clock gate stay on their leaves: on a port leaf they
+# came 30 ps ahead of the gated registers beside them, which took the
+# first 1.2 layout 84 ps ahead of the mean at SS, outside the window.
 set port_registers [setting PORT_REGISTERS]
 proc is_port_register {inst pattern} {
     return [expr {[string match SDF* [[$inst getMaster] getName]] && [regexp $pattern [$inst getName]]}]
@@ -227,8 +230,6 @@ foreach inst [$block getInsts] {
             continue
         }
         set register [lindex $registers 0]
-    } elseif {[is_port_register $inst $port_registers]} {
-        set register $inst
     } else {
         continue
     }
