@@ -93,15 +93,16 @@ foreach clock [all_clocks] {
 # nearest register and is first fed from the same net.
 set dbu [$block getDbUnitsPerMicron]
 set groups {}
+set group_terms {}
 foreach entry $macro_clocks {
     lassign $entry term net siblings
     dict set groups [list [$term getInst] $net] siblings $siblings
-    dict lappend groups [list [$term getInst] $net] terms $term
+    dict lappend group_terms [list [$term getInst] $net] $term
 }
 set buffered {}
 dict for {key group} $groups {
     lassign $key inst net
-    set terms [dict get $group terms]
+    set terms [dict get $group_terms $key]
     lassign [[lindex $terms 0] getAvgXY] found pin_x pin_y
     set nearest ""
     set nearest_distance Inf
@@ -125,15 +126,27 @@ dict for {key group} $groups {
             $term connect $feed
         }
         lassign [[$leaf_driver getInst] getLocation] x y
-        insert_buffer -buffer_cell [setting CTS_ROOT_BUFFER] -load_pins [lmap term $terms { sta::db_to_sta_pin $term }] \
+        insert_buffer -buffer_cell [setting CTS_ROOT_BUFFER] -load_pins [sta::db_to_sta_pin [lindex $terms 0]] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name macro_clock -net_name macro_clock
+        # The buffer takes one pin; a register file's second clock pin
+        # joins it on the buffer's net.
+        foreach term [lrange $terms 1 end] {
+            $term disconnect
+            $term connect [[lindex $terms 0] getNet]
+        }
         lappend buffered [lindex $terms 0] [dict get $group siblings]
     } else {
         foreach term $terms {
             $term connect $feed
         }
         puts "cts: [$inst getName] clocked from [$feed getName]"
+    }
+}
+
+foreach term $macro_terms {
+    if {[$term getNet] eq "NULL" || [driver_of [$term getNet]] eq ""} {
+        error "cts: [[$term getInst] getName]/[[$term getMTerm] getName] is left without a clock"
     }
 }
 
