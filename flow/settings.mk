@@ -78,11 +78,13 @@ CLOCK_WIRE_LAYER := M5
 # Repair margins in ps.  The worst paths are logic chains in the adders and
 # multipliers, which repair leaves at zero slack unless asked for more.  A
 # hold margin of 15 ps took 6,600 more buffers and 52% utilization.  The
-# final stage repairs hold on its own extraction, which matched sign-off's
-# within 0.1 ps, so the earlier stages keep only a small hold margin.
+# final stage repairs hold on its own extraction, so the earlier stages
+# keep only a small hold margin.  Over the 432 endpoints within 10 ps of a
+# hold miss at FF, the flow read up to 2.6 ps more slack than sign-off, so
+# the final stage repairs to 4 ps.
 SETUP_SLACK_MARGIN := 25
 HOLD_SLACK_MARGIN := 3
-FINAL_HOLD_MARGIN := 2
+FINAL_HOLD_MARGIN := 4
 # Spare groups for metal-only fixes sit on a grid of this pitch in um over
 # the core.  A second grid offset by half a pitch doubles them inside each
 # dense region, given as boxes x0 y0 x1 y1 in um: the register slave,
