@@ -784,6 +784,22 @@ On the rebuilt 1.1 grid this gave 1.678% on VSS and 1.633% on VDD, for about 30 
 over the register files (0.6% of M5) and nothing on M6 or M7. A third M9 strap per rail in every
 21.6 um, with the wider M5 straps, took VSS to 1.571%, but it changes the supply pins.
 
+As built
+~~~~~~~~
+
+The first 1.2 layouts changed five points of this plan (``runs/recovery_1_2.rst``):
+
+- Hold is repaired only after global routing, at 3 ps. Repair at the clock-tree stage on the
+  placement's wire estimates padded paths that the routed wires lengthened anyway.
+- The final stage repairs hold to 4 ps, since the flow read up to 2.6 ps more hold slack than
+  sign-off at some FF endpoints.
+- Only clock gates take the port clock leaves. Flops without a gate came 30 ps ahead of the gated
+  registers beside them and left the port window.
+- Every SRAM clock pin, the register files' write clock included, is taken off the tree by name
+  and hung on a macro clock buffer timed to the registers that launch into the macro.
+- The west pins are placed from ``flow/sgu_west.pins``, written from the 1.0 final DEF, since
+  the pin placer moved them for the new netlist.
+
 Targets of 1.2
 ~~~~~~~~~~~~~~
 

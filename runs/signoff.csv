@@ -1,18 +1,18 @@
 name,figure,value
-sgu,bench_edges_per_cycle,3.73
-sgu,cell_area_um2,12582.7
+sgu,bench_edges_per_cycle,3.74
+sgu,cell_area_um2,12108.4
 sgu,core_area_um2,30851.3
 sgu,die_area_um2,31660.8
-sgu,excepted_endpoints,3668
+sgu,excepted_endpoints,3926
 sgu,exceptions,10
-sgu,hold_slack_ns,0.005751
+sgu,hold_slack_ns,0.008528
 sgu,max_delays_ns,1
 sgu,period_ns,1.111
 sgu,power_mw,98.2327
-sgu,setup_slack_ns,0.048553
-sgu,synth_cells,55835
-sgu,timed_endpoints,84331
-sgu,wire_length_um,426086
+sgu,setup_slack_ns,0.065448
+sgu,synth_cells,56107
+sgu,timed_endpoints,84719
+sgu,wire_length_um,440346
 sgu_eco,bench_edges_per_cycle,3.74
 sgu_eco,cell_area_um2,12639.4
 sgu_eco,core_area_um2,30851.3
