@@ -244,8 +244,9 @@ Release 1.1 adds the counter PSUM_STALLS at 0x030 and reads 0x02 as the ID's rel
 the level above keeps the 1.0 abstract and pin order, and only retimes with the 1.1 timing
 models. ``make eco-views`` writes the 1.1 views into ``build/eco/flow/f5p5/views/``, the same set
 of files as 1.0, with the same checks, and ``make eco-checks`` runs the view check on them at SS
-and FF. ``make eco-port-diff`` compares the 1.1 models with the 1.0 ones arc by arc. Figures
-below come from the release run ``release_1_1`` (``runs/eco_1_1.rst``).
+and FF. ``make eco-port-diff`` compares the 1.1 models with the 1.0 ones arc by arc. These
+targets stay at commit dfec6f7. Figures below come from the release run ``release_1_1``
+(``runs/eco_1_1.rst``).
 
 The table gives the largest change of any entry of each arc's table (slew and load), so it
 overstates the change at the usual operating point. Arcs that moved by less than 0.5 ps are
@@ -298,6 +299,92 @@ its flop count is now even; chain 16 grows from 318 to 350 and keeps its polarit
 (``sgu_scan_chains.txt`` of the 1.1 views). Power on the
 workload rises by 0.1 mW and the static drop does not change (``runs/eco_1_1.rst``), so the
 power-grid notes above hold for 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the 1.1 function (``plan.rst``, Release 1.2 re-implementation) that
+replaces 1.1 in the die. The abstract is 1.1's: ``make port-diff`` found the LEF, with its supply
+pins on M8 and M9 and its obstructions, byte for byte the same as 1.1's, and the routed south pin
+order the same. The west pins stand where 1.0 placed them (``flow/sgu_west.pins``), and
+sign-off's frozen check holds ports, pin shapes, pin order and outline to the 1.0 final DEF. The
+views are those of ``make views``, with the same checks as before.
+
+The timing models change, since the layout is new. ``make port-diff`` compares them with 1.1's arc
+by arc at SS and FF. The table gives the range of change over each arc's table entries (slew and
+load); a positive setup or hold change asks more of the level above, a positive clock-to-output
+change is later. Figures come from run ``impl12_e`` (``runs/recovery_1_2.rst``), which the
+clean-clone run ``release_1_2`` rebuilt byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - view or arc
+     - change at SS
+     - change at FF
+   * - LEF abstract (pins, obstructions, supplies)
+     - none, byte for byte
+     - none
+   * - south pin order, routed and committed
+     - none
+     - none
+   * - ``edge_data``, ``active_data``, ``fill_data`` hold
+     - -50 to +65 ps (``fill_data``), up to +39 ps on the others
+     - -29 to +18 ps
+   * - ``edge_data``, ``active_data``, ``fill_data`` setup
+     - -66 to +43 ps
+     - -30 to +39 ps
+   * - ``edge_valid``, ``active_valid``, ``fill_valid``, ``psum_ready`` hold
+     - -1 to +43 ps
+     - +3 to +17 ps
+   * - ready and ``psum_valid`` clock to output
+     - ``edge_ready`` and ``active_ready`` -6 and -22 ps, ``fill_ready`` -22 to -59 ps,
+       ``psum_valid`` -20 to -25 ps
+     - -30 to +14 ps
+   * - ``fill_ready`` output slew
+     - +105 to +122 ps
+     - (not in the FF model's changes)
+   * - ``psum_data`` clock to output
+     - -62 to +35 ps
+     - -14 to +15 ps
+   * - AHB inputs setup (``haddr``, ``hsize``, ``hsel``, ``htrans``)
+     - up to +74 ps
+     - up to +38 ps
+   * - ``hrdata`` clock to output
+     - -280 to +5 ps
+     - -103 to -4 ps
+   * - ``scan_in`` setup and hold, ``scan_out`` clock to output
+     - up to +68 ps, +64 ps, +96 ps
+     - up to +35 ps, +19 ps, +67 ps
+   * - ``clk_core`` clock tree path, early and late
+     - -11 ps and +11 ps
+     - -20 ps and -2 ps
+
+The largest changes worse than 1.1 have these causes.
+
+- Stream data and valid hold: 1.1 padded each input register's D with two or three hold buffers
+  (about 40 ps); 1.2 has none on most of them and clocks those registers about 35 ps earlier
+  from a branch of their own instead. The model counts from the clock pin, so the hold it asks
+  at the pin rises where the lead is smaller than the buffers' delay. Sign-off keeps the
+  specification's budget: zero minimum input delay from the mean clock arrival.
+- Stream data setup moves both ways with the same lead and with the new placement of each
+  register. Every stream keeps the specification's 445 and 610 ps input budgets at SS.
+- ``fill_ready`` keeps the same output buffer (BUFx4), but its wire to the pin is longer in the
+  new placement, so at the largest loads of the table its slew rises by up to 122 ps at SS. At
+  the specification's 5 fF load it stays within 3 ps of 1.1's, inside the slew limits that
+  sign-off checks.
+- AHB setup rises by up to 74 ps against budgets of 1.67 ns that keep more than a nanosecond.
+- Every chain's contents changed, and chains now start and end wherever the tree walk takes them,
+  so the scan ports' arcs move by up to 96 ps. The chain list in the views (``sgu_scan_chains.txt``)
+  replaces 1.1's, and scan patterns must be generated again.
+- ``scan_en`` and ``test_mode`` get no hold repair inside the block. The tester must change them
+  only while the clocks are stopped, as sign-off assumes by holding them constant in each mode.
+
+Power on the workload is 98.2 mW against 1.1's 98.4 mW (estimate), and the static drop falls to
+1.63% (VDD) and 1.68% (VSS) from 1.83% and 1.89% (estimates), so the power-grid notes above
+hold with more margin. The layout carries 88 groups of spare cells (``plan.rst``), every standard
+cell within 30 um of one, for fixes in metal only.
 
 Software
 --------

@@ -44,3 +44,16 @@ must still build the 1.0 final DEF. In a fresh clone of commit ``dfec6f7`` with 
 folder (run ``release_1_1``), ``make signoff`` gave ``final.def``
 ``4d35ef83faad761154263b44b2e43357981c3b24dab8ab5c8e120b75e648f63f``, the hash above, byte for
 byte, and ``route.def`` ``7999edcf...`` as before.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``37442c0``. In a fresh clone with an empty build folder at ``THREADS=8``
+(run ``release_1_2``), ``make signoff`` rebuilt release 1.0's final DEF from commit ``d16fb1e``
+in a worktree (``4d35ef83...``, checked against the released hash) for the frozen check, and
+built the 1.2 final DEF ``7a2bdf54a58939fc32490a3614121bf0123b0a9c57aefc5b00ed9e2a5c742cc6``, the
+same bytes as the working build on which ``impl12_e`` ran and recorded its figures. The sign-off
+gave SIGNOFF PASS with the record check passing, and every project check passed; the run took
+34 minutes, a CI-style ``make test`` running beside it. ``signoff run signoff/sgu.toml
+--release`` then passed as well (``SIGNOFF PASS sgu: 30 passed``, 23 minutes), with nothing
+pending.

@@ -20,3 +20,9 @@ eco-hold-10,5/5,final,25.6,0,11.5,1,0,73233,51.0,1.9,runs/closure.rst
 eco_record,5/5,signoff,48.6,0,5.8,-,0,72864,50.9,1.9,runs/eco_1_1.rst
 release_1_1_base,5/5,signoff-release,48.6,0,5.8,1,0,72513,50.7,1.9,runs/reproducible_build.rst
 release_1_1,5/5,signoff-release,48.6,0,5.8,-,0,72864,50.9,1.9,runs/eco_1_1.rst
+impl12_a,5/5,signoff-error,86.1,0,5.0,-,0,66376,-,4.5,runs/recovery_1_2.rst
+impl12_b,5/5,signoff-fail,62.9,0,3.8,-,0,65919,49.2,4.3,runs/recovery_1_2.rst
+impl12_c,5/5,signoff-stopped,45.5,0,4.6,-,0,64067,-,-,runs/recovery_1_2.rst
+impl12_d,5/5,signoff,65.4,0,1.3,-,0,65190,49.0,-,runs/recovery_1_2.rst
+impl12_e,5/5,signoff,65.4,0,8.5,2,0,65840,49.2,5.1,runs/recovery_1_2.rst
+release_1_2,5/5,signoff-release,65.4,0,8.5,2,0,65840,49.2,5.1,runs/reproducible_build.rst
