@@ -664,7 +664,8 @@ registers (207 on the 1.0 placement, ready registers included) are grouped by
 place, at most 12 a group, and each group hangs on a new leaf buffer (BUFx8, LVT) at its centre.
 The leaf buffer is fed from the net above the leaf that its sinks had, or from one level higher,
 whichever brings its registers nearer 35 ps ahead of the mean arrival at SS. The port window is the
-mean plus or minus 5% of the period (55.6 ps) at every corner, so the lead stays well inside it.
+mean plus or minus 5% of the period (55.6 ps) at every corner, which the 35 ps lead was planned
+to stay well inside.
 Feeding the leaves from higher in the tree loads the trunk with long wires. A trial on the 1.0
 placement that let them go to the first level moved the mean arrival 30 ps later and put some
 port registers 160 ps ahead of it, far outside the window.
@@ -799,6 +800,10 @@ The first 1.2 layouts changed five points of this plan (``runs/recovery_1_2.rst`
   and hung on a macro clock buffer timed to the registers that launch into the macro.
 - The west pins are placed from ``flow/sgu_west.pins``, written from the 1.0 final DEF, since
   the pin placer moved them for the new netlist.
+
+The port clock lead, chosen on the clock-tree stage's wire estimates, lands further ahead once
+routed: the branch's registers reach 53.7 ps ahead of the mean at SS, inside the 55.6 ps window
+but with little to spare.
 
 Targets of 1.2
 ~~~~~~~~~~~~~~
