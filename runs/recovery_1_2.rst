@@ -123,6 +123,11 @@ What failed on the way
 - Trials on one placement, not signed off: feeding the port leaves from the first level of the
   tree moved the mean arrival 30 ps later and put port registers 160 ps ahead of it; a second
   buffer in front of each port leaf spread the arrivals over 50 ps and took 3,369 hold buffers.
+- After the release run, the same placement with a lead of 25 and of 15 ps instead of 35: the
+  earliest port clock leaf still came 37 to 39 ps ahead of the mean at SS in the flow's routed
+  timing, as with 35 ps, since the leaves nearest their feed's driver are the ones that the
+  clock-tree stage's wire estimates place late. A smaller port skew needs the lead chosen on
+  routed wires, which the flow does not do.
 - The plan's third M9 strap per rail (1.571% VSS on the rebuilt grid) was dropped after the
   review, since it changes the supply pins.
 
