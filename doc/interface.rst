@@ -214,9 +214,12 @@ exactly only where every partial sum is exact in FP32.
 Registers
 ---------
 
-The slave decodes ``haddr[11:0]``. Only word accesses (``hsize`` = 3'b010) to the offsets below
-are OKAY, with no wait state. Other sizes and unmapped offsets get the two-cycle ERROR response and
-change nothing. Writes to read-only registers are ignored with an OKAY response.
+The slave decodes ``haddr[11:0]``. Word reads (``hsize`` = 3'b010) of the offsets below, and word
+writes to CTRL, STATUS and TILE_BASE, are OKAY with no wait state. Every other transfer gets the
+two-cycle ERROR response and changes no register but BUS_ERROR: other sizes, unmapped offsets, and
+writes to the read-only registers (ID and every offset from 0x010 to 0x030). The ERROR response
+holds ``hreadyout`` low with ``hresp`` high for one cycle, then completes with both high. In
+releases 1.0 to 1.2 a word write to a read-only register was ignored with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +233,8 @@ change nothing. Writes to read-only registers are ignored with an OKAY response.
      - ID
      - RO
      - 0x5347_0000 + ``FEATURE_BANKS`` x 0x1000 + ``PSUM_BANKS`` x 0x100 + release code
-       (0x5347_5502 at five banks). The release code is 0x02 in release 1.1 and 0x01 in 1.0.
+       (0x5347_5503 at five banks). The release code is 0x03 in release 1.3, 0x02 in releases
+       1.1 and 1.2, and 0x01 in 1.0.
    * - 0x004
      - CTRL
      - RW
@@ -238,7 +242,8 @@ change nothing. Writes to read-only registers are ignored with an OKAY response.
    * - 0x008
      - STATUS
      - RO, W1C
-     - bits 2:0 tile state, bit 3 core in reset, bit 4 RANGE_ERROR, bit 5 ORDER_ERROR
+     - bits 2:0 tile state, bit 3 core in reset, bit 4 RANGE_ERROR, bit 5 ORDER_ERROR, bit 6
+       BUS_ERROR (new in release 1.3, reads 0 before)
    * - 0x00C
      - TILE_BASE
      - RW
@@ -295,9 +300,34 @@ STATUS shows the core in reset the counters read 0.
 PSUM_STALLS shows how long the stream engine holds the output off. Together with EVICTIONS it
 tells whether the stream engine limits the rate of a unit.
 
-RANGE_ERROR and ORDER_ERROR are sticky in the core. Writing 1 to a bit of STATUS sends a clear
-request to the core, which applies it exactly once. Until it has been applied, reads may still
-show the flag.
+RANGE_ERROR and ORDER_ERROR are sticky in the core. Writing 1 to bit 4 or 5 of STATUS sends a
+clear request to the core, which applies it exactly once. Until it has been applied, reads may
+still show the flag.
+
+BUS_ERROR is sticky in the slave, on ``hclk``. Every ERROR response sets it, at the ``hclk`` edge
+that ends the response's first cycle (where ``hreadyout`` is low). A word write to STATUS with bit
+6 set clears it at the edge that ends the write's data phase, so a read right after the write
+returns 0 unless another ERROR came between. No data phase completes on an edge that sets the
+flag, because ``hreadyout`` is low in the cycle before it, so a clear and a set never act on the
+same edge. A clear whose data phase runs with the address phase of an erroring transfer acts
+first, and the ERROR then sets the flag again one edge later.
+
+The release history of the register map:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - release
+     - change
+   * - 1.0
+     - first release, release code 0x01
+   * - 1.1
+     - PSUM_STALLS at 0x030, release code 0x02
+   * - 1.2
+     - new layout of 1.1, no change at the ports or registers
+   * - 1.3
+     - ERROR response to writes to read-only registers, STATUS bit 6 BUS_ERROR, release code 0x03
 
 Resets
 ------
@@ -315,7 +345,8 @@ The reset clears the tile state, every queue and every partial sum, and the bloc
 64 x ``PSUM_BANKS`` entries, which takes 64 cycles, before any ready rises again. The stream
 engine must restart the pass, with its first fill beat. The registers keep their values,
 STATUS shows the core in reset, and the copies of CTRL and TILE_BASE reach the core again by
-themselves. A pass therefore restarts without a register write as long as TILE_BASE still holds
+themselves. BUS_ERROR belongs to the slave and keeps its value through a core reset, so a read of
+STATUS in the first ``hclk`` cycle after the core leaves reset shows bit 6 as it was before. A pass therefore restarts without a register write as long as TILE_BASE still holds
 its base. If software has already written the next pass's base, it must write the restarted
 pass's base again before the stream engine sends the first fill beat.
 
@@ -324,9 +355,10 @@ hclk reset alone
 
 ``hresetn`` is sampled on ``hclk`` edges like any other AHB input, and a transfer in the first
 address phase after it rises is taken. The reset returns every register to its reset value: CTRL
-and TILE_BASE read 0, and the counter and STATUS copies read 0 and 0x08 (core in reset) until the
-first copy after the reset arrives, within 16 ``hclk`` cycles plus 16 ``clk_core`` cycles of the
-rise. The counters themselves live in the core and keep counting through the bus reset. A
+and TILE_BASE read 0, BUS_ERROR is cleared, and the counter and STATUS copies read 0 and 0x08
+(core in reset) until the first copy after the reset arrives, within 16 ``hclk`` cycles plus 16
+``clk_core`` cycles of the rise. A read of STATUS in the first cycle after the reset therefore
+returns 0x08. An ERROR response cut short by the reset leaves BUS_ERROR clear. The counters themselves live in the core and keep counting through the bus reset. A
 COUNTER_CLEAR or STATUS clear whose write came before the reset may be applied or dropped, and the
 bus reset never clears a counter or a flag by itself. A running tile finishes, because the core
 holds its own base. ENABLE then reads 0 in the core, so
@@ -372,5 +404,13 @@ Where requests meet
        earlier and never waits
    * - STATUS clear and a new error in one core cycle
      - the flag stays set
+   * - a STATUS write with bit 6 set in the data phase, and an erroring transfer in the address
+       phase of the same edge (new in release 1.3)
+     - the clear acts at that edge and the ERROR sets BUS_ERROR at the next, so the flag ends set
+       and a later read of STATUS shows it
+   * - a STATUS write with bit 6 set right after an ERROR response (new in release 1.3)
+     - the flag was set at the end of the ERROR's first cycle, and the write clears it
+   * - an ERROR response while ``rst_core_n`` is low (new in release 1.3)
+     - the slave answers as usual and sets BUS_ERROR; the core reset does not touch it
    * - back-to-back AHB transfers
      - each completes in order with no wait state; a read after a write to the same register returns the new value
