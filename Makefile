@@ -42,3 +42,4 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/view_check.mk
 -include flow/releases.mk
+-include flow/eco/eco.mk
