@@ -74,7 +74,7 @@ $(RUN_DIR)/scan_chains.txt: $(RUN_DIR)/cts.odb
 $(SETUP_DIR)/approved.txt: $(DONT_USE_FILE)
 	@test -s $@
 
-$(eval $(call content_stamp,views,$(LAYOUT_COMMON) flow/views.tcl flow/abstract_check.tcl flow/pin_order.tcl flow/manifest.tcl scripts/cell_audit.tcl scripts/read_layout.tcl $(SOUTH_PINS_FILE) $(SETUP_DIR)/approved.txt $(RUN_DIR)/scan_chains.txt $(RUN_DIR)/final.odb $(RUN_DIR)/final.def $(RUN_DIR)/$(SYNTH_TOP).gds,$(LAYOUT_SETTINGS) VIEWS))
+$(eval $(call content_stamp,views,$(LAYOUT_COMMON) flow/views.tcl flow/abstract_check.tcl flow/pin_order.tcl flow/manifest.tcl scripts/cell_audit.tcl scripts/spare_use.tcl scripts/read_layout.tcl $(SOUTH_PINS_FILE) $(SETUP_DIR)/approved.txt $(RUN_DIR)/scan_chains.txt $(RUN_DIR)/final.odb $(RUN_DIR)/final.def $(RUN_DIR)/$(SYNTH_TOP).gds,$(LAYOUT_SETTINGS) VIEWS))
 $(VIEW_DIR)/MANIFEST: $(STAMP_DIR)/views.hash
 	@rm -rf $(VIEW_DIR) $(VIEW_WORK)
 	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(LOG_DIR)

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] read_layout.tcl]
 source [file join [file dirname [info script]] .. flow spare_kinds.tcl]
+source [file join [file dirname [info script]] spare_use.tcl]
 
 # APPROVED LIST
 if {![info exists ::env(APPROVED)] || ![file readable $::env(APPROVED)]} {
@@ -19,9 +20,11 @@ if {[dict size $approved] == 0} {
 }
 
 # MASTERS IN USE
-# Instances are also counted by class, with the spare groups apart.
+# Instances are also counted by class, with the spare groups apart and
+# the spares that an ECO wired into the function apart from those.
+set spares_used [spare_use $block]
 set counts {}
-set classes {"SRAM macros" 0 "fill, taps and end caps" 0 "spare cells" 0 "other standard cells" 0}
+set classes {"SRAM macros" 0 "fill, taps and end caps" 0 "spare cells" 0 "spare cells used as function" 0 "other standard cells" 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     dict incr counts [$master getName]
@@ -29,6 +32,8 @@ foreach inst [$block getInsts] {
         dict incr classes "SRAM macros"
     } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
         dict incr classes "fill, taps and end caps"
+    } elseif {[dict exists $spares_used [$inst getName]]} {
+        dict incr classes "spare cells used as function"
     } elseif {[llength [spare_of [$inst getName]]]} {
         dict incr classes "spare cells"
     } else {

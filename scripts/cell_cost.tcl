@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] read_layout.tcl]
 source [file join [file dirname [info script]] .. flow units.tcl]
 source [file join [file dirname [info script]] .. flow spare_kinds.tcl]
+source [file join [file dirname [info script]] spare_use.tcl]
 
 proc required_file {variable what} {
     if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
@@ -99,6 +100,7 @@ set classes {
     scan_enable  "scan-enable buffer tree"
     eco          "brought in by an ECO's netlist update"
     spare        "spare cells"
+    spare_used   "spare cells used as function"
 }
 foreach {class label} $classes {
     set count($class) 0
@@ -107,6 +109,7 @@ foreach {class label} $classes {
 }
 set physical {macro fill tap}
 
+set spares_used [spare_use $block]
 set unknown {}
 set odd_spares {}
 set found_eco {}
@@ -136,7 +139,7 @@ foreach inst [$block getInsts] {
             lappend odd_spares "$name ($master_name)"
             continue
         }
-        set class spare
+        set class [expr {[dict exists $spares_used [$inst getName]] ? "spare_used" : "spare"}]
     } elseif {[dict exists $synthesized $name]} {
         dict set found $name 1
         set before [dict get $synthesized $name]
@@ -281,7 +284,7 @@ foreach class {scan_flop resized} {
     lappend report [format "%-46s %+9d %+12.1f" [dict get $classes $class] 0 $growth($class)]
     set reached_area [expr {$reached_area + $growth($class)}]
 }
-foreach class {port setup_buffer setup_logic electrical tie clock hold scan_enable eco spare} {
+foreach class {port setup_buffer setup_logic electrical tie clock hold scan_enable eco spare spare_used} {
     lappend report [format "%-46s %+9d %+12.1f" [dict get $classes $class] $count($class) $area($class)]
     incr reached $count($class)
     set reached_area [expr {$reached_area + $area($class)}]

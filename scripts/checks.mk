@@ -71,8 +71,13 @@ check-floorplan-final:
 
 # SPARE CELLS
 # Complete spare groups within reach of every cell, and their share of the cells.
+# A metal-only ECO runs it with SPARE_RULE=eco on its own DEF: spares may
+# then serve the function, each must be wired to do so, and every cell
+# must keep an unused spare of each kind within reach.
+SPARE_RULE ?= release
+
 check-spares:
-	DEF=$(SPARE_DEF) $(CHECK_LAYOUT_RUN) scripts/spare_check.tcl
+	DEF=$(SPARE_DEF) SPARE_RULE=$(SPARE_RULE) $(CHECK_LAYOUT_RUN) scripts/spare_check.tcl
 
 check-layout: check-audit check-slvt check-utilization check-floorplan check-spares
 
@@ -149,7 +154,8 @@ check-reset-x-netlist: $(CHECK_DIR)/cells/models.f
 # BAD INPUTS
 # Each check must fail on its bad input: a withdrawn cell, too much SLVT, a square die, a turned
 # macro, a cut scan chain, a ready flop without reset, a cell of unknown origin, spare groups
-# out of reach or incomplete, swapped south pins and a blocked supply layer in the abstract.
+# out of reach or incomplete, spares miswired by an ECO, swapped south pins and a blocked
+# supply layer in the abstract.
 $(CHECK_DIR)/bad/turned_macro.def: $(FLOORPLAN_DEF)
 	@mkdir -p $(dir $@)
 	sed -E '0,/( fakeram7_256x32 .*\( -?[0-9]+ -?[0-9]+ \)) F?N( |;)/s//\1 S\2/' $< > $@
@@ -177,6 +183,8 @@ check-bad-inputs: $(CHECK_DIR)/bad/turned_macro.def $(CHECK_DIR)/bad/cut_chain.v
 	  && grep "CELL COST FAIL" $(CHECK_DIR)/bad/cell_cost.log
 	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_groups_out_of_reach.def \
 	  > $(CHECK_DIR)/bad/spares.log 2>&1 && grep "SPARE CHECK FAIL: .*incomplete.*beyond 30 um" $(CHECK_DIR)/bad/spares.log
+	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_eco_miswired.def SPARE_RULE=eco \
+	  > $(CHECK_DIR)/bad/spares_eco.log 2>&1 && grep "SPARE CHECK FAIL: 3 used spares miswired" $(CHECK_DIR)/bad/spares_eco.log
 	! $(MAKE) --no-print-directory check-cell-cost COST_DEF=tests/cases/cell_cost_hold_over.def \
 	  COST_NETLIST=tests/cases/cell_cost_unknown_origin.v COST_REPORT=$(CHECK_DIR)/bad/cell_cost_hold.txt \
 	  HOLD_BUFFERS_MAX=1 SCAN_HOLD_BUFFERS_MAX=0 > $(CHECK_DIR)/bad/cell_cost_hold.log 2>&1 \
