@@ -1,28 +1,28 @@
-run,banks,stage,setup_worst_ps,setup_tns_ps,hold_worst_ps,routing_overflow_tracks,drc,cells,utilization_pct,slvt_pct,record
-place-6x6-1,6/6,place,22.3,0,-,1,-,67257,53.1,3.2,runs/place_first.rst
-place-6x6-2,6/6,place,27.0,0,6.3,7,-,67293,53.2,3.3,runs/place_first.rst
-place-5x5-1,5/5,place,24.4,0,7.4,2,-,61233,47.6,3.1,runs/place_first.rst
-place-5x5-2,5/5,place,24.7,0,6.6,0,-,61137,47.6,2.6,runs/place_first.rst
-place-5x5-3,5/5,place,21.8,0,6.7,5,-,61138,47.5,3.0,runs/place_first.rst
-ir-5x5-1,5/5,final,9.0,0,0.8,1,-,70965,50.4,2.3,runs/power_grid.rst
-ir-5x5-2,5/5,final,9.3,0,0.6,1,21,70965,50.4,2.3,runs/power_grid.rst
-ir-5x5-3,5/5,final,4.9,0,8.0,1,0,71438,50.6,2.1,runs/power_grid.rst
-signoff_full1,5/5,signoff,26.5,0,7.0,-,0,71683,50.5,1.7,runs/signoff_full1.rst
-signoff_final,5/5,signoff,12.5,0,7.5,-,0,72042,50.6,2.0,runs/signoff_final.rst
-margin-25,5/5,signoff-slack,60.1,0,5.9,1,0,72026,50.7,2.0,runs/closure.rst
-band,5/5,signoff-slack-ir,48.7,0,8.1,1,-,71232,50.5,2.9,runs/closure.rst
-margin-25-hold-15,5/5,signoff-slack-ir,64.2,0,12.1,1,-,78687,52.3,2.9,runs/closure.rst
-band-margin-25-hold-15,5/5,signoff-slack-ir,59.8,0,11.5,1,-,78329,52.3,1.6,runs/closure.rst
-macro-m6-margin-25-hold-15,5/5,signoff-slack-ir,68.6,0,11.2,1,0,78817,52.4,3.1,runs/closure.rst
-signoff_record,5/5,signoff,48.6,0,5.8,1,0,72513,50.7,1.9,runs/release.rst
-release_1_0,5/5,signoff-release,48.6,0,5.8,1,0,72513,50.7,1.9,runs/release.rst
-eco-hold-10,5/5,final,25.6,0,11.5,1,0,73233,51.0,1.9,runs/closure.rst
-eco_record,5/5,signoff,48.6,0,5.8,-,0,72864,50.9,1.9,runs/eco_1_1.rst
-release_1_1_base,5/5,signoff-release,48.6,0,5.8,1,0,72513,50.7,1.9,runs/reproducible_build.rst
-release_1_1,5/5,signoff-release,48.6,0,5.8,-,0,72864,50.9,1.9,runs/eco_1_1.rst
-impl12_a,5/5,signoff-error,86.1,0,5.0,-,0,66376,-,4.5,runs/recovery_1_2.rst
-impl12_b,5/5,signoff-fail,62.9,0,3.8,-,0,65919,49.2,4.3,runs/recovery_1_2.rst
-impl12_c,5/5,signoff-stopped,45.5,0,4.6,-,0,64067,-,-,runs/recovery_1_2.rst
-impl12_d,5/5,signoff,65.4,0,1.3,-,0,65190,49.0,-,runs/recovery_1_2.rst
-impl12_e,5/5,signoff,65.4,0,8.5,2,0,65840,49.2,5.1,runs/recovery_1_2.rst
-release_1_2,5/5,signoff-release,65.4,0,8.5,2,0,65840,49.2,5.1,runs/reproducible_build.rst
+run,banks,stage,setup_worst_ps,setup_tns_ps,hold_worst_ps,routing_overflow_tracks,drc,cells,utilization_pct,slvt_pct,record,commit,started
+place-6x6-1,6/6,place,22.3,0,-,1,-,67257,53.1,3.2,runs/place_first.rst,,
+place-6x6-2,6/6,place,27.0,0,6.3,7,-,67293,53.2,3.3,runs/place_first.rst,,
+place-5x5-1,5/5,place,24.4,0,7.4,2,-,61233,47.6,3.1,runs/place_first.rst,,
+place-5x5-2,5/5,place,24.7,0,6.6,0,-,61137,47.6,2.6,runs/place_first.rst,,
+place-5x5-3,5/5,place,21.8,0,6.7,5,-,61138,47.5,3.0,runs/place_first.rst,,
+ir-5x5-1,5/5,final,9.0,0,0.8,1,-,70965,50.4,2.3,runs/power_grid.rst,,
+ir-5x5-2,5/5,final,9.3,0,0.6,1,21,70965,50.4,2.3,runs/power_grid.rst,,
+ir-5x5-3,5/5,final,4.9,0,8.0,1,0,71438,50.6,2.1,runs/power_grid.rst,,
+signoff_full1,5/5,signoff,26.5,0,7.0,-,0,71683,50.5,1.7,runs/signoff_full1.rst,58c95a8,
+signoff_final,5/5,signoff,12.5,0,7.5,-,0,72042,50.6,2.0,runs/signoff_final.rst,d1cc8de,
+margin-25,5/5,signoff-slack,60.1,0,5.9,1,0,72026,50.7,2.0,runs/closure.rst,,
+band,5/5,signoff-slack-ir,48.7,0,8.1,1,-,71232,50.5,2.9,runs/closure.rst,,
+margin-25-hold-15,5/5,signoff-slack-ir,64.2,0,12.1,1,-,78687,52.3,2.9,runs/closure.rst,,
+band-margin-25-hold-15,5/5,signoff-slack-ir,59.8,0,11.5,1,-,78329,52.3,1.6,runs/closure.rst,,
+macro-m6-margin-25-hold-15,5/5,signoff-slack-ir,68.6,0,11.2,1,0,78817,52.4,3.1,runs/closure.rst,,
+signoff_record,5/5,signoff,48.6,0,5.8,1,0,72513,50.7,1.9,runs/release.rst,d16fb1e,
+release_1_0,5/5,signoff-release,48.6,0,5.8,1,0,72513,50.7,1.9,runs/release.rst,d16fb1e,
+eco-hold-10,5/5,final,25.6,0,11.5,1,0,73233,51.0,1.9,runs/closure.rst,,
+eco_record,5/5,signoff,48.6,0,5.8,-,0,72864,50.9,1.9,runs/eco_1_1.rst,b10e04d,
+release_1_1_base,5/5,signoff-release,48.6,0,5.8,1,0,72513,50.7,1.9,runs/reproducible_build.rst,dfec6f7,
+release_1_1,5/5,signoff-release,48.6,0,5.8,-,0,72864,50.9,1.9,runs/eco_1_1.rst,dfec6f7,
+impl12_a,5/5,signoff-error,86.1,0,5.0,-,0,66376,-,4.5,runs/recovery_1_2.rst,,
+impl12_b,5/5,signoff-fail,62.9,0,3.8,-,0,65919,49.2,4.3,runs/recovery_1_2.rst,,
+impl12_c,5/5,signoff-stopped,45.5,0,4.6,-,0,64067,-,-,runs/recovery_1_2.rst,,
+impl12_d,5/5,signoff,65.4,0,1.3,-,0,65190,49.0,-,runs/recovery_1_2.rst,,
+impl12_e,5/5,signoff,65.4,0,8.5,2,0,65840,49.2,5.1,runs/recovery_1_2.rst,423b477,
+release_1_2,5/5,signoff-release,65.4,0,8.5,2,0,65840,49.2,5.1,runs/reproducible_build.rst,37442c0,
