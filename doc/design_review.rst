@@ -325,3 +325,59 @@ the plan. The plan was fixed as below before any 1.2 layout was built.
        cell against the far corner of each complete group.
      - ``make check-spares``
 
+
+Release 1.3 review
+------------------
+
+The release 1.3 plan (``plan.rst``, Release 1.3 ECO) was reviewed before the first ECO layout, by
+reading only the requirements, ``interface.rst`` and that section, with no part in the plan. The
+reviewer worked word writes to 0x000, 0x010, 0x030 and 0x034, writes to the writable registers,
+a byte write, reads of ID and STATUS, IDLE and BUSY transfers, and each reset alone through the
+gate table and found the logic right. The four findings below were fixed before the first ECO
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - RV-1
+     - flag_next reads ``hresetn`` through one AO22, so the flop's D has a path from an AHB input
+       with no input delay at FF, as short as the 1.2 input paths with +11.8 ps; the flop's leaf
+       is not theirs, its QN feeds a gated branch's SI, and the rerouted leaf moves its other
+       sinks' capture clock. The plan timed none of these for hold.
+     - medium
+     - Both ECO stages time every path through a used spare and into the flop's D and SI at SS
+       and FF, with ``scan_en`` free, and stop on a negative slack; the spare BUFx2 cells of the
+       five groups are the reserve for a hold fix, within the goal's margin of four nets. The
+       leaf is routed again in full, on M1 to M4, since its wires lie below the held masks.
+     - reports ``eco_bind.spare_paths``, ``eco_final.spare_paths``; sign-off ``timing`` in both
+       modes
+   * - RV-2
+     - The clear and reset terms of flag_next start at AHB inputs, so their budget is 1,563 ps,
+       not a whole cycle, and the new read selects into ``hrdata[0]`` and ``hrdata[6]`` had no
+       budget; the plan also counted five gates where it listed six.
+     - low
+     - The plan gives the 1,563 ps budget of both and the gates of each new read path, and the
+       count of six.
+     - ``eco_final.spare_paths``, sign-off ``timing``
+   * - RV-3
+     - The plan said six NAND2 in five groups (one NAND2 a group) and named only three kinds of a
+       group, while the patch binds four INV and the hold reserve rests on BUFx2 cells.
+     - low
+     - Five NAND2 and five NOR2; the plan lists a group's nine cells and names the five free
+       BUFx2 as the hold reserve.
+     - ``eco_bind`` binding list in ``runs/eco_1_3.rst``
+   * - RV-4
+     - An IDLE or BUSY transfer with ``hsel`` high to 0x034 or 0x000: the specification said
+       every other transfer gets ERROR, which read literally would answer IDLE with ERROR and
+       set BUS_ERROR, against AHB-Lite.
+     - low
+     - ``interface.rst`` states that IDLE and BUSY, and cycles with ``hsel`` or ``hready`` low,
+       get OKAY with no wait state at any address and leave BUS_ERROR alone. The 1.2 gating
+       already does so.
+     - testbench ``ahb`` run: IDLE and BUSY to 0x000 and 0x034

@@ -218,7 +218,9 @@ The slave decodes ``haddr[11:0]``. Word reads (``hsize`` = 3'b010) of the offset
 writes to CTRL, STATUS and TILE_BASE, are OKAY with no wait state. Every other transfer gets the
 two-cycle ERROR response and changes no register but BUS_ERROR: other sizes, unmapped offsets, and
 writes to the read-only registers (ID and every offset from 0x010 to 0x030). The ERROR response
-holds ``hreadyout`` low with ``hresp`` high for one cycle, then completes with both high. In
+holds ``hreadyout`` low with ``hresp`` high for one cycle, then completes with both high. IDLE and
+BUSY transfers, and cycles with ``hsel`` or ``hready`` low, are not transfers to the slave: they
+get OKAY with no wait state, at any address, and leave BUS_ERROR as it is. In
 releases 1.0 to 1.2 a word write to a read-only register was ignored with an OKAY response.
 
 .. list-table::

@@ -737,6 +737,16 @@ every placed standard cell has a complete group with all its cells within 30 um.
 does not guarantee that near the corners and beside the SRAMs, so the check, not the grid, is
 the guarantee.
 
+A metal-only ECO uses spares and cannot add any. A gate or flop counts as used once an input
+leaves its group's tie net or its output drives a load, and a tie cell once its output reaches a
+pin other than the inputs of its group's unused cells. The groups an ECO draws on are then no
+longer complete, so on the ECO layout the check runs with ``SPARE_RULE=eco`` and asks instead
+that every cell keep an unused spare of each kind within the same 30 um, since the next fix
+needs the kind it lacks near its cells rather than a whole group. It still reports the reach of
+the complete groups. A used cell must drive a load, and its tied inputs must not fix its output,
+and a used flop's clock must not be tied. The cell audit and the cell cost check count used
+spares as function, in a class of their own.
+
 The pool serves fixes of a few gates and state bits in one place: a polarity or gating error, a
 missed term in a select, a hold or drive problem, a status bit or two. The west region holds 22
 groups, so 22 flops. A change the size of 1.1's PSUM_STALLS (64 flops, an incrementer and its
@@ -843,6 +853,276 @@ Targets of 1.2
 
 The hold-buffer goals are the ones asked for, well above the expected 3,000. The drop goal keeps
 a tenth of the limit as margin, since the drop rests on estimated power.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 answers writes to read-only registers with ERROR, adds the sticky BUS_ERROR flag in
+STATUS bit 6 and raises the release code to 0x03 (``interface.rst``). Release 1.2's base layers
+are final, so the change is made in metal only, on the 1.2 final database that make rebuilds,
+with the spare cells that 1.2 placed. No cell is added, removed, moved or resized. The RTL and
+testbench changes are patches in ``eco/`` applied to a copy, and ``rtl/`` and ``tb/`` stay at the
+1.2 sources.
+
+Held masks
+~~~~~~~~~~
+
+Only the masks of M1 to M5 and V1 to V4 may change. The wires and vias of M6 to M9, and the V5
+vias up from M5, stay exactly 1.2's. A net whose 1.2 wiring reaches M6 therefore cannot gain or
+lose a pin, since its whole wiring would be routed again. Five nets that the first draft of the
+patch used do so (``_00960_``, ``_08238_``, ``_08243_``, ``net697`` and ``net771``, the last being
+``hrdata[6]`` ahead of its output buffer), and the patch below reads equivalent nets that stay on
+M1 to M5. The bind stage refuses any net with wiring on M6 and above.
+
+Logic of the patch
+~~~~~~~~~~~~~~~~~~
+
+The 1.2 netlist already holds most of what the patch needs, under the names below. The index bits
+are those of ``haddr[5:2]`` in the address phase and of ``access_index`` in the data phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - 1.2 net
+     - value
+   * - ``net688`` to ``net691``
+     - ``haddr[2]`` to ``haddr[5]`` after their input buffers
+   * - ``net719``, ``net715``
+     - ``hwrite`` and ``hwdata[6]`` after their input buffers
+   * - ``net989``
+     - ``hresetn``, a buffered copy
+   * - ``u_ahb_regs._017_``, ``u_ahb_regs._016_``
+     - ``access_ok`` of 1.2 (mapped word access) and its inverse
+   * - ``net775``
+     - ``hreadyout``, low in the first cycle of an ERROR response
+   * - ``_00779_``, ``_08237_``
+     - ``access_valid`` inverted, ``access_write``
+   * - ``_08239_``, ``_08245_``, ``_08266_``
+     - index bits 3:2 are 00, index bits 1:0 are 00, and not (index bits 3, 1, 0 are 0, 1, 0)
+   * - ``u_core_cdc._0943_``
+     - a write data phase to STATUS with ``hready`` high (the STATUS clear requests use it)
+   * - ``net743``
+     - ``hrdata[0]`` ahead of its output buffer
+   * - ``_08301_``
+     - the B input of ``_12121_``, the OAI21 that drives ``hrdata[6]``
+
+The patch takes 18 gates and one flop from the spare masters. ``@name`` is a new net, and an AO22
+input that the table leaves out stays on its group's tie-low net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 44 28
+
+   * - gate
+     - master
+     - function
+     - drives
+   * - upper_zero
+     - NOR2
+     - ``haddr[5:4]`` both 0
+     - read_only
+   * - lower_zero
+     - NOR2
+     - ``haddr[3:2]`` both 0
+     - lower_any
+   * - lower_any
+     - INV
+     - its inverse
+     - read_only
+   * - read_only
+     - NAND2
+     - not an offset from 0x004 to 0x00C
+     - write_ok
+   * - write_ok
+     - NAND2
+     - not a write to a read-only offset
+     - access_bad
+   * - access_bad
+     - NAND2
+     - ERROR for the 1.3 slave: not (``_017_`` and write_ok)
+     - ``u_ahb_regs._058_/A`` in place of ``_016_``
+   * - access_good
+     - INV
+     - its inverse
+     - ``u_ahb_regs._054_/A`` in place of ``_017_``
+   * - read_any
+     - NOR2
+     - a read data phase
+     - low_read
+   * - low_read
+     - AO22
+     - a read of index 0 to 3
+     - read_bit0, status_read_n
+   * - read_bit0
+     - AO22
+     - ``net743`` or (low_read and ``_08245_``), with B2 on the group's TIEHI
+     - ``output743/A`` (``hrdata[0]``)
+   * - status_flag
+     - NOR2
+     - index bits 3, 1, 0 are 0, 1, 0 and BUS_ERROR is set
+     - status_read_n
+   * - status_read_n
+     - NAND2
+     - not (a read of STATUS with BUS_ERROR set)
+     - status_mux
+   * - status_mux
+     - AO22
+     - ``_08301_`` and status_read_n
+     - ``_12121_/B`` in place of ``_08301_``
+   * - clear_n
+     - NAND2
+     - not (``_0943_`` and ``hwdata[6]``)
+     - clear
+   * - clear
+     - INV
+     - a write of 1 to STATUS bit 6
+     - flag_hold
+   * - flag_hold
+     - NOR2
+     - BUS_ERROR set and no clear
+     - flag_next
+   * - ready_low
+     - INV
+     - ``hreadyout`` low
+     - flag_next
+   * - flag_next
+     - AO22
+     - ``hresetn`` and (ready_low or flag_hold)
+     - the flop's D
+   * - bus_error
+     - SDFH
+     - the flag; QN is ``@bus_error_n``
+     - status_flag, flag_hold, the next flop of the chain
+
+The 1.2 ERROR logic reads ``_016_`` in the AND that starts the response and ``_017_`` in the AND
+that loads ``access_valid``, so moving those two pins makes an erroring write leave no data phase,
+as the patched RTL does. ``_12121_`` computes ``hrdata[6]`` as not ((A1 or A2) and B), so taking B
+low forces the bit high for a STATUS read with the flag set and leaves every other read as it
+was. The ID's other bits and every other read stay on the 1.2 multiplexer. The flop has no reset
+pin, so ``hresetn`` enters through flag_next, like the synchronous resets of the slave's other
+registers.
+
+Binding to spares
+~~~~~~~~~~~~~~~~~
+
+``flow/eco/bind.tcl`` reads the gate table (``eco/spare_gates.list``) and binds each gate to a
+free spare by query, never by name. The flop is bound first, to the free spare flop with the
+least summed Manhattan distance to the cells it serves: the ``hreadyout`` flop and the drivers of
+``_08266_``, ``u_core_cdc._0943_`` and ``net989``. Then each gate in the table's order takes the
+free spare of its master with the least summed distance to the pins it connects that already
+have a place: 1.2 cells, gates already bound, and the loads it takes over. A used AO22's idle
+inputs stay on its group's tie-low net, and its TIEHI drives the inputs that must be high. Each
+used input is taken off its tie-low net, and each moved load off its 1.2 net. On the 1.2 layout
+the query takes the flop ``spare_67_flop`` (27.4, 41.2 um) and gates from groups 1, 2, 7, 66 and
+67, all within 30 um of the slave. Each group holds one NAND2, NOR2, INV, BUFx2, AO22, XOR2,
+SDFH, TIELO and TIEHI, so the five NAND2 and five NOR2 gates spread the patch over five groups.
+Their five BUFx2 and five XOR2 stay free, and the BUFx2 cells are the reserve for a hold fix. The
+record lists the binding.
+
+Clock, reset and scan of the flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock: the flop's CLK leaves its tie for the ungated ``hclk`` leaf net whose buffer is nearest
+  and whose wiring stays on M1 to M5 (``clknet_leaf_9_hclk``, 7.1 um away). No clock cell is
+  added, moved or resized, so sign-off's clock-tree comparison needs an exception for this one
+  sink and no other.
+- Reset: synchronous, ``hresetn`` through flag_next, as above. The core reset does not reach it.
+- Scan: the flop joins the ``hclk`` chain by metal at the hop that it lengthens least, among hops
+  whose nets stay on M1 to M5: between ``u_core_cdc.status_copy[79]`` and
+  ``u_ahb_regs.access_index[1]``, a detour of 1.1 um. Its SI takes the first flop's QN net, its
+  QN drives the second flop's SI, and its SE takes the first flop's scan-enable net. The chain
+  grows from 350 to 351 flops and its inversion count by one. The chain list is written again by
+  the bind stage, and the shift simulation runs through every chain. The flag is then as testable
+  as every other register, at the cost of two rerouted nets. Test patterns must be generated
+  again for the ``hclk`` chain.
+
+Timing at 300 MHz
+~~~~~~~~~~~~~~~~~
+
+The 1.2 layout's slack on the affected paths, in the flow's extracted view (run ``sta_1_2``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - path
+     - setup SS (ps)
+     - hold FF (ps)
+   * - AHB inputs to ``hreadyout``, ``hresp``, ``access_valid``
+     - +1,161
+     - +11.8
+   * - read multiplexer to ``hrdata[0]``
+     - +939
+     - +99
+   * - read multiplexer to ``hrdata[6]``
+     - +960
+     - +65
+
+- The address decode puts at most six gates (lower_zero, lower_any, read_only, write_ok,
+  access_bad, then access_good) and about 80 um of wire between the AHB input buffers and the
+  flops. At SS that is under 500 ps against 1,161 ps of slack. It only adds delay to those paths,
+  so their hold improves.
+- ``hrdata[0]`` gains one AO22 and its wire ahead of the output buffer. ``hrdata[6]`` gains
+  nothing on its 1.2 path, since status_mux sits on the B input, whose path from the copy
+  registers runs through the AO22 instead of straight in: under 150 ps against at least 939 ps.
+- The clear path starts at AHB inputs (``hready`` inside ``_0943_``, ``hwdata[6]``) and so does
+  the reset term (``hresetn``), so they have 3,333 less 1,670 and 100 ps, 1,563 ps, through at
+  most four gates. The set term and the hold loop are register to register in one cycle.
+- The new read selects reach ``hrdata[0]`` through read_any, low_read and read_bit0, and
+  ``hrdata[6]`` through read_any or status_flag, then low_read, status_read_n, status_mux and the
+  1.2 OAI21: four or five gates against the 1,563 ps that the output delay leaves.
+- New loads on 1.2 nets: one pin each on the address and ``hwrite`` buffer nets and on
+  ``_00779_``, ``_08237_``, ``_08239_``, ``_08245_``, ``_08266_``, ``_0943_``, ``net715``,
+  ``net775`` and ``net989``, a few femtofarads each. ``net775`` also drives the ``hreadyout``
+  port, whose path has 1,375 ps of setup slack and 57 ps of hold. The clock leaf and the
+  scan-enable net gain one sink each.
+- Hold on the flop: D comes from the ``hresetn`` input through one AO22, with no input delay at
+  the fast corner, and from the ``hreadyout`` flop; SI comes from the gated ``status_copy`` flop.
+  The flop's leaf is not the 1.2 input registers', so their +11.8 ps does not carry over, and
+  its QN feeds ``access_index[1]``'s SI on a gated branch. The clock leaf also gains a sink and is
+  routed again, which moves the capture clock of every flop on it.
+- Hold is therefore timed at both corners on every path through a used spare, and into the
+  flop's D and SI, twice: by the bind stage on the placement's wire estimates, before any routing,
+  and by the final stage on the extracted wires (reports ``eco_bind.spare_paths`` and
+  ``eco_final.spare_paths``). A negative slack stops either stage. The flow's constraints leave
+  ``scan_en`` free, so shift paths are timed too. A miss would be mended with spare BUFx2 cells in
+  the D or SI path, the only hold cells that a metal-only change has; each costs its output net
+  and, in a group not yet used, that group's tie-low net, so the four nets of margin allow two.
+
+Sign-off times every path again, in both modes and at every corner, on the ECO layout.
+
+Routing
+~~~~~~~
+
+The nets whose pins change are routed again, and no other net is touched. The router otherwise
+reroutes neighbours and clock trunks where a new wire needs room, which would change the held
+masks, so the route stage works on a scratch copy of the design read from DEF: every other net
+becomes a fixed special net with its 1.2 wires as obstacles, the changed nets are routed on M2 to
+M5 with their pins on M1, and their wiring is spliced into the ECO's DEF. Fill cells and the grid
+stay as they are.
+
+The changed nets are 20 new nets (18 gate outputs, ``@bus_error_n`` and one TIEHI net), 19 1.2
+nets that gain or lose pins (``net688`` to ``net691``, ``net715``, ``net719``, ``net743``,
+``net775``, ``net989``, ``u_ahb_regs._016_``, ``_017_``, ``_00779_``, ``_08237_``, ``_08239_``,
+``_08245_``, ``_08266_``, ``_08301_``, ``u_core_cdc._0943_`` and the chain's QN net), the clock
+leaf, the scan-enable net and the tie-low nets of the five groups: 46 nets. The goal is 50 at
+most, which leaves room for a hold fix.
+
+Targets of 1.3
+~~~~~~~~~~~~~~
+
+``signoff/sgu_eco.toml`` holds them, with the specification's limits:
+
+- cells added, removed, moved and resized: 0
+- nets rerouted: at most 50
+- ``[frozen]`` from the 1.2 final DEF: base layers, ports, pins, pin order, outline and clock tree,
+  with the clock-tree exception for the spare flop alone, and the layers M6 to M9 and V5 to V8
+- power at most 98.4 mW and drop at most 1.8% per rail, as in 1.2
+- every other 1.2 target and limit, met as in 1.2
+
+The new logic switches at ``hclk`` only on ERROR responses and reads, so power moves by far less
+than the rounding of the figure, and the grid does not change.
 
 Verification
 ------------
