@@ -217,3 +217,44 @@ proc write_chains {path chains} {
 proc plain_name {inst} {
     return [string map {\\ ""} [$inst getName]]
 }
+
+# PATHS THROUGH THE USED SPARES
+# The worst setup and hold slack through each used gate, and into the D
+# and SI pins of a used flop, at both corners; a negative slack stops the
+# stage, since only spare buffers could mend it and that is a new binding.
+proc report_spare_paths {report} {
+    set channel [open [file join [setting RUN_DIR] spare_binding.txt]]
+    set spares {}
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] >= 3 && ![string match #* $line] && [lindex $line 0] ne "flop"} {
+            lappend spares [lindex $line 2]
+        }
+    }
+    close $channel
+    set output [open $report w]
+    puts $output "# spare, then corner, setup and hold slack in ps; gates through their output, the flop into D and SI"
+    set failures {}
+    foreach spare $spares {
+        set line $spare
+        foreach corner {ss ff} {
+            set pins [get_pins -of_objects [get_cells $spare] -filter "direction == output"]
+            set side -through
+            if {[string match *_flop $spare]} {
+                set pins [get_pins [list $spare/D $spare/SI]]
+                set side -to
+            }
+            set setup [get_property [find_timing_paths $side $pins -corner $corner -path_delay max] slack]
+            set hold [get_property [find_timing_paths $side $pins -corner $corner -path_delay min] slack]
+            append line " $corner [format %.1f $setup] [format %.1f $hold]"
+            if {$setup < 0 || $hold < 0} {
+                lappend failures "$spare $corner"
+            }
+        }
+        puts $output $line
+    }
+    close $output
+    if {[llength $failures]} {
+        error "eco: negative slack through used spares: $failures"
+    }
+    puts "eco: [llength $spares] used spares timed, no negative slack"
+}

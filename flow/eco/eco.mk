@@ -46,3 +46,90 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 # The patched bench, its coverage and mutants, as sign-off runs them.
 eco-bench: $(ECO_DESIGN)
 	signoff run signoff/sgu_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(ECO_BUILD)/bench
+
+# LAYOUT STAGES
+# Each reads the results of the stage before it; the bind stage reads the
+# final database and chain list of release 1.2.  Routing is kept to M2-M5,
+# and the bind stage refuses any net that has wires on the held layers.
+ECO_GATES := eco/spare_gates.list
+ECO_MAX_ROUTING_LAYER := M5
+ECO_HELD_LAYERS := M6 M7 M8 M9
+ECO_COMMON := $(LAYOUT_COMMON) flow/eco/common.tcl
+ECO_ENV = RUN_DIR=$(ECO_RUN_DIR) REPORT_DIR=$(ECO_RUN_DIR)/reports BASE_DIR=$(RUN_DIR) ECO_GATES=$(ECO_GATES) \
+  ECO_MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER) ECO_HELD_LAYERS="$(ECO_HELD_LAYERS)"
+
+define eco_stage
+	@mkdir -p $(ECO_LOG_DIR)
+	@echo "eco: $(1) (log $(ECO_LOG_DIR)/$(1).log)"
+	@$(ECO_ENV) $(PNR_RUN) flow/eco/$(1).tcl > $(ECO_LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -n 30 $(ECO_LOG_DIR)/$(1).log; echo "eco: $(1) failed"; exit 1; }
+	@grep "^eco " $(ECO_LOG_DIR)/$(1).log
+endef
+
+$(eval $(call content_stamp,eco_bind,$(ECO_COMMON) flow/eco/bind.tcl $(ECO_GATES) $(RUN_DIR)/final.odb $(RUN_DIR)/scan_chains.txt,$(LAYOUT_SETTINGS) ECO_HELD_LAYERS,$(ECO_STAMP_DIR)))
+$(ECO_RUN_DIR)/eco_bind.def: $(ECO_STAMP_DIR)/eco_bind.hash
+	$(call eco_stage,bind)
+
+$(eval $(call content_stamp,eco_route,$(ECO_COMMON) flow/eco/route.tcl $(ECO_RUN_DIR)/eco_bind.def,$(LAYOUT_SETTINGS) ECO_MAX_ROUTING_LAYER,$(ECO_STAMP_DIR)))
+$(ECO_RUN_DIR)/eco_route_scratch.def: $(ECO_STAMP_DIR)/eco_route.hash
+	$(call eco_stage,route)
+
+$(eval $(call content_stamp,eco_final,$(ECO_COMMON) flow/backend.tcl flow/eco/final.tcl $(ECO_RUN_DIR)/eco_route_scratch.def,$(LAYOUT_SETTINGS),$(ECO_STAMP_DIR)))
+$(ECO_RUN_DIR)/final.odb: $(ECO_STAMP_DIR)/eco_final.hash
+	$(call eco_stage,final)
+
+# GDS, VIEWS AND CHECKS OF THE ECO LAYOUT
+# The release rules, run on the ECO folder; the ECO's final database and
+# chain list are taken as they stand.  Every cell of the ECO layout is a
+# 1.2 cell, so the cell cost classes them against the 1.2 synthesis.
+ECO_KEEP := -o $(ECO_RUN_DIR)/final.odb -o $(ECO_RUN_DIR)/scan_chains.txt -o $(ECO_SYNTH_NETLIST)
+ECO_CHECKS := check-audit check-slvt check-utilization check-cell-cost check-views check-scan check-reset-x check-spares check-drop
+
+.PHONY: eco eco-views eco-checks eco-signoff eco-port-diff
+eco: $(ECO_RUN_DIR)/final.odb
+	+@$(ECO_MAKE) $(ECO_KEEP) gds
+
+eco-views: eco
+	+@$(ECO_MAKE) $(ECO_KEEP) views VIEWS_RUN=eco
+
+eco-checks:
+	+$(ECO_MAKE) $(ECO_KEEP) $(ECO_CHECKS) COST_NETLIST=$(SYNTH_NETLIST) RESET_X_NETLIST=$(ECO_RUN_DIR)/final.v \
+	  SPARE_RULE=eco DROP_LOGS="$(BUILD)/signoff/sgu_eco/ir/VDD.log $(BUILD)/signoff/sgu_eco/ir/VSS.log"
+
+# PORT DIFFERENCES
+# The 1.3 timing models against the 1.2 ones, arc by arc, at SS and FF.
+eco-port-diff: views eco-views
+	@for corner in ss ff; do \
+	  python3 scripts/lib_compare.py $(VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib $(ECO_RUN_DIR)/views/$(SYNTH_TOP)_$$corner.lib 0.5 \
+	    > $(ECO_BUILD)/port_diff_$$corner.txt || exit 1; \
+	  head -n 1 $(ECO_BUILD)/port_diff_$$corner.txt; \
+	done
+	@cmp $(VIEW_DIR)/$(SYNTH_TOP).lef $(ECO_RUN_DIR)/views/$(SYNTH_TOP).lef && echo "LEF: 1.2 and 1.3 are the same"
+	@cmp $(VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins $(ECO_RUN_DIR)/views/$(SYNTH_TOP)_south_routed.pins \
+	  && echo "pin order: 1.2 and 1.3 are the same"
+
+# SIGN-OFF
+# The ECO layout, its views, the sign-off command on the ECO's own
+# configuration, and the project's checks on the ECO layout.
+eco-signoff: eco-views eco-synth
+	signoff run signoff/sgu_eco.toml -j $(THREADS)
+	$(MAKE) eco-checks eco-port-diff eco-picture
+
+# PICTURE
+# The used spares and the wiring of the changed nets over the 1.2 cells.
+ECO_PICTURE := runs/$(SYNTH_TOP)_eco_spares.png
+ECO_PICTURE_DIR := $(ECO_BUILD)/pictures
+
+$(ECO_PICTURE): $(ECO_RUN_DIR)/final.odb flow/eco/spare_picture.tcl flow/eco/spare_picture.py
+	@mkdir -p $(ECO_PICTURE_DIR)
+	@echo "picture: $@"
+	@awk '!/^#/ && $$1 != "flop" {print $$3}' $(ECO_RUN_DIR)/spare_binding.txt > $(ECO_PICTURE_DIR)/used_spares.txt
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RUN_DIR)/final.def PICTURE_SPARES=$(ECO_PICTURE_DIR)/used_spares.txt \
+	  PICTURE_NETS=$(ECO_RUN_DIR)/touched_nets.txt PICTURE_BOXES=$(ECO_PICTURE_DIR)/spare_boxes.tsv \
+	  openroad -no_init -no_splash -exit flow/eco/spare_picture.tcl > $(ECO_PICTURE_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_PICTURE_DIR)/picture.log; exit 1; }
+	@$(or $(PYTHON_EXE),python3) flow/eco/spare_picture.py $(ECO_PICTURE_DIR)/spare_boxes.tsv $@.partial.png
+	@mv $@.partial.png $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
