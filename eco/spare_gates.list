@@ -15,7 +15,7 @@ move_load u_ahb_regs._054_ A @access_good
 # bit's last gate, since hrdata[6]'s own net reaches M6.
 spare_gate read_any NOR2 {A _00779_ B _08237_}
 spare_gate low_read AO22 {A1 @read_any A2 _08239_}
-spare_gate read_bit0 AO22 {A1 @low_read A2 _08245_ B1 net743 B2 @high}
+spare_gate read_bit0 AO22 {A1 @low_read A2 _08245_ B1 net743 B2 net743}
 move_load output743 A @read_bit0
 spare_gate status_flag NOR2 {A _08266_ B @bus_error_n}
 spare_gate status_read_n NAND2 {A @low_read B @status_flag}

@@ -116,3 +116,4 @@ report_stage final
 report_timing_paths final
 
 report_spare_paths [report_path eco_final.spare_paths]
+file rename -force $database.partial $database

@@ -3,8 +3,6 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-from picture import add_layer, marked
-
 WIDTH_PX = 1500
 CELL_COLOUR = "#e4e4e4"
 SPARE_COLOUR = "#f0c0c0"
@@ -17,6 +15,24 @@ FRAME_COLOUR = "#000000"
 WIRE_UM = 0.6
 CONNECTION_UM = 0.3
 USED_MARK_UM = (4.0, 2.8)
+# Smaller cells are drawn at least this big.
+MARK_UM = 1.0
+
+
+def add_layer(view, number, colour):
+    node = lay.LayerPropertiesNode()
+    node.source = f"{number}/0@1"
+    node.fill_color = int(colour[1:], 16)
+    node.frame_color = int(colour[1:], 16)
+    node.dither_pattern = 0
+    node.width = 1
+    view.insert_layer(view.end_layers(), node)
+
+
+def marked(box):
+    grow_x = max(0.0, (MARK_UM - box.width()) / 2)
+    grow_y = max(0.0, (MARK_UM - box.height()) / 2)
+    return box.enlarged(grow_x, grow_y)
 
 
 def read_boxes(path):
