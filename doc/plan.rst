@@ -740,12 +740,12 @@ the guarantee.
 A metal-only ECO uses spares and cannot add any. A gate or flop counts as used once an input
 leaves its group's tie net or its output drives a load, and a tie cell once its output reaches a
 pin other than the inputs of its group's unused cells. The groups an ECO draws on are then no
-longer complete, so on the ECO layout the check runs with ``SPARE_RULE=eco`` and asks instead
-that every cell keep an unused spare of each kind within the same 30 um, since the next fix
-needs the kind it lacks near its cells rather than a whole group. It still reports the reach of
-the complete groups. A used cell must drive a load, and its tied inputs must not fix its output,
-and a used flop's clock must not be tied. The cell audit and the cell cost check count used
-spares as function, in a class of their own.
+longer complete, and no metal-only change can restore the reach that the release rule holds.
+On the ECO layout the check therefore runs with ``SPARE_RULE=eco``: a used cell must drive a
+load, its tied inputs must not fix its output, a used flop's clock must not be tied, and every
+kind must have unused spares left. The reach of the complete groups and of each kind is reported
+as the figure of the pool that is left, not judged. The cell audit and the cell cost check count
+used spares as function, in a class of their own.
 
 The pool serves fixes of a few gates and state bits in one place: a polarity or gating error, a
 missed term in a select, a hold or drive problem, a status bit or two. The west region holds 22

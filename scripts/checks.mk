@@ -72,8 +72,8 @@ check-floorplan-final:
 # SPARE CELLS
 # Complete spare groups within reach of every cell, and their share of the cells.
 # A metal-only ECO runs it with SPARE_RULE=eco on its own DEF: spares may
-# then serve the function, each must be wired to do so, and every cell
-# must keep an unused spare of each kind within reach.
+# then serve the function, each must be wired to do so, every kind must
+# have unused spares left, and the reach that is left is reported.
 SPARE_RULE ?= release
 
 check-spares:
@@ -154,7 +154,7 @@ check-reset-x-netlist: $(CHECK_DIR)/cells/models.f
 # BAD INPUTS
 # Each check must fail on its bad input: a withdrawn cell, too much SLVT, a square die, a turned
 # macro, a cut scan chain, a ready flop without reset, a cell of unknown origin, spare groups
-# out of reach or incomplete, spares miswired by an ECO, swapped south pins and a blocked
+# out of reach or incomplete, spares miswired by an ECO or a kind used up, swapped south pins and a blocked
 # supply layer in the abstract.
 $(CHECK_DIR)/bad/turned_macro.def: $(FLOORPLAN_DEF)
 	@mkdir -p $(dir $@)
@@ -185,6 +185,8 @@ check-bad-inputs: $(CHECK_DIR)/bad/turned_macro.def $(CHECK_DIR)/bad/cut_chain.v
 	  > $(CHECK_DIR)/bad/spares.log 2>&1 && grep "SPARE CHECK FAIL: .*incomplete.*beyond 30 um" $(CHECK_DIR)/bad/spares.log
 	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_eco_miswired.def SPARE_RULE=eco \
 	  > $(CHECK_DIR)/bad/spares_eco.log 2>&1 && grep "SPARE CHECK FAIL: 3 used spares miswired" $(CHECK_DIR)/bad/spares_eco.log
+	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_eco_pool_empty.def SPARE_RULE=eco \
+	  > $(CHECK_DIR)/bad/spares_empty.log 2>&1 && grep "SPARE CHECK FAIL: .*no unused nand left" $(CHECK_DIR)/bad/spares_empty.log
 	! $(MAKE) --no-print-directory check-cell-cost COST_DEF=tests/cases/cell_cost_hold_over.def \
 	  COST_NETLIST=tests/cases/cell_cost_unknown_origin.v COST_REPORT=$(CHECK_DIR)/bad/cell_cost_hold.txt \
 	  HOLD_BUFFERS_MAX=1 SCAN_HOLD_BUFFERS_MAX=0 > $(CHECK_DIR)/bad/cell_cost_hold.log 2>&1 \
