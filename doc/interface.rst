@@ -359,8 +359,10 @@ hclk reset alone
 address phase after it rises is taken. The reset returns every register to its reset value: CTRL
 and TILE_BASE read 0, BUS_ERROR is cleared, and the counter and STATUS copies read 0 and 0x08
 (core in reset) until the first copy after the reset arrives, within 16 ``hclk`` cycles plus 16
-``clk_core`` cycles of the rise. A read of STATUS in the first cycle after the reset therefore
-returns 0x08. An ERROR response cut short by the reset leaves BUS_ERROR clear. The counters themselves live in the core and keep counting through the bus reset. A
+``clk_core`` cycles of the rise. The status copy keeps running through the bus reset, so a read of
+STATUS in the first cycle after the reset returns BUS_ERROR and bits 31:7 clear, and bits 5:0
+either as 0x08 or as the core's, where a copy landed on the edge of the rise. An ERROR response
+cut short by the reset leaves BUS_ERROR clear. The counters themselves live in the core and keep counting through the bus reset. A
 COUNTER_CLEAR or STATUS clear whose write came before the reset may be applied or dropped, and the
 bus reset never clears a counter or a flag by itself. A running tile finishes, because the core
 holds its own base. ENABLE then reads 0 in the core, so
