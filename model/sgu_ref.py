@@ -146,8 +146,8 @@ def fp32_from_fraction(value):
 
 # REGISTERS
 
-RELEASES = ("1.0", "1.1")
-RELEASE_CODES = {"1.0": 0x01, "1.1": 0x02}
+RELEASES = ("1.0", "1.1", "1.2", "1.3")
+RELEASE_CODES = {"1.0": 0x01, "1.1": 0x02, "1.2": 0x02, "1.3": 0x03}
 ID_BASE = 0x53470000
 COUNTER_MASK = 0xFFFFFFFF
 
@@ -185,6 +185,79 @@ def id_value(feature_banks, psum_banks, release="1.1"):
     if feature_banks not in (5, 6, 7) or psum_banks not in (5, 6, 7):
         raise ValueError("bank counts must be 5, 6 or 7")
     return ID_BASE + feature_banks * 0x1000 + psum_banks * 0x100 + RELEASE_CODES[release]
+
+
+STATUS_FIELDS = [
+    (0x07, "TILE_STATE", "1.0"),
+    (0x08, "CORE_RESET", "1.0"),
+    (0x10, "RANGE_ERROR", "1.0"),
+    (0x20, "ORDER_ERROR", "1.0"),
+    (0x40, "BUS_ERROR", "1.3"),
+]
+
+SIZE_WORD = 0b010
+ADDR_STATUS = 0x008
+
+
+def status_fields(release):
+    level = release_level(release)
+    return {name: mask for mask, name, first in STATUS_FIELDS if release_level(first) <= level}
+
+
+def transfer_error(release, write, offset, size):
+    entry = register_map(release).get(offset)
+    if size != SIZE_WORD or entry is None:
+        return True
+
+    # Before release 1.3 a word write to a read-only register was ignored with OKAY.
+    return bool(write) and entry[1] == "RO" and release_level(release) >= release_level("1.3")
+
+
+def slave_cycles(release, cycles, initial=0):
+    # Each cycle gives hresetn as sampled at the hclk edge that ends it, the
+    # transfer offered in its address phase ((write, offset, size) or None)
+    # and hwdata. Each result gives hreadyout, hresp, STATUS bit 6 as a read
+    # in its data phase returns it, and BUS_ERROR after the edge. Outputs in
+    # a cycle that ends in reset are not defined and come back as None. The
+    # core reset has no input, because BUS_ERROR lives in the slave.
+    flag_mask = status_fields(release).get("BUS_ERROR", 0)
+    flag = initial if flag_mask else 0
+    data = None
+    phase = "idle"
+    results = []
+    for reset_high, transfer, wdata in cycles:
+        if not reset_high:
+            flag = 0
+            data = None
+            phase = "idle"
+            results.append((None, None, None, 0))
+            continue
+
+        # outputs of the cycle
+        hreadyout = 0 if phase == "error first" else 1
+        hresp = 1 if phase in ("error first", "error second") else 0
+        read_bit = None
+        if phase == "okay" and not data[0] and data[1] == ADDR_STATUS:
+            read_bit = flag
+
+        # The set ends an ERROR's first cycle and the clear ends an OKAY data
+        # phase, so they never meet on one edge.
+        if phase == "error first":
+            flag = 1 if flag_mask else 0
+        elif phase == "okay" and data[0] and data[1] == ADDR_STATUS and wdata & 0x40:
+            flag = 0
+
+        # next address phase, taken only while hreadyout is high
+        if phase == "error first":
+            phase = "error second"
+        elif transfer is None:
+            data = None
+            phase = "idle"
+        else:
+            data = transfer
+            phase = "error first" if transfer_error(release, *transfer) else "okay"
+        results.append((hreadyout, hresp, read_bit, flag))
+    return results
 
 
 def psum_stall_counts(valid, ready, clears=(), resets=(), initial=0):
@@ -252,6 +325,9 @@ ID_CASES = [
     ("1.0", 5, 5, 0x53475501),
     ("1.1", 5, 5, 0x53475502),
     ("1.1", 6, 7, 0x53476702),
+    ("1.2", 5, 5, 0x53475502),
+    ("1.3", 5, 5, 0x53475503),
+    ("1.3", 7, 6, 0x53477603),
 ]
 
 MAP_CASES = [
@@ -263,12 +339,111 @@ MAP_CASES = [
     ("1.1", 0x02C, ("RUN_CYCLES", "RO")),
     ("1.1", 0x030, ("PSUM_STALLS", "RO")),
     ("1.1", 0x034, None),
+    ("1.3", 0x030, ("PSUM_STALLS", "RO")),
+    ("1.3", 0x034, None),
 ]
 
 MAPPED_OFFSETS = {
     "1.0": list(range(0x000, 0x030, 4)),
     "1.1": list(range(0x000, 0x034, 4)),
+    "1.2": list(range(0x000, 0x034, 4)),
+    "1.3": list(range(0x000, 0x034, 4)),
 }
+
+STATUS_CASES = [
+    ("1.2", 0x3F),
+    ("1.3", 0x7F),
+]
+
+
+def read(offset, size=SIZE_WORD):
+    return (0, offset, size)
+
+
+def write(offset, size=SIZE_WORD):
+    return (1, offset, size)
+
+
+# release, transfer, ERROR expected
+RESPONSE_CASES = [
+    ("1.3", read(0x000), False),
+    ("1.3", write(0x000), True),
+    ("1.3", write(0x004), False),
+    ("1.3", write(0x008), False),
+    ("1.3", write(0x00C), False),
+    ("1.3", write(0x010), True),
+    ("1.3", write(0x030), True),
+    ("1.3", read(0x030), False),
+    ("1.3", read(0x034), True),
+    ("1.3", write(0xFFC), True),
+    ("1.3", read(0x004, 0b001), True),
+    ("1.3", write(0x00C, 0b000), True),
+    ("1.3", write(0x008, 0b011), True),
+    ("1.2", write(0x000), False),
+    ("1.2", write(0x030), False),
+    ("1.2", read(0x008, 0b000), True),
+    ("1.0", write(0x030), True),
+]
+
+# mapped offsets whose word write gets ERROR
+READ_ONLY_ERRORS = {
+    "1.2": [],
+    "1.3": [0x000] + list(range(0x010, 0x034, 4)),
+}
+
+# hresetn, address phase, hwdata, then hreadyout, hresp, STATUS bit 6 as
+# read in the data phase and BUS_ERROR after the edge
+BUS_ERROR_TRACES = [
+    ("1.3", "set by a read-only write, cleared by bit 6 only", [
+        (1, write(0x000), 0x00, 1, 0, None, 0),
+        (1, read(0x008), 0x00, 0, 1, None, 1),
+        (1, read(0x008), 0x00, 1, 1, None, 1),
+        (1, write(0x008), 0x00, 1, 0, 1, 1),
+        (1, read(0x008), 0xBF, 1, 0, None, 1),
+        (1, write(0x008), 0x00, 1, 0, 1, 1),
+        (1, read(0x008), 0x40, 1, 0, None, 0),
+        (1, None, 0x00, 1, 0, 0, 0),
+    ]),
+    ("1.3", "clear right after an ERROR", [
+        (1, read(0x100), 0x00, 1, 0, None, 0),
+        (1, write(0x008), 0x00, 0, 1, None, 1),
+        (1, write(0x008), 0x00, 1, 1, None, 1),
+        (1, read(0x008), 0x40, 1, 0, None, 0),
+        (1, None, 0x00, 1, 0, 0, 0),
+    ]),
+    ("1.3", "clear meets the address phase of an ERROR", [
+        (1, write(0x034), 0x00, 1, 0, None, 0),
+        (1, write(0x008), 0x00, 0, 1, None, 1),
+        (1, write(0x008), 0x00, 1, 1, None, 1),
+        (1, read(0x010, 0b001), 0x40, 1, 0, None, 0),
+        (1, read(0x008), 0x00, 0, 1, None, 1),
+        (1, read(0x008), 0x00, 1, 1, None, 1),
+        (1, None, 0x00, 1, 0, 1, 1),
+    ]),
+    ("1.3", "refused STATUS write with bit 6", [
+        (1, write(0x008, 0b000), 0x00, 1, 0, None, 0),
+        (1, None, 0x40, 0, 1, None, 1),
+        (1, read(0x008), 0x40, 1, 1, None, 1),
+        (1, None, 0x00, 1, 0, 1, 1),
+    ]),
+    ("1.3", "hresetn, alone and in an ERROR", [
+        (1, write(0x030), 0x00, 1, 0, None, 0),
+        (1, None, 0x00, 0, 1, None, 1),
+        (1, None, 0x00, 1, 1, None, 1),
+        (0, write(0x000), 0x00, None, None, None, 0),
+        (1, write(0x014), 0x00, 1, 0, None, 0),
+        (0, None, 0x00, None, None, None, 0),
+        (1, read(0x008), 0x00, 1, 0, None, 0),
+        (1, None, 0x00, 1, 0, 0, 0),
+    ]),
+    ("1.2", "no flag before release 1.3", [
+        (1, write(0x000), 0x00, 1, 0, None, 0),
+        (1, read(0x008, 0b001), 0x00, 1, 0, None, 0),
+        (1, read(0x008), 0x00, 0, 1, None, 0),
+        (1, read(0x008), 0x00, 1, 1, None, 0),
+        (1, None, 0x00, 1, 0, 0, 0),
+    ]),
+]
 
 # psum_valid, psum_ready, action in the cycle, PSUM_STALLS after the edge
 STALL_TRACE = [
@@ -333,6 +508,18 @@ def check_trace(name, trace, initial=0):
     return passed
 
 
+def check_slave_trace(release, name, trace):
+    cycles = [row[:3] for row in trace]
+    passed = True
+    for cycle, (row, result) in enumerate(zip(trace, slave_cycles(release, cycles))):
+        if result != tuple(row[3:]):
+            print("bus_error %s %s cycle %d = %s FAIL expected %s" % (release, name, cycle, result, tuple(row[3:])))
+            passed = False
+    if passed:
+        print("bus_error %s %s, %d cycles ok" % (release, name, len(trace)))
+    return passed
+
+
 def register_text(entry):
     return "unmapped" if entry is None else "%s %s" % entry
 
@@ -366,12 +553,46 @@ def register_test():
             print(text + " FAIL expected %03x to %03x" % (expected[0], expected[-1]))
             failures += 1
 
+    for release, expected in STATUS_CASES:
+        mask = sum(status_fields(release).values())
+        text = "status %s fields %02x" % (release, mask)
+        if mask == expected:
+            print(text + " ok")
+        else:
+            print(text + " FAIL expected %02x" % expected)
+            failures += 1
+
+    for release, transfer, expected in RESPONSE_CASES:
+        error = transfer_error(release, *transfer)
+        text = "response %s %s %03x size %d %s" % (release, "write" if transfer[0] else "read",
+                                                    transfer[1], transfer[2], "ERROR" if error else "OKAY")
+        if error == expected:
+            print(text + " ok")
+        else:
+            print(text + " FAIL expected %s" % ("ERROR" if expected else "OKAY"))
+            failures += 1
+
+    for release, expected in READ_ONLY_ERRORS.items():
+        offsets = [offset for offset in sorted(register_map(release))
+                   if transfer_error(release, *write(offset))]
+        text = "response %s word writes refused at %d mapped offsets" % (release, len(offsets))
+        if offsets == expected:
+            print(text + " ok")
+        else:
+            print(text + " FAIL expected %s" % " ".join("%03x" % offset for offset in expected))
+            failures += 1
+
+    for release, name, trace in BUS_ERROR_TRACES:
+        if not check_slave_trace(release, name, trace):
+            failures += 1
+
     if not check_trace("trace", STALL_TRACE):
         failures += 1
     if not check_trace("wrap", WRAP_TRACE, WRAP_START):
         failures += 1
 
-    cases = len(ID_CASES) + len(MAP_CASES) + len(MAPPED_OFFSETS) + 2
+    cases = (len(ID_CASES) + len(MAP_CASES) + len(MAPPED_OFFSETS) + len(STATUS_CASES)
+             + len(RESPONSE_CASES) + len(READ_ONLY_ERRORS) + len(BUS_ERROR_TRACES) + 2)
     return cases, failures
 
 
