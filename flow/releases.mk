@@ -9,6 +9,8 @@ RELEASE_1_0_COMMIT := d16fb1e
 RELEASE_1_1_COMMIT := dfec6f7
 RELEASE_1_0_DEF_SHA256 := 4d35ef83faad761154263b44b2e43357981c3b24dab8ab5c8e120b75e648f63f
 RELEASE_1_1_DEF_SHA256 := 81e4b4be3a411ae2a74e60a579f572ca37310fd15d2f42b77500d4abf67140dd
+RELEASE_1_2_COMMIT := 37442c0
+RELEASE_1_2_DEF_SHA256 := 7a2bdf54a58939fc32490a3614121bf0123b0a9c57aefc5b00ed9e2a5c742cc6
 RELEASE_1_0_DEF := $(RELEASE_DIR)/1.0/build/flow/f5p5/final.def
 RELEASE_1_1_VIEW_DIR := $(RELEASE_DIR)/1.1/build/eco/flow/f5p5/views
 RELEASE_MAKE = env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" \
@@ -34,9 +36,16 @@ $(RELEASE_1_1_VIEW_DIR)/MANIFEST: | $(RELEASE_DIR)/1.1/Makefile
 	@echo "$(RELEASE_1_1_DEF_SHA256)  $(RELEASE_DIR)/1.1/build/eco/flow/f5p5/final.def" | sha256sum --check --quiet \
 	  || { echo "release 1.1: the final DEF differs from the released one"; exit 1; }
 
-.PHONY: release-1.0-def release-1.1-views port-diff
+.PHONY: release-1.0-def release-1.1-views port-diff check-release-1.2-def
 release-1.0-def: $(RELEASE_1_0_DEF)
 release-1.1-views: $(RELEASE_1_1_VIEW_DIR)/MANIFEST
+
+# This checkout's own layout is release 1.2, built from the same sources as
+# commit 37442c0, and its final DEF must be the released one.
+check-release-1.2-def: $(RUN_DIR)/final.def
+	@echo "$(RELEASE_1_2_DEF_SHA256)  $<" | sha256sum --check --quiet \
+	  || { echo "release 1.2: $< differs from the released DEF"; exit 1; }
+	@echo "release 1.2: $< is the released DEF"
 
 # PORT DIFFERENCES
 # This layout's timing models against release 1.1's, arc by arc at SS and
