@@ -1,9 +1,8 @@
 source flow/eco/common.tcl
 source flow/backend.tcl
 
-# SPLICE
-# The changed nets take their wiring from the scratch design; every other
-# line is the bound design's, which is 1.2's for every other net.
+# CHANGED NETS
+# Each one's entry in the scratch design's DEF, where it has wires.
 proc def_entries {path names} {
     set entries [dict create]
     set channel [open $path]
@@ -47,49 +46,83 @@ if {[dict size $routed] != [dict size $touched]} {
     error "eco final: the scratch design holds [dict size $routed] of [dict size $touched] changed nets"
 }
 
-set spliced [file join [setting RUN_DIR] eco_route.def]
-set input [open [file join [setting RUN_DIR] eco_bind.def]]
-set output [open $spliced.partial w]
-set inside 0
-set skipping 0
-set replaced 0
-while {[gets $input line] >= 0} {
-    if {[string match "NETS *" $line]} {
-        set inside 1
-    } elseif {[string match "END NETS*" $line]} {
-        set inside 0
-    }
-    if {$skipping} {
-        if {[string index [string trimright $line] end] eq ";"} {
-            set skipping 0
-        }
-        continue
-    }
-    if {$inside && [regexp {^\s+- (\S+)} $line -> name] && [dict exists $routed $name]} {
-        puts -nonewline $output [dict get $routed $name]
-        incr replaced
-        if {[string index [string trimright $line] end] ne ";"} {
-            set skipping 1
-        }
-        continue
-    }
-    puts $output $line
-}
-close $input
-close $output
-if {$replaced != [dict size $routed]} {
-    error "eco final: spliced $replaced of [dict size $routed] nets"
-}
-file rename -force $spliced.partial $spliced
-puts "eco final: $replaced nets spliced"
-
-# ECO DESIGN
-read_libraries
-read_def $spliced
+# WIRES OF THE CHANGED NETS
+# The bound database takes each changed net's wiring from the scratch
+# design, point by point.  A database read back from DEF would list the
+# supply pins first, and the abstract would then differ from 1.2's in order.
+read_stage [file join [setting RUN_DIR] eco_bind.odb]
 set ::clock_tree_built 1
 read_eco_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+proc encode_wire {net text} {
+    global block tech
+    if {![regexp {\+ ROUTED (.*);\s*$} $text -> routing]} {
+        error "eco final: no routing for [$net getName]"
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set tokens [regexp -all -inline {\S+} $routing]
+    set x ""
+    set y ""
+    for {set index 0} {$index < [llength $tokens]} {incr index} {
+        set token [lindex $tokens $index]
+        if {$token in {ROUTED NEW} || $index == 0} {
+            if {$token in {ROUTED NEW}} {
+                incr index
+            }
+            set layer [$tech findLayer [lindex $tokens $index]]
+            if {$layer eq "NULL"} {
+                error "eco final: [$net getName] names no layer at [lindex $tokens $index]"
+            }
+            $encoder newPath $layer ROUTED
+        } elseif {$token eq "("} {
+            set close [lsearch -start $index $tokens ")"]
+            set values [lrange $tokens $index+1 $close-1]
+            lassign $values next_x next_y extension
+            if {$next_x ne "*"} {
+                set x $next_x
+            }
+            if {$next_y ne "*"} {
+                set y $next_y
+            }
+            if {$extension eq ""} {
+                $encoder addPoint $x $y
+            } else {
+                $encoder addPoint $x $y $extension
+            }
+            set index $close
+        } elseif {$token eq "RECT"} {
+            lassign [lrange $tokens $index+2 $index+5] left bottom right top
+            $encoder addRect $left $bottom $right $top
+            incr index 6
+        } else {
+            set via [$tech findVia $token]
+            if {$via ne "NULL"} {
+                $encoder addTechVia $via
+            } else {
+                set via [$block findVia $token]
+                if {$via eq "NULL"} {
+                    error "eco final: [$net getName] names an unknown word $token"
+                }
+                $encoder addVia $via
+            }
+        }
+    }
+    $encoder end
+}
+
+dict for {name text} $routed {
+    set net [$block findNet [string map {\\ ""} $name]]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+        error "eco final: net $name is missing or already wired"
+    }
+    encode_wire $net $text
+}
+puts "eco final: [dict size $routed] nets wired from the scratch design"
 
 # CHECKS
 check_placement -verbose
