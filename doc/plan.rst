@@ -872,7 +872,11 @@ vias up from M5, stay exactly 1.2's. A net whose 1.2 wiring reaches M6 therefore
 lose a pin, since its whole wiring would be routed again. Five nets that the first draft of the
 patch used do so (``_00960_``, ``_08238_``, ``_08243_``, ``net697`` and ``net771``, the last being
 ``hrdata[6]`` ahead of its output buffer), and the patch below reads equivalent nets that stay on
-M1 to M5. The bind stage refuses any net with wiring on M6 and above.
+M1 to M4. The bind stage refuses any net with wiring on a held layer.
+
+The changed nets are short, and a trial route on M2 to M4 alone was as clean and as fast as on
+M2 to M5 (``runs/eco_1_3.rst``, run eco13_c), so the ECO holds M5 and V4 as well and changes only
+the masks of M1 to M4 and V1 to V3.
 
 Logic of the patch
 ~~~~~~~~~~~~~~~~~~
@@ -1024,12 +1028,12 @@ Clock, reset and scan of the flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Clock: the flop's CLK leaves its tie for the ungated ``hclk`` leaf net whose buffer is nearest
-  and whose wiring stays on M1 to M5 (``clknet_leaf_9_hclk``, 7.1 um away). No clock cell is
+  and whose wiring stays off the held layers (``clknet_leaf_9_hclk``, 7.1 um away). No clock cell is
   added, moved or resized, so sign-off's clock-tree comparison needs an exception for this one
   sink and no other.
 - Reset: synchronous, ``hresetn`` through flag_next, as above. The core reset does not reach it.
 - Scan: the flop joins the ``hclk`` chain by metal at the hop that it lengthens least, among hops
-  whose nets stay on M1 to M5: between ``u_core_cdc.status_copy[79]`` and
+  whose nets stay off the held layers: between ``u_core_cdc.status_copy[79]`` and
   ``u_ahb_regs.access_index[1]``, a detour of 1.1 um. Its SI takes the first flop's QN net, its
   QN drives the second flop's SI, and its SE takes the first flop's scan-enable net. The chain
   grows from 350 to 351 flops and its inversion count by one. The chain list is written again by
@@ -1099,7 +1103,7 @@ The nets whose pins change are routed again, and no other net is touched. The ro
 reroutes neighbours and clock trunks where a new wire needs room, which would change the held
 masks, so the route stage works on a scratch copy of the design read from DEF: every other net
 becomes a fixed special net with its 1.2 wires as obstacles, the changed nets are routed on M2 to
-M5 with their pins on M1, and their wiring is spliced into the ECO's DEF. Fill cells and the grid
+M4 with their pins on M1, and their wiring is copied into the bound database. Fill cells and the grid
 stay as they are.
 
 The changed nets are 20 new nets (18 gate outputs, ``@bus_error_n`` and one TIEHI net), 19 1.2
@@ -1117,7 +1121,7 @@ Targets of 1.3
 - cells added, removed, moved and resized: 0
 - nets rerouted: at most 50
 - ``[frozen]`` from the 1.2 final DEF: base layers, ports, pins, pin order, outline and clock tree,
-  with the clock-tree exception for the spare flop alone, and the layers M6 to M9 and V5 to V8
+  with the clock-tree exception for the spare flop alone, and the layers M5 to M9 and V4 to V8
 - power at most 98.4 mW and drop at most 1.8% per rail, as in 1.2
 - every other 1.2 target and limit, met as in 1.2
 

@@ -12,12 +12,12 @@ gds = "build/eco/flow/$run/sgu.gds"
 # RELEASE 1.2 LAYOUT
 # Release 1.3 is a metal-only change of the final 1.2 layout, which make
 # rebuilds from the frozen sources of this checkout.  Cells, fill and their
-# places stay, and so do the wires and vias of M6 to M9 with the vias from
-# M5 up, so only the masks of M1 to M5 and V1 to V4 change.
+# places stay, and so do the wires and vias of M5 to M9 with the vias from
+# M4 up, so only the masks of M1 to M4 and V1 to V3 change.
 [frozen]
 start = "build/flow/$run/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 except = ["spare_67_flop"]
 reason = "the spare flop that holds BUS_ERROR takes its clock from an hclk leaf of the tree, in place of its tie; no clock cell is added, moved or resized"
 

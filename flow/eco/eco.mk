@@ -49,11 +49,11 @@ eco-bench: $(ECO_DESIGN)
 
 # LAYOUT STAGES
 # Each reads the results of the stage before it; the bind stage reads the
-# final database and chain list of release 1.2.  Routing is kept to M2-M5,
+# final database and chain list of release 1.2.  Routing is kept to M2-M4,
 # and the bind stage refuses any net that has wires on the held layers.
 ECO_GATES := eco/spare_gates.list
-ECO_MAX_ROUTING_LAYER := M5
-ECO_HELD_LAYERS := M6 M7 M8 M9
+ECO_MAX_ROUTING_LAYER := M4
+ECO_HELD_LAYERS := M5 M6 M7 M8 M9
 ECO_COMMON := $(LAYOUT_COMMON) flow/eco/common.tcl
 ECO_ENV = RUN_DIR=$(ECO_RUN_DIR) REPORT_DIR=$(ECO_RUN_DIR)/reports BASE_DIR=$(RUN_DIR) ECO_GATES=$(ECO_GATES) \
   ECO_MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER) ECO_HELD_LAYERS="$(ECO_HELD_LAYERS)"

@@ -55,7 +55,7 @@ foreach net [$block getNets] {
 puts "eco route: $held nets held with $shapes shapes, [dict size $touched] nets to route"
 
 # ROUTING
-# Only M2 to M5, so that the masks from M6 up stay those of 1.2.
+# Only M2 to M4, so that the masks from M5 up stay those of 1.2.
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting ECO_MAX_ROUTING_LAYER]
 global_route -congestion_report_file [report_path eco_route.congestion] -verbose
 detailed_route -output_drc [report_path eco_route.drc] -verbose 1 \
