@@ -8,7 +8,8 @@ sustained rate. It runs on Python 3 with NumPy. It has four parts:
 - a transaction-level model of a pass, which gives the kept edges, the range drops, the products
   of every destination key and the counters that do not depend on order,
 - a queue-level cycle model of the datapath, which gives the sustained rate,
-- the register map of each release and a cycle-level model of the PSUM_STALLS counter.
+- the register map and response rules of each release, and cycle-level models of the
+  PSUM_STALLS counter and of BUS_ERROR.
 
 Arithmetic
 ----------
@@ -61,11 +62,21 @@ stream engine that never holds the output off.
 Registers
 ---------
 
-``register_map(release)`` gives the registers of release ``"1.0"`` or ``"1.1"`` as a dictionary
-from offset to name and access, following the Registers table of ``interface.rst``. Release 1.1
-adds PSUM_STALLS at 0x030, which is an unmapped offset in 1.0. ``id_value(feature_banks,
-psum_banks, release)`` gives the ID register, whose low byte is the release code (0x01 in 1.0,
-0x02 in 1.1).
+``register_map(release)`` gives the registers of release ``"1.0"``, ``"1.1"``, ``"1.2"`` or
+``"1.3"`` as a dictionary from offset to name and access, following the Registers table of
+``interface.rst``. Release 1.1 adds PSUM_STALLS at 0x030, which is an unmapped offset in 1.0, and
+1.2 keeps 1.1's map. ``id_value(feature_banks, psum_banks, release)`` gives the ID register, whose
+low byte is the release code (0x01 in 1.0, 0x02 in 1.1 and 1.2, 0x03 in 1.3).
+``transfer_error(release, write, offset, size)`` says whether a transfer gets the ERROR response:
+every size but a word and every unmapped offset in each release, and from 1.3 on also a word
+write to a read-only register.
+
+``slave_cycles(release, cycles)`` models the slave edge by edge. Each cycle gives ``hresetn``,
+the transfer offered in the address phase and ``hwdata``, and the model returns ``hreadyout``,
+``hresp``, STATUS bit 6 as a read in that data phase returns it, and BUS_ERROR after the edge.
+An ERROR sets the flag at the edge that ends its first cycle, a word write to STATUS with bit 6
+set clears it at the edge that ends its data phase, and ``hresetn`` clears it. The model has no
+core reset, since the flag lives in the slave.
 
 ``psum_stall_counts`` models PSUM_STALLS in core cycles. It takes ``psum_valid`` and
 ``psum_ready`` as sampled at each ``clk_core`` edge, the cycles in which COUNTER_CLEAR acts and
@@ -101,6 +112,15 @@ The self-test checks these cases:
        that edge), and counting starts again from 0 after the reset
    * - PSUM_STALLS, three stalls from 0xFFFF_FFFE
      - 0xFFFF_FFFF, 0, 1
+   * - ID, release 1.3, five and five banks
+     - 0x5347_5503
+   * - word writes to ID and to 0x010 to 0x030, per release
+     - OKAY up to 1.2, ERROR in 1.3
+   * - BUS_ERROR, six traces
+     - set by a read-only write and cleared only by bit 6, a clear right after an ERROR, a clear
+       whose data phase meets an erroring address phase (the flag ends set), a refused STATUS
+       write with bit 6 (the flag ends set), ``hresetn`` alone and in an ERROR, and no flag in
+       release 1.2
 
 Commands
 --------
