@@ -26,3 +26,10 @@ impl12_c,5/5,signoff-stopped,45.5,0,4.6,-,0,64067,-,-,runs/recovery_1_2.rst,,
 impl12_d,5/5,signoff,65.4,0,1.3,-,0,65190,49.0,-,runs/recovery_1_2.rst,,
 impl12_e,5/5,signoff,65.4,0,8.5,2,0,65840,49.2,5.1,runs/recovery_1_2.rst,423b477,
 release_1_2,5/5,signoff-release,65.4,0,8.5,2,0,65840,49.2,5.1,runs/reproducible_build.rst,37442c0,
+sta_1_2,5/5,timing-query,-,-,-,-,-,65840,49.2,-,runs/eco_1_3.rst,6e90f0f,2026-12-21T06:47Z
+eco13_probe,5/5,route-trial,57.4,0,9.0,-,0,65840,49.2,5.2,runs/eco_1_3.rst,6e90f0f,2026-12-21T06:49Z
+eco13_a,5/5,signoff-partial,-,-,-,-,0,65840,49.2,-,runs/eco_1_3.rst,d718218,2026-12-21T06:57:46Z
+eco13_b,5/5,signoff-partial,65.4,0,8.5,-,0,65840,49.2,5.1,runs/eco_1_3.rst,d718218,2026-12-21T07:05:48Z
+eco13_c,5/5,route-trial,57.4,0,9.0,-,0,65840,49.2,5.2,runs/eco_1_3.rst,617b50f,2026-12-21T07:35Z
+eco13_d,5/5,signoff-open,65.4,0,8.5,-,0,65840,49.2,5.1,runs/eco_1_3.rst,6d3688f,2026-12-21T07:35:45Z
+eco13_e,5/5,signoff-open,65.4,0,8.5,-,0,65840,49.2,5.1,runs/eco_1_3.rst,f55c82c,2026-12-21T07:58:14Z
