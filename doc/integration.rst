@@ -386,6 +386,101 @@ Power on the workload is 98.2 mW against 1.1's 98.4 mW (estimate), and the stati
 hold with more margin. The layout carries 88 groups of spare cells (``plan.rst``), every standard
 cell within 30 um of one, for fixes in metal only.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only ECO of the 1.2 layout (``plan.rst``, Release 1.3 ECO). The die takes
+it with 1.2's base layers, and only these masks change, as sign-off's frozen check and the ECO's
+route stage establish (``runs/eco_1_3.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - masks
+     - change
+   * - M2, M3, M4 and V1, V2, V3
+     - wires and vias of the 45 rerouted nets
+   * - M1
+     - only the landing of the new V1 vias on cell pins; no M1 wire is drawn
+   * - every base layer, M5 to M9, V4 to V8, fill
+     - none (frozen check: 0 changes on each)
+
+The abstract is 1.2's: ``make eco-port-diff`` finds the LEF, with its supply pins and
+obstructions, and the routed south pin order byte for byte the same. The views are in
+``build/eco/flow/f5p5/views/`` and pass the view check. The timing models differ from 1.2's only
+at the AHB ports, and by at most 0.5 ps elsewhere. The table gives the range of change over each
+arc's table entries at SS and FF (run ``eco13_e``); a positive setup or clock-to-output change
+asks more of the level above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - view or arc
+     - change at SS
+     - change at FF
+   * - LEF abstract, south pin order
+     - none, byte for byte
+     - none
+   * - ``haddr``, ``hsize`` setup
+     - +110 to +153 ps
+     - +48 to +79 ps
+   * - ``haddr``, ``hsize`` hold
+     - -137 to -12 ps
+     - -66 to -5 ps
+   * - ``hwrite`` setup, hold
+     - +184 to +205 ps, -9 ps
+     - +89 to +100 ps, -5 ps
+   * - ``hwdata`` setup, hold
+     - +1 to +78 ps (``hwdata[6]``), -22 to -1 ps
+     - +1 to +40 ps, -11 to -10 ps
+   * - ``hready``, ``hresetn``, ``hsel`` setup
+     - +10 to +20, +3, +1 ps
+     - +2 to +12, +1, under 0.5 ps
+   * - ``hrdata`` clock to output
+     - +1 to +77 ps (``hrdata[6]``, ``hrdata[0]`` +47 ps, other bits up to +47 ps)
+     - +1 to +42 ps
+   * - ``hreadyout`` clock to output
+     - +31 to +75 ps
+     - +15 ps
+   * - ``hclk`` minimum period
+     - +49 ps
+     - +27 ps
+   * - every other arc
+     - at most 0.5 ps (one ``fill_data`` setup arc)
+     - under 0.5 ps
+
+The changes worse than 1.2 have these causes.
+
+- The address phase now decodes writes to the read-only registers: ``haddr[5:2]`` and ``hwrite``
+  pass through up to six spare gates and about 80 um of wire before the ERROR logic. ``hwrite``
+  goes furthest, to a NAND2 of group 1 at the south end of the slave. The budget is the AHB input
+  delay of 1.67 ns against 3.333 ns, and the worst path from an AHB input keeps 1,049 ps of setup
+  slack at SS, against 1,053 ps in 1.2. ``hsize`` shares the same ERROR logic.
+- ``hwdata[6]``, ``hready`` and ``hresetn`` now also feed the BUS_ERROR flop, through the clear
+  and reset terms of group 7, about 30 um away.
+- ``hrdata[6]`` passes the STATUS term through an AO22 of group 66 and ``hrdata[0]`` the ID term
+  through an AO22 of group 1. Every ``hrdata`` bit moves because the read strobe's inputs,
+  ``access_valid`` and ``access_write``, gained a load in group 67 and were routed again, about
+  20 um longer. The output budget is 1.67 ns; the worst ``hrdata`` path keeps 822 ps of setup
+  slack at SS, against 838 ps in 1.2.
+- ``hreadyout``'s own net gained the input of the spare inverter that sets the flag, 20 um away.
+- The ``hclk`` minimum period is the slowest internal ``hclk`` path, now the ERROR decode, far
+  below 3.333 ns.
+- The new wires add 0.4 fF beside the ``hclk`` port's net on the west edge, so every ``hclk``
+  clock arrival is about 2.4 ps later at SS; the port skew on ``hclk`` stays 4.1 ps.
+- At FF, ``hreadyout``'s fall-slew table has seven load points in 1.3 and six in 1.2, so the
+  comparison cannot pair it point by point; at the six common points it moves by at most
+  +0.5 ps.
+
+The scan chain on ``hclk`` (chain 16) gains the BUS_ERROR flop after
+``u_core_cdc.status_copy[79]`` and grows from 350 to 351 flops, with one more inversion; the
+chain list in the views replaces 1.2's, and patterns for that chain must be generated again.
+Software sees the register changes in ``interface.rst``: ERROR for writes to ID and 0x010 to
+0x030, BUS_ERROR in STATUS bit 6, and the release code 0x03. Power (98.2 mW, estimate) and drop
+(1.63% and 1.68%, estimates) are 1.2's.
+
 Software
 --------
 
@@ -394,6 +489,9 @@ Software
   ``hclk`` plus 16 ``clk_core`` cycles.
 - After a core reset, rewrite TILE_BASE for the pass to restart, wait for the copy, and restart the
   pass from its first fill beat.
+- From release 1.3, a write to a read-only register gets ERROR and sets STATUS.BUS_ERROR; clear
+  it by writing 1 to STATUS bit 6. Software that writes the counters to no effect must stop
+  doing so.
 - From release 1.1, PSUM_STALLS counts the cycles in which the stream engine holds the output
   off. Read it with EVICTIONS and RUN_CYCLES: a count close to RUN_CYCLES means that the stream
   engine sets the unit's rate. Check the ID's release code before reading 0x030, which is an

@@ -1128,6 +1128,22 @@ Targets of 1.3
 The new logic switches at ``hclk`` only on ERROR responses and reads, so power moves by far less
 than the rounding of the figure, and the grid does not change.
 
+As built
+~~~~~~~~
+
+The first 1.3 layouts changed three points of this plan (``runs/eco_1_3.rst``):
+
+- read_bit0 takes ``net743`` on both B inputs instead of its group's TIEHI. Sign-off counts a
+  start cell only where it has a connected pin, so the TIEHI, open in 1.2, counted as an added
+  cell.
+- The changed nets route on M2 to M4, and M5 and V4 are held as well.
+- The final stage copies the changed nets' wiring into the bound database, since a database read
+  back from DEF wrote the abstract's pins in another order.
+
+Sign-off's equivalence check does not pass: the kept 1.2 gates and a new synthesis of the patched
+RTL resolve the read multiplexer's undefined reads (index 13 to 15, which no transfer reaches)
+differently. The RTL check, which takes those reads as don't-care, passes.
+
 Verification
 ------------
 
