@@ -17,6 +17,11 @@ CONNECTION_UM = 0.3
 USED_MARK_UM = (4.0, 2.8)
 # Smaller cells are drawn at least this big.
 MARK_UM = 1.0
+# The enlarged view: margin about the used spares and wires, gap from the
+# die, and the height of its labels, in um of the picture.
+INSET_MARGIN_UM = 4.0
+INSET_GAP_UM = 8.0
+LABEL_UM = 3.0
 
 
 def add_layer(view, number, colour):
@@ -102,7 +107,7 @@ def main(boxes_path, out_path):
         top.shapes(connection_layer).insert(line(values, CONNECTION_UM, dbu))
 
     # USED SPARES
-    # A bold mark on each, and one label a group naming its used kinds.
+    # A bold mark on each.
     used_layer = layout.layer(5, 0)
     text_layer = layout.layer(51, 0)
     generator = db.TextGenerator.default_generator()
@@ -114,33 +119,63 @@ def main(boxes_path, out_path):
             db.DBox(centre.x - half_x, centre.y - half_y, centre.x + half_x, centre.y + half_y).to_itype(dbu))
         group, _, kind = name.rpartition("_")
         groups.setdefault(group, []).append((kind, box))
-    for group, members in groups.items():
-        right = max(box.right for _, box in members) + half_x + 0.8
-        middle = sum(box.center().y for _, box in members) / len(members)
+
+    # ENLARGED VIEW
+    # The used spares and the changed wiring, drawn again beside the die at the
+    # die's height, so that single cells and wires can be told apart.
+    area = db.DBox()
+    for _, box in shapes["used"]:
+        area += box
+    for _, (x0, y0, x1, y1) in shapes["wire"] + shapes["connection"]:
+        area += db.DBox(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+    area = area.enlarged(INSET_MARGIN_UM, INSET_MARGIN_UM) & die
+    scale = die.height() / area.height()
+    offset_x = die.right + INSET_GAP_UM - area.left * scale
+    offset_y = die.bottom - area.bottom * scale
+    to_inset = db.DCplxTrans(scale, 0, False, offset_x, offset_y)
+    root = layout.create_cell("spare_eco_picture")
+    root.insert(db.CellInstArray(top.cell_index(), db.Trans()))
+    window = db.Region(area.to_itype(dbu))
+    itrans = db.ICplxTrans(to_inset.to_itrans(dbu))
+    for layer in (cell_layer, spare_layer, frame_layer, wire_layer, connection_layer, used_layer):
+        root.shapes(layer).insert((db.Region(top.begin_shapes_rec(layer)) & window).transformed(itrans))
+    inset = to_inset * area
+    root.shapes(frame_layer).insert(frame(inset, 0.4, dbu))
+    root.shapes(frame_layer).insert(frame(area, 0.3, dbu))
+
+    # One label a group under its marks, naming its used kinds, moved down where labels would meet.
+    placed = []
+    for group, members in sorted(groups.items(), key=lambda item: -max(box.center().y for _, box in item[1])):
+        corner = to_inset * db.DPoint(min(box.left for _, box in members) - half_x,
+                                      min(box.bottom for _, box in members) - half_y)
         label = f"{group} {', '.join(kind for kind, _ in members)}"
-        top.shapes(text_layer).insert(generator.text(label, dbu, 2.4).moved(
-            db.Vector(int(right / dbu), int((middle - 1.2) / dbu))))
+        text = generator.text(label, dbu, LABEL_UM)
+        spot = db.Vector(int(corner.x / dbu), int((corner.y - LABEL_UM - 1.0) / dbu))
+        while any(text.bbox().moved(spot).overlaps(other) for other in placed):
+            spot = spot - db.Vector(0, int(LABEL_UM * 1.3 / dbu))
+        placed.append(text.bbox().moved(spot))
+        root.shapes(text_layer).insert(text.moved(spot))
 
     # LEGEND
-    left = die.right + 6.0
+    left = inset.right + 6.0
     routed = {name for name, _ in shapes["wire"]}
     nets = routed | {name for name, _ in shapes["connection"]}
     entries = [
-        (cell_layer, f"standard cells ({len(shapes['cell'])})"),
+        (cell_layer, "standard cells"),
         (spare_layer, f"unused spares ({len(shapes['spare'])})"),
-        (used_layer, f"spares used by the ECO ({len(shapes['used'])})"),
+        (used_layer, f"spares wired in by the ECO ({len(shapes['used'])})"),
         (connection_layer, f"changed nets, driver to each load ({len(nets)} nets)"),
         (wire_layer, f"their routed wires ({len(routed)} nets)"),
-        (frame_layer, "SRAM macros and die outline"),
+        (frame_layer, "SRAM macros, die outline, enlarged area"),
     ]
     for index, (layer, label) in enumerate(entries):
         y = die.top - 4.0 - index * 7.0
         swatch = db.DBox(left, y - 4.0, left + 5.0, y)
         if layer == frame_layer:
-            top.shapes(layer).insert(frame(swatch, 0.4, dbu))
+            root.shapes(layer).insert(frame(swatch, 0.4, dbu))
         else:
-            top.shapes(layer).insert(swatch.to_itype(dbu))
-        top.shapes(text_layer).insert(generator.text(label, dbu, 3.6).moved(
+            root.shapes(layer).insert(swatch.to_itype(dbu))
+        root.shapes(text_layer).insert(generator.text(label, dbu, 3.6).moved(
             db.Vector(int((left + 7.0) / dbu), int((y - 3.8) / dbu))))
 
     # VIEW
@@ -158,7 +193,8 @@ def main(boxes_path, out_path):
     add_layer(view, 51, FRAME_COLOUR)
     view.max_hier()
 
-    target = db.DBox(die.left - 2.0, die.bottom - 2.0, left + 100.0, die.top + 2.0)
+    view.select_cell(root.cell_index(), 0)
+    target = db.DBox(die.left - 2.0, die.bottom - 2.0, left + 110.0, die.top + 2.0)
     height = int(WIDTH_PX * target.height() / target.width())
     view.save_image_with_options(out_path, WIDTH_PX, height, 0, 1, 0, target, False)
 
