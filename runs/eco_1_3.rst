@@ -317,6 +317,10 @@ Run ``eco13_d``, ``build/signoff/sgu_eco/``::
 Not checked
 -----------
 
+- A full proof of the ECO netlist against the patched RTL by the equivalence tool, with the RTL's
+  x as don't-care (the project's ``make equiv`` job set up by hand on the ECO netlist), ran out of
+  its one-hour budget without an answer (exit 2), so the only proof against the RTL is sign-off's
+  ``rtl`` check, whose 36 multiplier compare points rest on random cycles.
 - Scan patterns were not generated; the chain list changed for chain 16.
 - The pool left after the ECO was not tried on a second fix.
 - Crosstalk was not analysed, as in every release; the new wires run beside 1.2 nets on M2 to
