@@ -364,3 +364,9 @@ Runs
      - 2026-12-21 07:58
      - ``signoff run signoff/sgu_eco.toml --record`` on eco13_d's layout: SIGNOFF OPEN, equiv
        open, 28 passed; then ``make eco-checks``: every project check passed
+   * - release_1_3
+     - 150a621
+     - 2026-12-21 08:21
+     - clean clone: ``make signoff`` (1.2) SIGNOFF PASS, ``--release`` on 1.2 passed, ``make
+       eco-signoff`` SIGNOFF OPEN (equiv) with every project check passing and the same final
+       DEF as eco13_d, ``--release`` on 1.3 failed on equiv (``runs/reproducible_build.rst``)

@@ -57,3 +57,31 @@ gave SIGNOFF PASS with the record check passing, and every project check passed;
 34 minutes, a CI-style ``make test`` running beside it. ``signoff run signoff/sgu.toml
 --release`` then passed as well (``SIGNOFF PASS sgu: 30 passed``, 23 minutes), with nothing
 pending.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``150a621``. In a fresh clone with an empty build folder at ``THREADS=8``
+(run ``release_1_3``, started 2026-12-21 08:21 UTC):
+
+- ``make signoff`` rebuilt release 1.0's final DEF from ``d16fb1e`` for the 1.2 frozen check,
+  built the 1.2 final DEF ``7a2bdf54a58939fc32490a3614121bf0123b0a9c57aefc5b00ed9e2a5c742cc6``,
+  which ``check-release-1.2-def`` found to be the released one, and gave ``SIGNOFF PASS sgu: 30
+  passed`` with every project check passing (30 minutes).
+- ``signoff run signoff/sgu.toml --release`` passed (``SIGNOFF PASS sgu: 30 passed``,
+  19 minutes).
+- ``make eco-signoff`` built the 1.3 layout on that database, with the final DEF
+  ``dfb2d4b45ec81fe98720f50a31f4cc9a873c6249ae3df06dab39980f81c1ca71``, the same bytes as the
+  working build on which ``eco13_d`` and ``eco13_e`` ran. Its sign-off gave ``SIGNOFF OPEN
+  sgu_eco: 29 passed; open: equiv``, the record check passing against ``eco13_e``'s figures, and
+  every project check on the ECO layout passed: cell audit, SLVT share, utilization, cell cost,
+  view check at SS and FF (func) and SS (shift), scan shift through 17 chains, four-state reset,
+  spares and drop. The LEF and routed pin order were byte for byte 1.2's (26 minutes).
+- ``signoff run signoff/sgu_eco.toml --release`` gave ``SIGNOFF FAIL sgu_eco: 29 passed; failed:
+  equiv``, since the release bars take no pending row (22 minutes). Release 1.3 is therefore not
+  signed off; ``runs/eco_1_3.rst`` gives the cause.
+
+A CI-style ``make test`` (clean clone of ``a3c405d``, empty ``HOME``, ``THREADS=4``) passed in
+11 minutes beside the release run, with the 1.3 bench's lock, design, bench, coverage and mutant
+checks.
+

@@ -33,3 +33,4 @@ eco13_b,5/5,signoff-partial,65.4,0,8.5,-,0,65840,49.2,5.1,runs/eco_1_3.rst,d7182
 eco13_c,5/5,route-trial,57.4,0,9.0,-,0,65840,49.2,5.2,runs/eco_1_3.rst,617b50f,2026-12-21T07:35Z
 eco13_d,5/5,signoff-open,65.4,0,8.5,-,0,65840,49.2,5.1,runs/eco_1_3.rst,6d3688f,2026-12-21T07:35:45Z
 eco13_e,5/5,signoff-open,65.4,0,8.5,-,0,65840,49.2,5.1,runs/eco_1_3.rst,f55c82c,2026-12-21T07:58:14Z
+release_1_3,5/5,signoff-open-release-fail,65.4,0,8.5,-,0,65840,49.2,5.1,runs/reproducible_build.rst,150a621,2026-12-21T08:21:46Z

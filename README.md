@@ -20,7 +20,7 @@ For releases 1.0 to 1.2 the clean-checkout `make signoff` (1.1: `make eco-signof
 
 Release 1.3 answers writes to read-only registers with ERROR, adds the BUS_ERROR flag in STATUS
 bit 6 and the release code 0x03, as a metal-only ECO on the 1.2 layout with 19 of its spare
-cells (`runs/eco_1_3.rst`, picture `runs/sgu_eco_spares.png`). It is commit RELEASE13_COMMIT,
+cells (`runs/eco_1_3.rst`, picture `runs/sgu_eco_spares.png`). It is commit 150a621,
 run `release_1_3`. No cell is added, moved or resized, and only the masks M1 to M4 and V1 to V3
 change. **Release 1.3 is not signed off**: sign-off's equivalence check finds 8 of 230 outputs
 different from the patched RTL's synthesis in states that no transfer reaches (index 13 to 15 of
@@ -39,7 +39,7 @@ one. `runs/sgu_spares.png` shows the spare groups.
 
 Figures come from the release runs `release_1_0` on commit `d16fb1e` (`runs/release.rst`),
 `release_1_1` on commit `dfec6f7` (`runs/eco_1_1.rst`), `release_1_2` on commit `37442c0`
-(`runs/recovery_1_2.rst`) and `release_1_3` on commit `RELEASE13_COMMIT` (`runs/eco_1_3.rst`),
+(`runs/recovery_1_2.rst`) and `release_1_3` on commit `150a621` (`runs/eco_1_3.rst`),
 unless the row names another run. Figures marked (est.) rest on the
 typical-only SRAM views and are estimates.
 
