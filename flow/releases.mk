@@ -42,10 +42,12 @@ release-1.1-views: $(RELEASE_1_1_VIEW_DIR)/MANIFEST
 
 # This checkout's own layout is release 1.2, built from the same sources as
 # commit 37442c0, and its final DEF must be the released one.
-check-release-1.2-def: $(RUN_DIR)/final.def
-	@echo "$(RELEASE_1_2_DEF_SHA256)  $<" | sha256sum --check --quiet \
-	  || { echo "release 1.2: $< differs from the released DEF"; exit 1; }
-	@echo "release 1.2: $< is the released DEF"
+RELEASE_1_2_CHECK_DEF ?= $(RUN_DIR)/final.def
+check-release-1.2-def:
+	@test -f $(RELEASE_1_2_CHECK_DEF) || { echo "release 1.2: no DEF $(RELEASE_1_2_CHECK_DEF)"; exit 1; }
+	@echo "$(RELEASE_1_2_DEF_SHA256)  $(RELEASE_1_2_CHECK_DEF)" | sha256sum --check --quiet \
+	  || { echo "release 1.2: $(RELEASE_1_2_CHECK_DEF) differs from the released DEF"; exit 1; }
+	@echo "release 1.2: $(RELEASE_1_2_CHECK_DEF) is the released DEF"
 
 # PORT DIFFERENCES
 # This layout's timing models against release 1.1's, arc by arc at SS and

@@ -154,8 +154,8 @@ check-reset-x-netlist: $(CHECK_DIR)/cells/models.f
 # BAD INPUTS
 # Each check must fail on its bad input: a withdrawn cell, too much SLVT, a square die, a turned
 # macro, a cut scan chain, a ready flop without reset, a cell of unknown origin, spare groups
-# out of reach or incomplete, spares miswired by an ECO or a kind used up, swapped south pins and a blocked
-# supply layer in the abstract.
+# out of reach or incomplete, spares miswired by an ECO or a kind used up, a DEF that is not the
+# released 1.2 one, swapped south pins and a blocked supply layer in the abstract.
 $(CHECK_DIR)/bad/turned_macro.def: $(FLOORPLAN_DEF)
 	@mkdir -p $(dir $@)
 	sed -E '0,/( fakeram7_256x32 .*\( -?[0-9]+ -?[0-9]+ \)) F?N( |;)/s//\1 S\2/' $< > $@
@@ -187,6 +187,8 @@ check-bad-inputs: $(CHECK_DIR)/bad/turned_macro.def $(CHECK_DIR)/bad/cut_chain.v
 	  > $(CHECK_DIR)/bad/spares_eco.log 2>&1 && grep "SPARE CHECK FAIL: 3 used spares miswired" $(CHECK_DIR)/bad/spares_eco.log
 	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_eco_pool_empty.def SPARE_RULE=eco \
 	  > $(CHECK_DIR)/bad/spares_empty.log 2>&1 && grep "SPARE CHECK FAIL: .*no unused nand left" $(CHECK_DIR)/bad/spares_empty.log
+	! $(MAKE) --no-print-directory check-release-1.2-def RELEASE_1_2_CHECK_DEF=tests/cases/spare_eco_pool_empty.def \
+	  > $(CHECK_DIR)/bad/release_def.log 2>&1 && grep "differs from the released DEF" $(CHECK_DIR)/bad/release_def.log
 	! $(MAKE) --no-print-directory check-cell-cost COST_DEF=tests/cases/cell_cost_hold_over.def \
 	  COST_NETLIST=tests/cases/cell_cost_unknown_origin.v COST_REPORT=$(CHECK_DIR)/bad/cell_cost_hold.txt \
 	  HOLD_BUFFERS_MAX=1 SCAN_HOLD_BUFFERS_MAX=0 > $(CHECK_DIR)/bad/cell_cost_hold.log 2>&1 \
