@@ -28,7 +28,7 @@ the read multiplexer, which the RTL leaves undefined), so its run ends SIGNOFF O
 row in `signoff/pending`, and `--release` fails on it. Every other check and every project check
 passes, and sign-off's RTL check matches the ECO netlist to the patched RTL (by proof, with 36
 multiplier compare points over random cycles, as in 1.2). Commits after 150a621 change only
-documents, run records and the picture script.
+documents, run records, the picture script and the bad-input run of the 1.2 DEF check.
 
 The RTL and bench in `rtl/` and `tb/` are 1.2's (1.1's function); 1.3's changes are the patches
 in `eco/`. `make signoff` rebuilds 1.2 and checks its final DEF against the released one
