@@ -66,9 +66,11 @@ on the group's low tie and every output open. ``make check-spares``:
     spare groups: 88, 88 complete, 0 incomplete
     spare cells: 792 of 65840 standard cells (1.20%, from 0.8% to 1.5% allowed)
     worst distance: 27.22 um, at output748
-    cells beyond 30 um of a complete group: 0 of 64398
+    cells beyond 30 um of a complete group: 0 of 65048
     SPARE CHECK PASS
 
+The count line first quoted 64,398 cells, taken from run ``impl12_d``; the released layout
+(``release_1_2``) gives 65,048, the standard cells less the spares, as the check prints it now.
 All 792 survive every repair with their masters, no spare output is connected, and none of the
 88 spare flops is on a chain or a clock tree. ``runs/sgu_spares.png`` shows them with their 30 um
 reach.
