@@ -83,5 +83,5 @@ Release 1.3 is commit ``150a621``. In a fresh clone with an empty build folder a
 
 A CI-style ``make test`` (clean clone of ``a3c405d``, empty ``HOME``, ``THREADS=4``) passed in
 11 minutes beside the release run, with the 1.3 bench's lock, design, bench, coverage and mutant
-checks.
+checks, and ``.ci/run`` itself passed on a clean clone of ``b4da217``.
 
