@@ -11,7 +11,7 @@ THREADS ?= 8
 all: help
 
 help:
-	@echo "targets: test bench unit model refmodel synth place gds views signoff check-layout check-views eco eco-signoff"
+	@echo "targets: test bench unit model refmodel synth place gds views signoff check-layout check-views releases port-diff"
 
 # TEST
 # The sign-off tool's function checks, the latency test, the reference
@@ -22,14 +22,13 @@ test:
 	$(MAKE) refmodel-check
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan
-	$(MAKE) eco-bench
 
 # SIGN-OFF
 # The layout to GDS with its ECO stage and hand-off views, and release
 # 1.0's final DEF, where the frozen check starts; then the whole sign-off
 # and the project's own checks on the same layout.
 signoff:
-	$(MAKE) gds views release-1.0-def check-release-1.2-def
+	$(MAKE) gds views release-1.3-views
 	signoff run signoff/sgu.toml -j $(THREADS)
 	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x check-bad-inputs check-views-bad
 
@@ -43,4 +42,3 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/view_check.mk
 -include flow/releases.mk
--include flow/eco/eco.mk

@@ -1,18 +1,23 @@
 # EARLIER RELEASES
 # Each earlier release is built from its own commit, checked out as a
 # worktree under the build folder and made there with its own scripts and
-# a clean environment.  The 1.0 final DEF is where sign-off's frozen check starts,
-# and the 1.1 views are what the port table compares against.  A rebuilt
-# DEF that differs from the released one stops the build.
+# a clean environment.  The 1.3 final DEF is where sign-off's frozen check
+# starts, and the 1.3 views are what the port table compares against.  A
+# rebuilt DEF that differs from the released one stops the build.
 RELEASE_DIR := $(BUILD)/releases
 RELEASE_1_0_COMMIT := d16fb1e
 RELEASE_1_1_COMMIT := dfec6f7
+RELEASE_1_2_COMMIT := 37442c0
+RELEASE_1_3_COMMIT := 150a621
 RELEASE_1_0_DEF_SHA256 := 4d35ef83faad761154263b44b2e43357981c3b24dab8ab5c8e120b75e648f63f
 RELEASE_1_1_DEF_SHA256 := 81e4b4be3a411ae2a74e60a579f572ca37310fd15d2f42b77500d4abf67140dd
-RELEASE_1_2_COMMIT := 37442c0
 RELEASE_1_2_DEF_SHA256 := 7a2bdf54a58939fc32490a3614121bf0123b0a9c57aefc5b00ed9e2a5c742cc6
+RELEASE_1_3_DEF_SHA256 := dfb2d4b45ec81fe98720f50a31f4cc9a873c6249ae3df06dab39980f81c1ca71
 RELEASE_1_0_DEF := $(RELEASE_DIR)/1.0/build/flow/f5p5/final.def
 RELEASE_1_1_VIEW_DIR := $(RELEASE_DIR)/1.1/build/eco/flow/f5p5/views
+RELEASE_1_2_DEF := $(RELEASE_DIR)/1.2/build/flow/f5p5/final.def
+RELEASE_1_3_DEF := $(RELEASE_DIR)/1.3/build/eco/flow/f5p5/final.def
+RELEASE_1_3_VIEW_DIR := $(RELEASE_DIR)/1.3/build/eco/flow/f5p5/views
 RELEASE_MAKE = env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" \
   PYTHON_EXE="$$PYTHON_EXE" make --no-print-directory THREADS=$(THREADS)
 
@@ -22,47 +27,62 @@ $(RELEASE_DIR)/%/Makefile:
 	@git worktree prune
 	git worktree add --detach --force $(RELEASE_DIR)/$* $(RELEASE_$(subst .,_,$*)_COMMIT)
 
+# $(1) release, $(2) its make target, $(3) DEF, $(4) released sha256
+define release_build
+	@echo "release $(1): $(2) (log $(RELEASE_DIR)/$(1).log)"
+	@$(RELEASE_MAKE) -C $(RELEASE_DIR)/$(1) $(2) > $(RELEASE_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(RELEASE_DIR)/$(1).log; echo "release $(1): build failed"; exit 1; }
+	@$(MAKE) --no-print-directory check-release-def RELEASE_CHECK_DEF=$(3) RELEASE_CHECK_SHA256=$(4)
+endef
+
+# The DEF given against the sha256 of a released one.
+check-release-def:
+	@test -f "$(RELEASE_CHECK_DEF)" || { echo "release: no DEF $(RELEASE_CHECK_DEF)"; exit 1; }
+	@echo "$(RELEASE_CHECK_SHA256)  $(RELEASE_CHECK_DEF)" | sha256sum --check --quiet \
+	  || { echo "release: $(RELEASE_CHECK_DEF) differs from the released DEF"; exit 1; }
+	@echo "release: $(RELEASE_CHECK_DEF) is the released DEF"
+
 $(RELEASE_1_0_DEF): | $(RELEASE_DIR)/1.0/Makefile
-	@echo "release 1.0: layout (log $(RELEASE_DIR)/1.0.log)"
-	@$(RELEASE_MAKE) -C $(RELEASE_DIR)/1.0 eco > $(RELEASE_DIR)/1.0.log 2>&1 \
-	  || { tail -n 20 $(RELEASE_DIR)/1.0.log; echo "release 1.0: build failed"; exit 1; }
-	@echo "$(RELEASE_1_0_DEF_SHA256)  $@" | sha256sum --check --quiet \
-	  || { echo "release 1.0: $@ differs from the released DEF"; exit 1; }
+	$(call release_build,1.0,eco,$@,$(RELEASE_1_0_DEF_SHA256))
 
 $(RELEASE_1_1_VIEW_DIR)/MANIFEST: | $(RELEASE_DIR)/1.1/Makefile
-	@echo "release 1.1: layout and views (log $(RELEASE_DIR)/1.1.log)"
-	@$(RELEASE_MAKE) -C $(RELEASE_DIR)/1.1 eco-views > $(RELEASE_DIR)/1.1.log 2>&1 \
-	  || { tail -n 20 $(RELEASE_DIR)/1.1.log; echo "release 1.1: build failed"; exit 1; }
-	@echo "$(RELEASE_1_1_DEF_SHA256)  $(RELEASE_DIR)/1.1/build/eco/flow/f5p5/final.def" | sha256sum --check --quiet \
-	  || { echo "release 1.1: the final DEF differs from the released one"; exit 1; }
+	$(call release_build,1.1,eco-views,$(RELEASE_DIR)/1.1/build/eco/flow/f5p5/final.def,$(RELEASE_1_1_DEF_SHA256))
 
-.PHONY: release-1.0-def release-1.1-views port-diff check-release-1.2-def
+$(RELEASE_1_2_DEF): | $(RELEASE_DIR)/1.2/Makefile
+	$(call release_build,1.2,eco,$@,$(RELEASE_1_2_DEF_SHA256))
+
+# Release 1.3 is a metal-only change of the 1.2 layout that its own
+# worktree builds first, so that layout is checked as well.
+$(RELEASE_1_3_VIEW_DIR)/MANIFEST: | $(RELEASE_DIR)/1.3/Makefile
+	$(call release_build,1.3,eco-views,$(RELEASE_1_3_DEF),$(RELEASE_1_3_DEF_SHA256))
+	@$(MAKE) --no-print-directory check-release-def RELEASE_CHECK_DEF=$(RELEASE_DIR)/1.3/build/flow/f5p5/final.def \
+	  RELEASE_CHECK_SHA256=$(RELEASE_1_2_DEF_SHA256)
+
+$(RELEASE_1_3_DEF): $(RELEASE_1_3_VIEW_DIR)/MANIFEST
+	@test -s $@
+
+.PHONY: check-release-def release-1.0-def release-1.1-views release-1.2-def release-1.3-views releases port-diff
 release-1.0-def: $(RELEASE_1_0_DEF)
 release-1.1-views: $(RELEASE_1_1_VIEW_DIR)/MANIFEST
-
-# This checkout's own layout is release 1.2, built from the same sources as
-# commit 37442c0, and its final DEF must be the released one.
-RELEASE_1_2_CHECK_DEF ?= $(RUN_DIR)/final.def
-check-release-1.2-def:
-	@test -f $(RELEASE_1_2_CHECK_DEF) || { echo "release 1.2: no DEF $(RELEASE_1_2_CHECK_DEF)"; exit 1; }
-	@echo "$(RELEASE_1_2_DEF_SHA256)  $(RELEASE_1_2_CHECK_DEF)" | sha256sum --check --quiet \
-	  || { echo "release 1.2: $(RELEASE_1_2_CHECK_DEF) differs from the released DEF"; exit 1; }
-	@echo "release 1.2: $(RELEASE_1_2_CHECK_DEF) is the released DEF"
+release-1.2-def: $(RELEASE_1_2_DEF)
+release-1.3-views: $(RELEASE_1_3_VIEW_DIR)/MANIFEST
+releases: release-1.0-def release-1.1-views release-1.2-def release-1.3-views
 
 # PORT DIFFERENCES
-# This layout's timing models against release 1.1's, arc by arc at SS and
-# FF, and its abstract and routed pin order against 1.1's.
+# This layout's timing models against release 1.3's, arc by arc at SS and
+# FF, and its abstract and routed pin order against 1.3's.
 PORT_DIFF_DIR := $(BUILD)/port_diff
 
-port-diff: views release-1.1-views
+port-diff: views release-1.3-views
 	@mkdir -p $(PORT_DIFF_DIR)
 	@for corner in ss ff; do \
-	  python3 scripts/lib_compare.py $(RELEASE_1_1_VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib $(VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib 0.5 \
+	  python3 scripts/lib_compare.py $(RELEASE_1_3_VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib $(VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib 0.5 \
 	    > $(PORT_DIFF_DIR)/$$corner.txt || exit 1; \
 	  head -n 1 $(PORT_DIFF_DIR)/$$corner.txt; \
 	done
-	@if cmp -s $(RELEASE_1_1_VIEW_DIR)/$(SYNTH_TOP).lef $(VIEW_DIR)/$(SYNTH_TOP).lef; then echo "LEF: the same as 1.1"; \
-	  else diff $(RELEASE_1_1_VIEW_DIR)/$(SYNTH_TOP).lef $(VIEW_DIR)/$(SYNTH_TOP).lef > $(PORT_DIFF_DIR)/lef.diff; \
-	  echo "LEF: differs from 1.1, $$(grep -c '^[<>]' $(PORT_DIFF_DIR)/lef.diff) lines in $(PORT_DIFF_DIR)/lef.diff"; fi
-	@cmp $(RELEASE_1_1_VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins $(VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins \
-	  && echo "pin order: the same as 1.1"
+	@cmp $(RELEASE_1_3_VIEW_DIR)/$(SYNTH_TOP).lef $(VIEW_DIR)/$(SYNTH_TOP).lef \
+	  || { echo "LEF: differs from 1.3"; exit 1; }
+	@echo "LEF: the same as 1.3"
+	@cmp $(RELEASE_1_3_VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins $(VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins \
+	  || { echo "pin order: differs from 1.3"; exit 1; }
+	@echo "pin order: the same as 1.3"

@@ -187,7 +187,8 @@ check-bad-inputs: $(CHECK_DIR)/bad/turned_macro.def $(CHECK_DIR)/bad/cut_chain.v
 	  > $(CHECK_DIR)/bad/spares_eco.log 2>&1 && grep "SPARE CHECK FAIL: 3 used spares miswired" $(CHECK_DIR)/bad/spares_eco.log
 	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_eco_pool_empty.def SPARE_RULE=eco \
 	  > $(CHECK_DIR)/bad/spares_empty.log 2>&1 && grep "SPARE CHECK FAIL: .*no unused nand left" $(CHECK_DIR)/bad/spares_empty.log
-	! $(MAKE) --no-print-directory check-release-1.2-def RELEASE_1_2_CHECK_DEF=tests/cases/spare_eco_pool_empty.def \
+	! $(MAKE) --no-print-directory check-release-def RELEASE_CHECK_DEF=tests/cases/spare_eco_pool_empty.def \
+	  RELEASE_CHECK_SHA256=$(RELEASE_1_3_DEF_SHA256) \
 	  > $(CHECK_DIR)/bad/release_def.log 2>&1 && grep "differs from the released DEF" $(CHECK_DIR)/bad/release_def.log
 	! $(MAKE) --no-print-directory check-cell-cost COST_DEF=tests/cases/cell_cost_hold_over.def \
 	  COST_NETLIST=tests/cases/cell_cost_unknown_origin.v COST_REPORT=$(CHECK_DIR)/bad/cell_cost_hold.txt \
