@@ -23,7 +23,7 @@ $(RUN_DIR)/cts.odb: $(STAMP_DIR)/cts.hash
 	$(call run_layout,cts)
 
 # ROUTING
-$(eval $(call content_stamp,route,$(BACKEND_COMMON) flow/route.tcl $(RUN_DIR)/cts.odb,$(LAYOUT_SETTINGS) ROUTE_LAYER_ADJUSTMENT FILL_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN))
+$(eval $(call content_stamp,route,$(BACKEND_COMMON) flow/route.tcl flow/port_clock.tcl $(RUN_DIR)/cts.odb,$(LAYOUT_SETTINGS) ROUTE_LAYER_ADJUSTMENT FILL_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PORT_CLOCK_LEAD PORT_CLOCK_SIZES PORT_CLOCK_DELAY_BUFFER))
 $(RUN_DIR)/route.odb: $(STAMP_DIR)/route.hash
 	$(call run_layout,route)
 
@@ -176,3 +176,18 @@ worst-paths:
 	  $(PNR_RUN) flow/worst_paths.tcl > $(dir $(WORST_REPORT))/worst_paths.log 2>&1 \
 	  || { tail -n 20 $(dir $(WORST_REPORT))/worst_paths.log; exit 1; }
 	@grep -c "slack (" $(WORST_REPORT)
+
+# CLOCK ARRIVALS
+# The spread of the clk_core registers' clock arrivals at SS, with and
+# without the input skid registers.
+CLOCK_REPORT_LAYOUT ?= $(RUN_DIR)/final.odb
+CLOCK_REPORT_SPEF ?= $(RUN_DIR)/final.spef
+CLOCK_REPORT ?= $(REPORT_DIR)/clock_arrivals.txt
+
+.PHONY: clock-report
+clock-report: $(CLOCK_REPORT_LAYOUT)
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	@CLOCK_REPORT_LAYOUT=$(CLOCK_REPORT_LAYOUT) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) CLOCK_REPORT=$(CLOCK_REPORT) \
+	  $(PNR_RUN) flow/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/clock_report.log; exit 1; }
+	@cat $(CLOCK_REPORT)

@@ -12,6 +12,22 @@ proc is_buffer {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
+# Latest rising arrival at a pin of the database, and at one corner the
+# midpoint of the earliest and latest, which is how the port window reads
+# a register's clock.
+proc rise_arrival {term} {
+    return [get_property [sta::db_to_sta_pin $term] arrival_max_rise]
+}
+
+proc mid_arrival {term {corner ss}} {
+    set pin [sta::db_to_sta_pin $term]
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
 # Buffers of a clock tree keep its polarity; inverters do not.
 proc is_clock_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]

@@ -156,9 +156,6 @@ foreach term $macro_terms {
 # registers that launch into the macro's inputs, or of every register of
 # the same clock net where none does.  The SRAM's 50 ps hold time is
 # then padded against launches of its own clock arrival.
-proc rise_arrival {term} {
-    return [get_property [sta::db_to_sta_pin $term] arrival_max_rise]
-}
 estimate_parasitics -placement
 set means {}
 foreach {term siblings} $buffered {
@@ -297,7 +294,7 @@ foreach entry $port_leaves {
     lassign $entry buffer register_pin
     set input [$buffer findITerm A]
     set feed [$input getNet]
-    set stage [expr {[rise_arrival $register_pin] - [rise_arrival [driver_of $feed]]}]
+    set stage [expr {[mid_arrival $register_pin] - [mid_arrival [driver_of $feed]]}]
     set candidates [list $feed]
     set driver [driver_of $feed]
     if {$driver ne "" && [is_clock_buffer [$driver getInst]]} {
@@ -306,7 +303,7 @@ foreach entry $port_leaves {
     set best $feed
     set best_gap Inf
     foreach net $candidates {
-        set gap [expr {abs([rise_arrival [driver_of $net]] + $stage - $target)}]
+        set gap [expr {abs([mid_arrival [driver_of $net]] + $stage - $target)}]
         if {$gap < $best_gap} {
             set best $net
             set best_gap $gap
@@ -318,7 +315,7 @@ foreach entry $port_leaves {
     }
 }
 estimate_parasitics -placement
-set arrivals [lmap entry $port_leaves { rise_arrival [lindex $entry 1] }]
+set arrivals [lmap entry $port_leaves { mid_arrival [lindex $entry 1] }]
 puts [format "cts: %d input port clock gates and flops under %d port clock leaves, arrivals %.1f to %.1f ps at SS against a mean of %.1f" \
     [llength $sinks] [llength $port_leaves] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_clock_arrival clk_core ss]]
 

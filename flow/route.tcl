@@ -31,6 +31,8 @@ proc congested_edges {report} {
 }
 puts "route: [congested_edges [report_path route.congestion]] gcell edges over capacity"
 
+source flow/port_clock.tcl
+
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 estimate_parasitics -global_routing

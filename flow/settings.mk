@@ -91,18 +91,27 @@ FINAL_HOLD_MARGIN := 4
 # control and status copy on the west, and the output and eviction path.
 SPARE_PITCH := 22
 SPARE_DENSE_REGIONS := 0 0 50 126.36 150 0 235 75
+# A finer grid replaces both inside each fine region: the register slave
+# and the crossing on the west, where the bus-side fixes of 1.1 and 1.3
+# landed.
+SPARE_FINE_PITCH := 6.3
+SPARE_FINE_REGIONS := 0 16 40 62
 
 # CLOCK TREE
 MACRO_CLOCK_PINS := clk rclk wclk
 # The data and valid registers of the input skid buffers get a branch of
-# their own, about 35 ps ahead of the mean arrival at SS, inside the port
-# window of 55.6 ps.  Less lead leaves hold buffers at their D inputs,
-# more puts them on the paths out of the skid buffers.
+# their own, at most 34 ps ahead of the mean arrival at SS, inside the
+# port window of 55.6 ps.  Less lead leaves hold buffers at their D inputs,
+# more puts them on the paths out of the skid buffers.  The routing stage
+# sizes each leaf on the global routes.
 # The ready registers, which drive output ports, keep their leaves.
 PORT_REGISTERS := ^u_stream_in\.u_(edge|active|fill)\.(head|spare)_
 PORT_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 PORT_CLOCK_FANOUT := 12
-PORT_CLOCK_LEAD := 35
+PORT_CLOCK_LEAD := 34
+PORT_CLOCK_SIZES := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+PORT_CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW := 40

@@ -53,6 +53,37 @@ foreach {x0 y0 x1 y1} $regions {
     }
 }
 
+# Inside each fine region a grid of SPARE_FINE_PITCH takes the place of
+# the others.
+set fine_pitch [expr {round([setting SPARE_FINE_PITCH] * $dbu)}]
+set fine_boxes [setting SPARE_FINE_REGIONS]
+if {[llength $fine_boxes] % 4} {
+    error "spares: SPARE_FINE_REGIONS is not a list of boxes x0 y0 x1 y1"
+}
+proc in_boxes {x y boxes} {
+    upvar #0 dbu dbu
+    foreach {x0 y0 x1 y1} $boxes {
+        if {$x >= $x0 * $dbu && $x < $x1 * $dbu && $y >= $y0 * $dbu && $y < $y1 * $dbu} {
+            return 1
+        }
+    }
+    return 0
+}
+set kept {}
+foreach node $nodes {
+    if {![in_boxes {*}$node $fine_boxes]} {
+        lappend kept $node
+    }
+}
+set nodes $kept
+for {set x [expr {$grid_left + $fine_pitch / 2}]} {$x < [$core xMax]} {incr x $fine_pitch} {
+    for {set y [expr {$grid_bottom + $fine_pitch / 2}]} {$y < [$core yMax]} {incr y $fine_pitch} {
+        if {[in_boxes $x $y $fine_boxes]} {
+            lappend nodes [list $x $y]
+        }
+    }
+}
+
 # MACRO KEEP-OUT
 # A node whose group would touch a macro or its halo goes to the nearest
 # spot beside it that is free and inside the core.

@@ -75,17 +75,20 @@ check-floorplan-final:
 # then serve the function, each must be wired to do so, every kind must
 # have unused spares left, and the reach that is left is reported.
 SPARE_RULE ?= release
+SPARE_REGION_CELLS ?= ^u_(ahb_regs|core_cdc)\.
+SPARE_REGION_GROUPS ?= 10
 
 check-spares:
-	DEF=$(SPARE_DEF) SPARE_RULE=$(SPARE_RULE) $(CHECK_LAYOUT_RUN) scripts/spare_check.tcl
+	DEF=$(SPARE_DEF) SPARE_RULE=$(SPARE_RULE) SPARE_REGION_CELLS='$(SPARE_REGION_CELLS)' SPARE_REGION_GROUPS=$(SPARE_REGION_GROUPS) \
+	  $(CHECK_LAYOUT_RUN) scripts/spare_check.tcl
 
 check-layout: check-audit check-slvt check-utilization check-floorplan check-spares
 
 # CELL COST
 # Every placed instance by origin against the synthesized netlist of the
 # same run, and the release's bounds on hold buffers.
-HOLD_BUFFERS_MAX ?= 5000
-SCAN_HOLD_BUFFERS_MAX ?= 1000
+HOLD_BUFFERS_MAX ?= 3000
+SCAN_HOLD_BUFFERS_MAX ?= 300
 
 check-cell-cost: $(CHECK_DIR)/cells/approved.txt
 	@mkdir -p $(CHECK_DIR)
@@ -183,6 +186,9 @@ check-bad-inputs: $(CHECK_DIR)/bad/turned_macro.def $(CHECK_DIR)/bad/cut_chain.v
 	  && grep "CELL COST FAIL" $(CHECK_DIR)/bad/cell_cost.log
 	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_groups_out_of_reach.def \
 	  > $(CHECK_DIR)/bad/spares.log 2>&1 && grep "SPARE CHECK FAIL: .*incomplete.*beyond 30 um" $(CHECK_DIR)/bad/spares.log
+	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_region_sparse.def \
+	  > $(CHECK_DIR)/bad/spares_region.log 2>&1 \
+	  && grep "SPARE CHECK FAIL: .*1 complete groups within reach of u_ahb_regs._053_, under 10" $(CHECK_DIR)/bad/spares_region.log
 	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_eco_miswired.def SPARE_RULE=eco \
 	  > $(CHECK_DIR)/bad/spares_eco.log 2>&1 && grep "SPARE CHECK FAIL: 3 used spares miswired" $(CHECK_DIR)/bad/spares_eco.log
 	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_eco_pool_empty.def SPARE_RULE=eco \

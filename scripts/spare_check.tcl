@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] spare_use.tcl]
 
 set reach_um 30.0
 set share_min_pct 0.8
-set share_max_pct 1.5
+set share_max_pct 2.0
 
 # A released layout holds every spare unused, with a complete group within
 # reach of every cell.  A metal-only ECO uses up the spares where it lands
@@ -295,6 +295,38 @@ foreach {target target_boxes} $targets {
     }
 }
 
+# REGION OF LIKELY FIXES
+# Every cell whose name matches SPARE_REGION_CELLS must have at least
+# SPARE_REGION_GROUPS complete groups within reach, so that a fix there
+# finds each kind of gate that many times.
+set region_pattern [expr {[info exists ::env(SPARE_REGION_CELLS)] ? $::env(SPARE_REGION_CELLS) : ""}]
+set region_groups_min [expr {[info exists ::env(SPARE_REGION_GROUPS)] ? $::env(SPARE_REGION_GROUPS) : 0}]
+set region_cells 0
+set region_fewest Inf
+set region_fewest_cell ""
+if {$region_pattern ne ""} {
+    set group_boxes [dict values $boxes]
+    foreach inst $cells {
+        if {![regexp -- $region_pattern [$inst getName]]} {
+            continue
+        }
+        incr region_cells
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set count 0
+        foreach group_box $group_boxes {
+            if {[farthest $x $y $group_box] <= $reach} {
+                incr count
+            }
+        }
+        if {$count < $region_fewest} {
+            set region_fewest $count
+            set region_fewest_cell [$inst getName]
+        }
+    }
+}
+
 # REPORT
 set share [expr {100.0 * $spare_count / $standard}]
 puts "spare groups: [dict size $members], [dict size $boxes] complete, [dict size $partial] in use,\
@@ -330,6 +362,10 @@ if {$worst_cell(group) ne ""} {
     puts [format "worst distance: %.2f um, at %s" [expr {$worst_distance(group) / $micron}] $worst_cell(group)]
 }
 puts [format "cells beyond %.0f um of a complete group: %d of %d" $reach_um $beyond(group) [llength $cells]]
+if {$region_pattern ne ""} {
+    puts [format "region cells (%s): %d, fewest complete groups within %.0f um: %s, at %s (at least %d)" \
+        $region_pattern $region_cells $reach_um $region_fewest $region_fewest_cell $region_groups_min]
+}
 puts "worst distance to an unused spare of each kind:"
 foreach kind [dict keys $spare_masters] {
     if {$worst_cell($kind) eq ""} {
@@ -358,6 +394,13 @@ if {$share < $share_min_pct || $share > $share_max_pct} {
 }
 if {[dict size $boxes] && ![llength $cells]} {
     lappend failures "no placed standard cells"
+}
+if {$rule eq "release" && $region_pattern ne ""} {
+    if {!$region_cells} {
+        lappend failures "no cell matches $region_pattern"
+    } elseif {$region_fewest < $region_groups_min} {
+        lappend failures "$region_fewest complete groups within reach of $region_fewest_cell, under $region_groups_min"
+    }
 }
 if {$rule eq "release" && $beyond(group)} {
     lappend failures [format "%d cells beyond %.0f um" $beyond(group) $reach_um]
