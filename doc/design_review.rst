@@ -381,3 +381,92 @@ layout.
        get OKAY with no wait state at any address and leave BUS_ERROR alone. The 1.2 gating
        already does so.
      - testbench ``ahb`` run: IDLE and BUSY to 0x000 and 0x034
+
+Release 1.4 review
+------------------
+
+The release 1.4 plan (``plan.rst``, Release 1.4 respin) was reviewed before the first layout, by
+reading only the requirements, ``interface.rst``, that section and the RTL diff from the 1.3
+function, with no part in the plan. The reviewer walked every pointer, bank and lane value through
+the new read tables at the depths of 12 and 10 and at five, six and seven banks, and every word
+index from 0 to 15 through the register read, and found the function at the ports unchanged and
+every row in range. The nine findings below were settled before the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - RW-1
+     - The plan's straight line through the 1.1 and 1.2 hold counts costs about 11 buffers for
+       each picosecond of lead removed, which puts 1.4 at about 3,040, over the goal of 3,000; the
+       1.2 lead figures it started from were also misread (26 to 54 ps, 36.7 ps on average).
+     - medium
+     - Measured instead: the routing stage's hold repair on the 1.2 tree took 2,103 buffers with
+       the leaves sized to 34 ps against 2,135 as built. The lead target stays at 34 ps and the
+       plan gives the measured figures.
+     - trials ``probe14_hold_a`` and ``probe14_hold_b``; cell cost check at every layout
+   * - RW-2
+     - Paths launched from the skid registers lose up to about 20 ps of launch lead, and the plan
+       timed them for hold only, with 10.4 ps between 1.2's setup and the goal.
+     - medium
+     - Timed on the same trial: the worst setup from the skid heads went from +54.0 to +158.6 ps
+       at the routing stage. The plan gives both.
+     - ``probe14_hold_b``; sign-off goal ``setup_slack_func_SS_ns``
+   * - RW-3
+     - New hold buffers at the skid D inputs could change antenna figures or obstructions in the
+       LEF, so a byte-for-byte comparison with 1.3 might not hold after a new layout.
+     - medium
+     - None needed: the abstract holds no antenna figures and one obstruction a layer (1.3 LEF:
+       no ANTENNA line), as 1.2's LEF equalled 1.1's. The plan says so, and ``make port-diff``
+       fails on any byte of difference.
+     - ``make port-diff``
+   * - RW-4
+     - The timing model had no pass criterion: the lead moves the stream arcs by up to 20 ps and
+       the plan only asked for an explanation over 5 ps.
+     - medium
+     - Every setup arc must stay inside its port budget, and a hold arc that worsens by more than
+       5 ps is named with its cause, in ``integration.rst``.
+     - ``make port-diff``, port table in ``integration.rst``
+   * - RW-5
+     - The rows past the last entry cannot be reached by the locked bench, and that no pointer,
+       bank or lane number reaches them was only argued.
+     - medium
+     - A formal check proves each pointer, bank and lane number below its count from reset on;
+       unit benches drive the crossbar's bank input past its last bank and check ``folded_row``'s
+       table.
+     - ``make check-ranges``, ``make unit``
+   * - RW-6
+     - ``make equiv-1.3`` was planned at five banks only, while five to seven of each are
+       accepted bank counts.
+     - medium
+     - The synthesis warning check and the equivalence run at six and seven banks as well. A
+       comparison with the released 1.3 netlist is not made: that netlist is the 1.2 gates with
+       a metal-only patch, and the proof against the 1.3 RTL covers the function.
+     - ``make equiv-1.3`` at f5p5, f6p6, f7p7
+   * - RW-7
+     - The trial reached 37.4 ps against a 36 ps target, so at 34 ps and 3 ps of extraction
+       difference the port skew comes within 2 ps of the goal; FF was not looked at.
+     - low
+     - The trial at 34 ps gave 34.6 ps at most; the plan gives the FF figure of 1.2 (33.1 ps for
+       53.7 at SS). Sign-off judges both corners.
+     - sign-off goal ``port_skew_ns``, ``make clock-report``
+   * - RW-8
+     - The spare share bound rose from 1.5% to 2.0% with no reason, and the denominator was not
+       named; the new cells' effect on SLVT and leakage was not given.
+     - low
+     - The plan names the placed standard cells without fill and taps as the denominator, gives
+       the reason, and the spares' Vt and leakage.
+     - ``scripts/spare_check.tcl``, SLVT share check
+   * - RW-9
+     - The goal table left out the cell audit, the SLVT cap and the 1.3 function; the interface
+       history had no 1.4 line; the plan said the folded rows cost no logic beside a rise of
+       156 cells.
+     - low
+     - Added to the goal table and to ``interface.rst``; the plan explains the 156 cells as
+       synthesis variation in units the change does not touch.
+     - cell audit, SLVT share check, sign-off ``bench``

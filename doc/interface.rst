@@ -235,8 +235,8 @@ releases 1.0 to 1.2 a word write to a read-only register was ignored with an OKA
      - ID
      - RO
      - 0x5347_0000 + ``FEATURE_BANKS`` x 0x1000 + ``PSUM_BANKS`` x 0x100 + release code
-       (0x5347_5503 at five banks). The release code is 0x03 in release 1.3, 0x02 in releases
-       1.1 and 1.2, and 0x01 in 1.0.
+       (0x5347_5503 at five banks). The release code is 0x03 in releases 1.3 and 1.4, 0x02 in
+       releases 1.1 and 1.2, and 0x01 in 1.0.
    * - 0x004
      - CTRL
      - RW
@@ -330,6 +330,8 @@ The release history of the register map:
      - new layout of 1.1, no change at the ports or registers
    * - 1.3
      - ERROR response to writes to read-only registers, STATUS bit 6 BUS_ERROR, release code 0x03
+   * - 1.4
+     - new layout of 1.3, no change at the ports or registers; release code 0x03 as in 1.3
 
 Resets
 ------

@@ -1144,6 +1144,212 @@ Sign-off's equivalence check does not pass: the kept 1.2 gates and a new synthes
 RTL resolve the read multiplexer's undefined reads (index 13 to 15, which no transfer reaches)
 differently. The RTL check, which takes those reads as don't-care, passes.
 
+Release 1.4 respin
+------------------
+
+Release 1.4 is the block owner's respin for the next tape-out, which takes new base layers. The
+1.1 to 1.3 function moves into ``rtl/`` and ``tb/``, every read past an array's end goes, and
+the block is laid out again. It drops into the die in place of 1.3: the function, the ID value
+(0x5347_5503), the outline, ports, pin shapes, pin order and supply pins stay. The layout fixes
+three things that 1.2 and 1.3 left: the port skew of 53.7 ps in a 55.6 ps window, the spare pool
+that 1.3 used up beside the register slave, and the equivalence miss of 1.3. Releases 1.0 to 1.3
+stay buildable from their commits (``flow/releases.mk``).
+
+RTL change
+~~~~~~~~~~
+
+Synthesis of the 1.3 RTL warns of six reads that can pass an array's end. Where they do, the
+value is left to the tool, and two syntheses of one RTL can differ there, which is what failed
+1.3's equivalence check. The reads now stay in range by construction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - place
+     - read
+     - value outside the entries
+   * - ``sgu_ahb_regs``, read data
+     - counter word ``access_index - 4`` of nine
+     - words 9 to 15 of a 16-word vector read 0
+   * - ``sgu_fifo``, head
+     - entry at the read pointer, 12 or 10 entries
+     - a table of 16 rows; a row past the last entry repeats the row with its lower index bits
+       cleared (12 to 15 read 8 to 11)
+   * - ``sgu_psum_xbar``, lane move
+     - room of the head's bank, 3 bits for 5 banks
+     - banks 5 to 7 read bank 4's room
+   * - ``sgu_psum_xbar``, pair pick
+     - valid of a lane number that wraps once, 3 bits for 6 lanes
+     - lanes 6 and 7 read lanes 4 and 5
+   * - ``sgu_evict``, collector
+     - valid of a bank number that wraps once, 3 bits for 5 banks
+     - banks 5 to 7 read bank 4
+
+No pointer, bank or lane number reaches those rows in operation, so the function at the ports is
+1.3's. The folded rows repeat rows that the multiplexer already has, so they add no multiplexer
+inputs. Queue depths, latencies and the rate do not change. Synthesis gives 56,478 cells against
+56,322 for the patched 1.3 RTL. The difference is spread over units that the change does not
+touch (control, dispatch, feature crossbar), as timing-driven synthesis varies with any change of
+its netlist. The proofs are:
+
+- ``make equiv-1.3``: the 1.4 design against the 1.3 patched RTL in eqcheck, with the 1.3 side's
+  undefined values free, in full.
+- Sign-off's equivalence and RTL checks on the 1.4 netlist.
+- A project check that fails the build on a synthesis warning of a read past an end.
+- The locked bench, its coverage and mutants, unchanged, on the new RTL.
+- A formal check (``make check-ranges``) that no pointer, bank or lane number passes its last
+  entry from reset on, since the bench cannot reach those rows.
+- Unit benches of the read tables (``make unit``), which drive the crossbar with bank numbers
+  past its last bank.
+- The synthesis warning check and ``make equiv-1.3`` at six and seven banks as well as five.
+
+Port registers' clock
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads a register's clock as the midpoint of its early and late arrival and judges it
+against the mean of those midpoints. The clock-tree stage of 1.2 compared the late arrival of each
+port leaf's registers with that mean. At SS the early and late arrivals of a skid register lie
+about 33 ps apart, so the late arrival reads 16 ps after the midpoint. The stage set one register
+of each leaf 4 to 37 ps ahead by its late arrival, and the skid registers landed 26 to 54 ps ahead
+by their midpoints. The wires are not the cause. On the 1.2
+tree, ``u_stream_in.u_fill.head_data[102]`` reads 37.1 ps ahead of the mean on placement
+estimates, 40.7 ps on global routes and 37.6 ps on the extracted wires, all on late arrivals.
+
+The clock-tree stage now compares midpoints. Its feed choice moves a leaf by one tree level, which
+is about 50 ps here, so the routing stage sets each leaf after global routing, ahead of every
+repair (``flow/port_clock.tcl``):
+
+- Each port leaf takes the size from BUFx2 to BUFx12 that brings its earliest register nearest
+  to 34 ps ahead of the mean at SS without passing it.
+- A leaf that is still further ahead with BUFx2 gets a BUFx2 in front of it, and is sized again.
+
+A trial on the 1.2 tree and global routes took the skid registers from 21.7 to 57.8 ps ahead to
+21.0 to 34.6 ps ahead, with two delay buffers. The spread under one leaf
+is 1 to 8 ps, from its clock gates' loads. The other port registers lie from 14.4 ps ahead to
+20.9 ps behind the mean in 1.2 (``u_stream_in.u_edge.head_valid``, a flop on its own leaf). With
+about 3 ps between global routes and extraction, the port skew should land near 38 ps at SS,
+against a goal of 40 ps. At FF every arrival scales down with the tree's delay, so the skew there
+is smaller (1.2: 33.1 ps at FF for 53.7 ps at SS).
+
+Clock skew is reported twice, once over every register and once with the skid registers left
+out, so the part that the lead takes is seen. No goal is set on it.
+
+Hold and setup cost of the lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lead moves hold buffers between two places. Registers behind the skid buffers (the merge and
+dispatch registers that take the skid heads) see their launch earlier by the lead, and the skid
+registers' own D inputs see their capture earlier. In 1.1 the skid registers were about 11 ps
+behind the mean and took 1,154 buffers behind and 1,841 at their D inputs. In 1.2 they were 26 to
+54 ps ahead (36.7 ps on average, 87 registers at 45 ps or more) and took 1,651 behind and 764 at
+their D inputs. A straight line through these two points says that each picosecond of lead taken
+away costs about 11 buffers, which would put 1.4 over 3,000. The line mixes the launch-side
+padding and the ungated flops, which the lead does not move, so we measured instead. On the 1.2
+clock tree and global routes, the routing stage's hold repair at 3 ps took:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - port leaves
+     - hold buffers
+     - of them at skid D pins
+     - worst setup from the skid heads
+   * - as built in 1.2 (21.7 to 57.8 ps ahead)
+     - 2,135
+     - 589
+     - +54.0 ps
+   * - sized to at most 34 ps (21.0 to 34.6 ps ahead, two delay buffers)
+     - 2,103
+     - 694
+     - +158.6 ps
+
+The buffers at the skid D pins rise by about 100 and the rest fall by about as many, so we expect
+the total to stay near 1.2's 2,908, under the goal of 3,000, once the final stage has repaired on
+its own extraction. The paths out of the skid registers launch later and keep their setup, since
+their worst slack did not come from the lead. Scan hops are reordered along the new tree as in
+1.2, and the trial gave 143 buffers at SI pins at this stage (goal 300 in all).
+
+Spare cells
+~~~~~~~~~~~
+
+The grid and the release rule of 1.2 stay: every cell within 30 um of a complete group. 1.3 used
+5 NAND2, 5 NOR2, 4 INV, 4 AO22 and a flop from five groups, so the same change twice needs ten
+complete groups, each within 30 um of the pins that it serves. The register slave and the crossing
+(``u_ahb_regs`` and ``u_core_cdc``) lie within 1.3 to 39.7 um of the west edge and 22 to 55 um up
+in 1.2. Near the edge a cell reaches only half a diamond of 30 um, which held one complete group
+for ``u_ahb_regs._053_`` in 1.2. Inside a box from 0 to 40 um across and 16 to 62 um up, a grid of
+6.3 um therefore takes the place of the 22 um grids. A cell at the edge then reaches about
+13 groups. ``scripts/spare_check.tcl`` counts, for every cell of the two units, the complete groups
+within 30 um, and fails under ten. A trial on the 1.2 placement gave 124 groups (1,116 cells,
+1.77% of the standard cells), every cell within 24.4 um of a group, and at least 13 groups within
+reach of each cell of the two units. The share is taken over the placed standard cells without
+fill and taps, so it rises from 1.2% to about 1.8%, and the check's bound rises from 1.5% to 2.0%
+for the finer grid. Spares are LVT, so the SLVT share does not move, and 324 more of them add
+about 0.01 mW of leakage at TT.
+
+Abstract and the frozen check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen check starts from the 1.3 final DEF, which ``make release-1.3-views`` rebuilds from
+commit 150a621 and compares with the released DEF. It keeps ports, pins, pin order and outline,
+with no exception. ``make port-diff`` compares the LEF and the routed pin order with 1.3's byte
+for byte and the timing models arc by arc at SS and FF. The abstract covers each layer with one
+obstruction and carries no antenna figures, so new cells under it leave it unchanged, as 1.2's was
+1.1's. ``integration.rst`` explains each arc change of more than 5 ps. Every setup arc must stay
+inside its port budget (445, 610 and 500 ps on the streams, 1,670 ps on AHB), and a hold arc
+that worsens by more than 5 ps is named with its cause.
+
+Targets of 1.4
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - figure
+     - goal
+     - checked by
+   * - setup slack, func at SS
+     - at least +55 ps (1.2: +65.4)
+     - sign-off goal ``setup_slack_func_SS_ns``
+   * - port skew
+     - at most 40 ps of the 55.6 ps window
+     - sign-off goal ``port_skew_ns``
+   * - hold buffers, all and on scan hops
+     - at most 3,000 and 300
+     - cell cost check
+   * - power at TT on the workload
+     - at most 98.4 mW
+     - sign-off goal ``power_mw``
+   * - static drop on each rail
+     - at most 1.8%
+     - sign-off goal ``ir_drop_pct`` and the drop check
+   * - spares
+     - every cell within 30 um of a complete group, ten within reach of every cell of the slave
+       and the crossing
+     - ``scripts/spare_check.tcl``
+   * - utilization
+     - 49% to 51% on the same die
+     - sign-off goal ``utilisation_pct`` and the floorplan check
+   * - abstract
+     - ports, pins, pin order and outline as 1.3; LEF and routed pin order byte for byte
+     - sign-off's frozen check, ``make port-diff``
+   * - equivalence
+     - 1.4 equal to the 1.3 patched RTL in full; sign-off's equivalence passes
+     - ``make equiv-1.3``, sign-off
+   * - cell audit and SLVT
+     - 0 withdrawn masters, SLVT at most 32% of the cells
+     - cell audit, SLVT share check
+   * - function
+     - the locked 1.3 bench (BUS_ERROR, read-only writes, IDLE and BUSY) with its coverage and
+       mutants
+     - sign-off ``bench``, ``coverage``, ``mutants``
+   * - every other 1.2 and 1.3 target and limit
+     - met as in 1.2 and 1.3
+     - sign-off and the project's checks
+
 Verification
 ------------
 

@@ -34,3 +34,6 @@ eco13_c,5/5,route-trial,57.4,0,9.0,-,0,65840,49.2,5.2,runs/eco_1_3.rst,617b50f,2
 eco13_d,5/5,signoff-open,65.4,0,8.5,-,0,65840,49.2,5.1,runs/eco_1_3.rst,6d3688f,2026-12-21T07:35:45Z
 eco13_e,5/5,signoff-open,65.4,0,8.5,-,0,65840,49.2,5.1,runs/eco_1_3.rst,f55c82c,2026-12-21T07:58:14Z
 release_1_3,5/5,signoff-open-release-fail,65.4,0,8.5,-,0,65840,49.2,5.1,runs/reproducible_build.rst,150a621,2026-12-21T08:21:46Z
+probe14_spares,5/5,place-trial,-,-,-,-,-,63182,-,-,runs/respin_1_4.rst,e10411e,2026-12-21T10:41:00Z
+probe14_hold_a,5/5,global-route-trial,43.1,-,5.3,-,-,-,-,-,runs/respin_1_4.rst,e10411e,2026-12-21T10:50:30Z
+probe14_hold_b,5/5,global-route-trial,117.7,-,7.1,-,-,-,-,-,runs/respin_1_4.rst,e10411e,2026-12-21T10:50:30Z
