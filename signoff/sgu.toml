@@ -10,16 +10,24 @@ def = "build/flow/$run/final.def"
 gds = "build/flow/$run/sgu.gds"
 
 # FROZEN ABSTRACT
-# Release 1.2 replaces 1.1 in the die, which places it from the 1.0
-# abstract: the 1.0 final DEF, rebuilt from commit d16fb1e by make
-# release-1.0-def, is where the comparison starts.
+# Release 1.4 replaces 1.3 in the die, which places it from the 1.3
+# abstract: the 1.3 final DEF, rebuilt from commit 150a621 by make
+# release-1.3-views, is where the comparison starts.
 [frozen]
-start = "build/releases/1.0/build/flow/f5p5/final.def"
+start = "build/releases/1.3/build/eco/flow/f5p5/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# GOALS OF RELEASE 1.2
-# No more power than release 1.1 (98.4 mW, estimate), and a tenth of the
-# drop limit kept as margin on estimated power.
+# GOALS OF RELEASE 1.4
+# Setup at SS keeps most of 1.2's margin, the port registers land well
+# inside the port window, and power and drop stay at 1.2's goals.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.055
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.040
+
 [[goal]]
 figure = "power_mw"
 max = 98.4
@@ -27,6 +35,11 @@ max = 98.4
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.8
+
+[[goal]]
+figure = "utilisation_pct"
+min = 49.0
+max = 51.0
 
 # MODES
 [[mode]]
