@@ -1,10 +1,11 @@
 UNIT_BUILD := $(BUILD)/unit
 UNIT_ARGS ?=
 VERILATOR ?= verilator
+UNIT_XBAR_BANKS := 5 6 7
 
-.PHONY: unit unit-latency unit-folded-row
+.PHONY: unit unit-latency unit-folded-row unit-psum-xbar
 
-unit: unit-latency unit-folded-row
+unit: unit-latency unit-folded-row unit-psum-xbar
 
 # EDGE LATENCY
 unit-latency:
@@ -24,3 +25,15 @@ unit-folded-row:
 	  > $(UNIT_BUILD)/folded_row/build.log 2>&1 || { tail -20 $(UNIT_BUILD)/folded_row/build.log; exit 1; }
 	set -o pipefail && $(UNIT_BUILD)/folded_row/obj/Vfolded_row_tb | tee $(UNIT_BUILD)/folded_row/run.log
 	grep -q "^folded rows match" $(UNIT_BUILD)/folded_row/run.log
+
+# BANK NUMBERS PAST THE LAST BANK
+unit-psum-xbar:
+	set -o pipefail && for banks in $(UNIT_XBAR_BANKS); do \
+	  dir=$(UNIT_BUILD)/psum_xbar_$$banks; \
+	  mkdir -p $$dir; \
+	  $(VERILATOR) --binary --timing -j 4 -Wall -Wno-fatal --top-module psum_xbar_bank_tb -GPSUM_BANKS=$$banks \
+	    -Mdir $$dir/obj rtl/sgu_pkg.sv rtl/sgu_fifo.sv rtl/sgu_psum_xbar.sv tests/unit/psum_xbar_bank_tb.sv \
+	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	  $$dir/obj/Vpsum_xbar_bank_tb | tee $$dir/run.log || exit 1; \
+	  grep -q "^bank numbers past the last bank follow their room bank" $$dir/run.log || exit 1; \
+	done

@@ -127,7 +127,7 @@ Open or weak:
 ## Rebuilding
 
 The test command is `make test`, which `.ci/run` calls after installing what it needs. It runs the
-sign-off tool's lock, design, bench, coverage and mutant checks, the latency unit test, the
+sign-off tool's lock, design, bench, coverage and mutant checks, the unit tests, the
 reference model's self-test, the flow through global placement with equivalence, the early
 sign-off and the floorplan check, and the same function checks on the 1.3 patched copy
 (`make eco-bench`).
@@ -135,7 +135,7 @@ sign-off and the floorplan check, and the same function checks on the 1.3 patche
 | command | what it does |
 |---|---|
 | `make bench` | the runs of the top-level testbench |
-| `make unit` | the edge-path latency test |
+| `make unit` | the unit tests: the edge-path latency, the read-table rows of `sgu_pkg::folded_row`, and the partial-sum crossbar given bank numbers past its last bank at 5, 6 and 7 banks |
 | `make model` | the two Murphi models (needs rumur; outside CI) |
 | `make refmodel` | the reference model's self-test and rate runs |
 | `make place`, `make gds` | the flow to placement and to GDS, final stage included |
