@@ -12,7 +12,7 @@ set origins {
     setup_buffer {^rebuffer\d+$|^split\d+$}
     setup_logic  {^remap\d+$|^clone\d+$}
     electrical   {^load_slew\d+$|^max_cap\d+$|^max_length\d+$|^fanout\d+$|^wire\d+$}
-    clock        {^clkbuf_|^clkload\d+$|^macro_clock\d+$|^port_clock_leaf_\d+$|^[A-Za-z0-9]+(_[A-Za-z0-9]+)*_root\d*$}
+    clock        {^clkbuf_|^clkload\d+$|^macro_clock\d+$|^port_clock_leaf_\d+(_delay)?$|^[A-Za-z0-9]+(_[A-Za-z0-9]+)*_root\d*$}
     hold         {^hold\d+$}
     scan_enable  {^scan_enable_buffer_\d+_\d+$}
     eco          {^eco\d+$}
