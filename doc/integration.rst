@@ -481,6 +481,109 @@ Software sees the register changes in ``interface.rst``: ERROR for writes to ID 
 0x030, BUS_ERROR in STATUS bit 6, and the release code 0x03. Power (98.2 mW, estimate) and drop
 (1.63% and 1.68%, estimates) are 1.2's.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the 1.3 function for the die's next tape-out (``plan.rst``, Release
+1.4 respin), so every mask changes. The die takes it in place of 1.3 with nothing else changed:
+the function, registers and ID value (0x5347_5503, release code 0x03 as in 1.3) are 1.3's, and
+``make port-diff`` finds the LEF, with its supply pins and obstructions, and the routed south pin
+order byte for byte 1.3's. Sign-off's frozen check finds ports, pins, pin order and outline as in
+the 1.3 final DEF. The RTL differs from 1.3's only at reads that no operation reaches, and
+``make equiv-1.3`` proves the two equal.
+
+The timing models differ from 1.3's at most ports, as a new placement and tree give. The table
+gives the range of change over each group's arcs and table entries (run ``impl14_a``,
+``build/port_diff/``); a positive setup or clock-to-output change asks more of the level above,
+a positive hold change asks the level above to hold its data longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - view or arc
+     - change at SS
+     - change at FF
+   * - LEF abstract, south pin order
+     - none, byte for byte
+     - none
+   * - ``edge_data``, ``active_data`` setup
+     - -54 to +69 ps
+     - -19 to +34 ps
+   * - ``edge_data``, ``active_data`` hold
+     - -36 to +40 ps
+     - -23 to +13 ps
+   * - ``edge_valid`` setup, hold
+     - -48 to -27 ps, +13 to +42 ps
+     - -31 to -23 ps, +1 to +12 ps
+   * - ``fill_data`` setup, hold
+     - -33 to +16 ps, -44 to +5 ps
+     - -19 to +3 ps, -21 to -3 ps
+   * - ``psum_ready`` setup, hold
+     - +73 to +79 ps, -79 to -42 ps
+     - +24 to +33 ps, -34 to -26 ps
+   * - ``psum_data``, ``psum_valid`` clock to output
+     - -47 to +63 ps
+     - -53 to +31 ps
+   * - stream ``*_ready`` clock to output
+     - -122 to +51 ps (``fill_ready``)
+     - -8 to +21 ps
+   * - ``haddr``, ``hsize``, ``hwrite`` setup
+     - -142 to -94 ps
+     - -77 to -43 ps
+   * - ``haddr``, ``hsize``, ``hwrite`` hold
+     - +6 to +130 ps
+     - +2 to +64 ps
+   * - ``hwdata`` setup, hold
+     - -46 to +37 ps, -7 to +22 ps
+     - -25 to +17 ps, -4 to +13 ps
+   * - ``hresetn`` setup; ``hready``, ``hsel``, ``htrans`` setup
+     - +43 to +61 ps; -53 to -21 ps
+     - +36 ps; -26 to -13 ps
+   * - ``hrdata`` clock to output
+     - -91 to +109 ps
+     - -46 to +37 ps
+   * - ``hreadyout``, ``hresp`` clock to output
+     - +1 to +14 ps
+     - -1 to +6 ps
+   * - ``scan_in`` setup, hold; ``scan_out`` clock to output
+     - -84 to +88 ps, -79 to +69 ps; -246 to +381 ps
+     - -28 to +41 ps, -42 to +22 ps; -184 to +366 ps
+   * - ``clk_core``, ``hclk`` minimum period
+     - -7 ps, -69 ps
+     - +16 ps, -30 ps
+
+Some output arcs exist in one model only (a few ``hrdata``, ``psum_data``, ``fill_ready`` and
+``scan_out`` bits): their last cell changed between an inverting and a non-inverting one, so
+the model gives the other edge's arc. The changes have these causes.
+
+- Every setup arc still fits its port budget (445, 610 and 500 ps on the streams, 1,670 ps on
+  AHB, half a shift period on scan), and every hold arc the zero minimum input delay, since
+  sign-off times the block against those budgets at every corner in both modes and passes
+  (``runs/respin_1_4.rst``). The view check matches the models to the block's own timing within
+  2 ps.
+- The stream inputs land on the skid registers, whose clock now comes at most 34 ps ahead of the
+  mean at SS instead of 26 to 54 ps (``plan.rst``, Port registers' clock). A register whose
+  clock came later than in 1.3 asks less setup and more hold at its port, and the reverse. The
+  hold arcs that worsen by more than 5 ps are on ``edge_data``, ``active_data`` and
+  ``edge_valid`` (up to +42 ps at SS, +13 ps at FF), and each stays inside the zero minimum
+  input delay.
+- ``haddr``, ``hsize`` and ``hwrite`` passed through up to six spare gates and long ECO wires in
+  1.3. The new synthesis decodes them in a few gates beside the slave, so setup falls by about
+  100 ps and hold rises by as much, back to within 30 ps of 1.2's models (``hwrite`` setup
+  +85 to +101 ps against 1.2, the ERROR decode that 1.2 did not have).
+- ``psum_ready`` reaches the output skid and the collector through a new placement; its setup
+  rises by up to 79 ps inside the 500 ps budget.
+- ``hrdata``, ``psum_data``, the ready outputs and ``scan_out`` leave from registers that were
+  placed again; the scan outputs' chain tails moved along the new tree, far inside the 10 ns
+  shift period.
+
+Every scan chain's contents changed, with 1,200 or 1,201 flops on each ``clk_core`` chain and
+351 on ``hclk``. The chain list in the views replaces 1.3's, and patterns must be generated again.
+Power is 98.1 mW at TT on the workload and the static drop 1.77% on VDD and 1.67% on VSS, both
+estimates on the typical-only SRAM views (1.3: 98.2 mW, 1.63% and 1.68%). Software sees no
+change from 1.3.
+
 Software
 --------
 

@@ -37,3 +37,4 @@ release_1_3,5/5,signoff-open-release-fail,65.4,0,8.5,-,0,65840,49.2,5.1,runs/rep
 probe14_spares,5/5,place-trial,-,-,-,-,-,63182,-,-,runs/respin_1_4.rst,e10411e,2026-12-21T10:41:00Z
 probe14_hold_a,5/5,global-route-trial,43.1,-,5.3,-,-,-,-,-,runs/respin_1_4.rst,e10411e,2026-12-21T10:50:30Z
 probe14_hold_b,5/5,global-route-trial,117.7,-,7.1,-,-,-,-,-,runs/respin_1_4.rst,e10411e,2026-12-21T10:50:30Z
+impl14_a,5/5,signoff-pass,81.2,0,5.3,2,0,66486,49.3,3.6,runs/respin_1_4.rst,23f0815,2026-12-21T11:02:14Z
