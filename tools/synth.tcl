@@ -64,6 +64,15 @@ foreach folder $includes {
 foreach parameter $::env(SYNTH_PARAMETERS) {
     lappend rtl_options -parameter $parameter
 }
+
+# Units left as boxes, for equivalence proofs taken unit by unit.  A box
+# is named by its parameters, as the equivalence reference names it.
+if {[info exists ::env(SYNTH_BOXES)] && [llength $::env(SYNTH_BOXES)]} {
+    foreach module $::env(SYNTH_BOXES) {
+        lappend rtl_options -blackbox $module
+    }
+    lappend rtl_options -boxes_by_parameters
+}
 foreach source $sources {
     lappend rtl_options -library_file $source
 }

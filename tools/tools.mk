@@ -16,5 +16,7 @@ EQUIV_SCRIPT_FILES := tools/equiv.tcl
 EQUIV_RUN = tclsh tools/equiv.tcl
 EQUIV_BUDGET_S ?= 5400
 export EQUIV_BUDGET_S
+EQUIV_RELEASE_SCRIPT_FILES := tools/equiv_release.tcl
+EQUIV_RELEASE_RUN = tclsh tools/equiv_release.tcl
 CLOCK_GATE_MAP := tools/cells/sgu_clock_gate.v tools/cells/sgu_reset_mux.v
 export CLOCK_GATE_MAP
