@@ -86,3 +86,53 @@ port-diff: views release-1.3-views
 	@cmp $(RELEASE_1_3_VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins $(VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins \
 	  || { echo "pin order: differs from 1.3"; exit 1; }
 	@echo "pin order: the same as 1.3"
+
+# EQUIVALENCE WITH RELEASE 1.3
+# Release 1.3's RTL is commit 150a621's rtl/ with that commit's own
+# eco/rtl.patch applied, taken from git into the build folder.  The units
+# whose reads could pass an array's end in 1.3 are proved one by one, with
+# 1.3's x free, and the rest of the design with those units as boxes.
+EQUIV_1_3_DIR := $(BUILD)/equiv_1_3
+EQUIV_1_3_SRC := $(EQUIV_1_3_DIR)/release_1_3
+EQUIV_1_3_FILELIST := $(EQUIV_1_3_SRC)/sgu.f
+EQUIV_1_3_UNITS := sgu_ahb_regs:hclk:hresetn sgu_psum_xbar:clk:rst_n sgu_evict:clk:rst_n
+EQUIV_1_3_BUDGET_S ?= 1800
+
+$(EQUIV_1_3_FILELIST):
+	@rm -rf $(EQUIV_1_3_SRC)
+	@mkdir -p $(EQUIV_1_3_SRC)
+	git archive $(RELEASE_1_3_COMMIT) rtl eco/rtl.patch | tar -x -C $(EQUIV_1_3_SRC)
+	patch -p1 -s -d $(EQUIV_1_3_SRC) < $(EQUIV_1_3_SRC)/eco/rtl.patch
+	sed 's|^rtl/|$(EQUIV_1_3_SRC)/rtl/|' $(EQUIV_1_3_SRC)/rtl/sgu.f > $@
+
+# $(1) work folder, $(2) RTL file list, $(3) synthesis folder of the design
+equiv_1_3_run = EQUIV_WORK=$(1) EQUIV_UNITS="$(EQUIV_1_3_UNITS)" REFERENCE_FILELIST=$(EQUIV_1_3_FILELIST) \
+  RTL_FILELIST=$(2) SYNTH_DIR=$(3) EQUIV_BUDGET_S=$(EQUIV_1_3_BUDGET_S) $(EQUIV_RELEASE_RUN) > $(1).log 2>&1
+
+.PHONY: equiv-1.3 equiv-1.3-bad
+equiv-1.3: $(SYNTH_NETLIST) $(DONT_USE_FILE) $(EQUIV_1_3_FILELIST) $(EQUIV_RELEASE_SCRIPT_FILES) $(SYNTH_SCRIPT_FILES)
+	@echo "equivalence with release 1.3 (log $(EQUIV_1_3_DIR)/proof.log)"
+	@$(call equiv_1_3_run,$(EQUIV_1_3_DIR)/proof,$(RTL_FILELIST),$(SYNTH_DIR)) \
+	  || { grep "^release equivalence:" $(EQUIV_1_3_DIR)/proof.log; echo "equivalence with release 1.3 failed"; exit 1; }
+	@grep "^release equivalence:" $(EQUIV_1_3_DIR)/proof.log
+
+# BAD INPUT
+# This checkout's RTL with tile_base resetting to 1, synthesized by the
+# same rule.  The register unit's proof against 1.3 must end with a
+# difference and its trace.
+EQUIV_1_3_BAD_PATCH := tests/cases/equiv_tile_base_reset.patch
+EQUIV_1_3_BAD_BUILD := $(EQUIV_1_3_DIR)/bad
+EQUIV_1_3_BAD_SRC := $(EQUIV_1_3_BAD_BUILD)/src
+EQUIV_1_3_BAD_SYNTH_DIR := $(EQUIV_1_3_BAD_BUILD)/flow/f$(FEATURE_BANKS)p$(PSUM_BANKS)/synth
+
+equiv-1.3-bad: $(DONT_USE_FILE) $(EQUIV_1_3_FILELIST) $(EQUIV_RELEASE_SCRIPT_FILES) $(SYNTH_SCRIPT_FILES)
+	@rm -rf $(EQUIV_1_3_BAD_SRC)
+	@mkdir -p $(EQUIV_1_3_BAD_SRC)
+	cp -r rtl $(EQUIV_1_3_BAD_SRC)/
+	patch -p1 -s -d $(EQUIV_1_3_BAD_SRC) < $(EQUIV_1_3_BAD_PATCH)
+	sed 's|^rtl/|$(EQUIV_1_3_BAD_SRC)/rtl/|' $(EQUIV_1_3_BAD_SRC)/rtl/sgu.f > $(EQUIV_1_3_BAD_SRC)/sgu.f
+	+@$(MAKE) --no-print-directory BUILD=$(EQUIV_1_3_BAD_BUILD) RTL_FILELIST=$(EQUIV_1_3_BAD_SRC)/sgu.f synth
+	! $(call equiv_1_3_run,$(EQUIV_1_3_DIR)/bad_proof,$(EQUIV_1_3_BAD_SRC)/sgu.f,$(EQUIV_1_3_BAD_SYNTH_DIR))
+	@grep "^release equivalence:" $(EQUIV_1_3_DIR)/bad_proof.log
+	@grep -q "job sgu_ahb_regs_release exit 1," $(EQUIV_1_3_DIR)/bad_proof.log
+	@grep -q "counterexample of sgu_ahb_regs_release" $(EQUIV_1_3_DIR)/bad_proof.log
