@@ -158,7 +158,8 @@ check-reset-x-netlist: $(CHECK_DIR)/cells/models.f
 # Each check must fail on its bad input: a withdrawn cell, too much SLVT, a square die, a turned
 # macro, a cut scan chain, a ready flop without reset, a cell of unknown origin, spare groups
 # out of reach or incomplete, spares miswired by an ECO or a kind used up, a DEF that is not the
-# released 1.2 one, swapped south pins and a blocked supply layer in the abstract.
+# released 1.2 one, swapped south pins, a blocked supply layer in the abstract, a synthesis log
+# with a read past an array's end or none at all, and an RTL whose register differs from 1.3's.
 $(CHECK_DIR)/bad/turned_macro.def: $(FLOORPLAN_DEF)
 	@mkdir -p $(dir $@)
 	sed -E '0,/( fakeram7_256x32 .*\( -?[0-9]+ -?[0-9]+ \)) F?N( |;)/s//\1 S\2/' $< > $@
@@ -208,4 +209,10 @@ check-bad-inputs: $(CHECK_DIR)/bad/turned_macro.def $(CHECK_DIR)/bad/cut_chain.v
 	  > $(CHECK_DIR)/bad/abstract.log 2>&1 && grep "ABSTRACT FAIL" $(CHECK_DIR)/bad/abstract.log
 	! $(MAKE) --no-print-directory check-drop DROP_LOGS=tests/cases/ir_rail_over_limit.txt > $(CHECK_DIR)/bad/drop.log 2>&1 \
 	  && grep "DROP FAIL: VSS drops 1.89%" $(CHECK_DIR)/bad/drop.log
+	! $(MAKE) --no-print-directory check-array-reads SYNTH_LOG=tests/cases/synth_read_past_end.txt \
+	  > $(CHECK_DIR)/bad/array_reads.log 2>&1 && grep "ARRAY READS FAIL: .*: 1$$" $(CHECK_DIR)/bad/array_reads.log
+	: > $(CHECK_DIR)/bad/empty_synth.log
+	! $(MAKE) --no-print-directory check-array-reads SYNTH_LOG=$(CHECK_DIR)/bad/empty_synth.log \
+	  > $(CHECK_DIR)/bad/array_reads_empty.log 2>&1 && grep "ARRAY READS FAIL: no synthesis log" $(CHECK_DIR)/bad/array_reads_empty.log
+	$(MAKE) --no-print-directory equiv-1.3-bad
 	@echo "every check failed on its bad input"
