@@ -38,3 +38,6 @@ probe14_spares,5/5,place-trial,-,-,-,-,-,63182,-,-,runs/respin_1_4.rst,e10411e,2
 probe14_hold_a,5/5,global-route-trial,43.1,-,5.3,-,-,-,-,-,runs/respin_1_4.rst,e10411e,2026-12-21T10:50:30Z
 probe14_hold_b,5/5,global-route-trial,117.7,-,7.1,-,-,-,-,-,runs/respin_1_4.rst,e10411e,2026-12-21T10:50:30Z
 impl14_a,5/5,signoff-pass,81.2,0,5.3,2,0,66486,49.3,3.6,runs/respin_1_4.rst,23f0815,2026-12-21T11:02:14Z
+equiv_1_4_whole,5/5,equivalence-no-answer,-,-,-,-,-,56478,-,-,runs/equiv_1_4.rst,7994d62,2026-12-21T10:36:25Z
+equiv_1_4,5/5,equivalence,-,-,-,-,-,56478,-,-,runs/equiv_1_4.rst,15be828,2026-12-21T12:02:10Z
+equiv_1_4_bad,5/5,equivalence-bad-input,-,-,-,-,-,-,-,-,runs/equiv_1_4.rst,15be828,2026-12-21T12:03:19Z
