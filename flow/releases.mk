@@ -92,7 +92,7 @@ port-diff: views release-1.3-views
 # eco/rtl.patch applied, taken from git into the build folder.  The units
 # whose reads could pass an array's end in 1.3 are proved one by one, with
 # 1.3's x free, and the rest of the design with those units as boxes.
-EQUIV_1_3_DIR := $(BUILD)/equiv_1_3
+EQUIV_1_3_DIR := $(RUN_DIR)/equiv_1_3
 EQUIV_1_3_SRC := $(EQUIV_1_3_DIR)/release_1_3
 EQUIV_1_3_FILELIST := $(EQUIV_1_3_SRC)/sgu.f
 EQUIV_1_3_UNITS := sgu_ahb_regs:hclk:hresetn sgu_psum_xbar:clk:rst_n sgu_evict:clk:rst_n

@@ -114,6 +114,41 @@ tool's:
 - With the unit netlists in the boxes, the pieces follow both the 1.3 RTL (x free) and the 1.4
   RTL. The design's own netlist follows the 1.4 RTL by ``design``.
 
+Six and seven banks
+-------------------
+
+``make synth check-array-reads equiv-1.3 FEATURE_BANKS=N PSUM_BANKS=N THREADS=4`` for N = 5, 6
+and 7 on commit 1f9f003 with the work folder under each run's own folder (run ``equiv_1_4_banks``):
+no synthesis warns of a read past an end, and every job ends equivalent with none open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - ``design``
+     - ``top_release``, ``top_rtl``
+     - ``sgu_psum_xbar``
+     - ``sgu_evict``
+     - ``sgu_ahb_regs``
+   * - 5
+     - 1,171
+     - 2,143
+     - 285
+     - 222
+     - 54
+   * - 6
+     - 1,358
+     - 2,384
+     - 340
+     - 226
+     - 54
+   * - 7
+     - 1,545
+     - 2,625
+     - 395
+     - 230
+     - 54
+
 Bad input
 ---------
 
@@ -126,7 +161,7 @@ lies inside that unit::
     Verdict: NOT-EQUIVALENT (exit 1)
     release equivalence: job sgu_ahb_regs_release exit 1, 54 compare points, 0 open, 1 s
 
-The trace (3 frames) is written to ``build/equiv_1_3/bad_proof/sgu_ahb_regs_release.vcd``.
+The trace (3 frames) is written to ``build/flow/f5p5/equiv_1_3/bad_proof/sgu_ahb_regs_release.vcd``.
 
 Synthesis log check
 -------------------
@@ -143,4 +178,5 @@ Not checked
 - The unit netlists are built without constraints, so they are untimed and have no clock gates.
 - With the control rule off at the top, glitches and crossings are left to sign-off. Scan shift
   is not covered, since ``scan_en`` is held at 0.
-- Only the five-bank build (``FEATURE_BANKS=5``, ``PSUM_BANKS=5``) was proved.
+- Of the accepted bank counts, 5, 6 and 7 of each kind were proved, each with the same count of
+  feature and partial-sum banks; mixed counts (such as 5 and 7) were not.

@@ -41,3 +41,4 @@ impl14_a,5/5,signoff-pass,81.2,0,5.3,2,0,66486,49.3,3.6,runs/respin_1_4.rst,23f0
 equiv_1_4_whole,5/5,equivalence-no-answer,-,-,-,-,-,56478,-,-,runs/equiv_1_4.rst,7994d62,2026-12-21T10:36:25Z
 equiv_1_4,5/5,equivalence,-,-,-,-,-,56478,-,-,runs/equiv_1_4.rst,15be828,2026-12-21T12:02:10Z
 equiv_1_4_bad,5/5,equivalence-bad-input,-,-,-,-,-,-,-,-,runs/equiv_1_4.rst,15be828,2026-12-21T12:03:19Z
+equiv_1_4_banks,5-7,equivalence,-,-,-,-,-,-,-,-,runs/equiv_1_4.rst,1f9f003,2026-12-21T12:08:30Z
