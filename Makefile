@@ -11,7 +11,7 @@ THREADS ?= 8
 all: help
 
 help:
-	@echo "targets: test bench unit model refmodel synth place gds views signoff check-layout check-views releases port-diff"
+	@echo "targets: test bench unit model refmodel synth place gds views signoff check-layout check-views check-ranges releases port-diff"
 
 # TEST
 # The sign-off tool's function checks, the latency test, the reference
@@ -37,6 +37,7 @@ include tools/tools.mk
 -include model/ref.mk
 -include tb/tb.mk
 -include tests/unit/unit.mk
+-include tests/formal/formal.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk
