@@ -14,11 +14,13 @@ help:
 	@echo "targets: test bench unit model refmodel synth place gds views signoff check-layout check-views check-ranges releases port-diff"
 
 # TEST
-# The sign-off tool's function checks, the latency test, the reference
-# model's self-test, and the flow through global placement with its checks.
+# The sign-off tool's function checks, the latency test, the range proofs,
+# the reference model's self-test, and the flow through global placement
+# with its checks.
 test:
 	signoff run signoff/sgu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/test/function
 	$(MAKE) unit
+	$(MAKE) check-ranges check-ranges-bad
 	$(MAKE) refmodel-check
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan
@@ -30,7 +32,7 @@ test:
 signoff:
 	$(MAKE) gds views release-1.3-views
 	signoff run signoff/sgu.toml -j $(THREADS)
-	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x check-bad-inputs check-views-bad
+	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x check-ranges check-bad-inputs check-views-bad
 
 include tools/tools.mk
 -include model/model.mk

@@ -158,8 +158,9 @@ check-reset-x-netlist: $(CHECK_DIR)/cells/models.f
 # Each check must fail on its bad input: a withdrawn cell, too much SLVT, a square die, a turned
 # macro, a cut scan chain, a ready flop without reset, a cell of unknown origin, spare groups
 # out of reach or incomplete, spares miswired by an ECO or a kind used up, a DEF that is not the
-# released 1.2 one, swapped south pins, a blocked supply layer in the abstract, a synthesis log
-# with a read past an array's end or none at all, and an RTL whose register differs from 1.3's.
+# released 1.3 one, swapped south pins, a blocked supply layer in the abstract, a synthesis log
+# with a read past an array's end or none at all, an RTL whose register differs from 1.3's, a
+# slave and crossing short of spare groups, and range properties with every bound one lower.
 $(CHECK_DIR)/bad/turned_macro.def: $(FLOORPLAN_DEF)
 	@mkdir -p $(dir $@)
 	sed -E '0,/( fakeram7_256x32 .*\( -?[0-9]+ -?[0-9]+ \)) F?N( |;)/s//\1 S\2/' $< > $@
@@ -215,4 +216,5 @@ check-bad-inputs: $(CHECK_DIR)/bad/turned_macro.def $(CHECK_DIR)/bad/cut_chain.v
 	! $(MAKE) --no-print-directory check-array-reads SYNTH_LOG=$(CHECK_DIR)/bad/empty_synth.log \
 	  > $(CHECK_DIR)/bad/array_reads_empty.log 2>&1 && grep "ARRAY READS FAIL: no synthesis log" $(CHECK_DIR)/bad/array_reads_empty.log
 	$(MAKE) --no-print-directory equiv-1.3-bad
+	$(MAKE) --no-print-directory check-ranges-bad
 	@echo "every check failed on its bad input"
