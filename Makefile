@@ -11,7 +11,7 @@ THREADS ?= 8
 all: help
 
 help:
-	@echo "targets: test bench unit model refmodel synth place gds views signoff check-layout check-views check-ranges releases port-diff"
+	@echo "targets: test bench unit model refmodel synth place gds views signoff check-layout check-views check-ranges equiv-1.3 releases port-diff clock-report"
 
 # TEST
 # The sign-off tool's function checks, the latency test, the range proofs,
@@ -23,16 +23,19 @@ test:
 	$(MAKE) check-ranges check-ranges-bad
 	$(MAKE) refmodel-check
 	$(MAKE) ci-flow
+	$(MAKE) check-array-reads
 	$(MAKE) check-floorplan
 
 # SIGN-OFF
 # The layout to GDS with its ECO stage and hand-off views, and release
-# 1.0's final DEF, where the frozen check starts; then the whole sign-off
-# and the project's own checks on the same layout.
+# 1.3's final DEF and views, where the frozen check and the port table
+# start; then the whole sign-off, the project's own checks on the same
+# layout, and the proofs of the RTL against release 1.3.
 signoff:
 	$(MAKE) gds views release-1.3-views
 	signoff run signoff/sgu.toml -j $(THREADS)
-	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x check-ranges check-bad-inputs check-views-bad
+	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x \
+	  check-array-reads equiv-1.3 check-ranges port-diff clock-report check-bad-inputs check-views-bad
 
 include tools/tools.mk
 -include model/model.mk
