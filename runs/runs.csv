@@ -42,3 +42,4 @@ equiv_1_4_whole,5/5,equivalence-no-answer,-,-,-,-,-,56478,-,-,runs/equiv_1_4.rst
 equiv_1_4,5/5,equivalence,-,-,-,-,-,56478,-,-,runs/equiv_1_4.rst,15be828,2026-12-21T12:02:10Z
 equiv_1_4_bad,5/5,equivalence-bad-input,-,-,-,-,-,-,-,-,runs/equiv_1_4.rst,15be828,2026-12-21T12:03:19Z
 equiv_1_4_banks,5-7,equivalence,-,-,-,-,-,-,-,-,runs/equiv_1_4.rst,1f9f003,2026-12-21T12:08:30Z
+ranges_1_4,5/5,formal-ranges,-,-,-,-,-,-,-,-,runs/ranges_1_4.rst,285c479,2026-12-21T12:37:05Z
