@@ -204,5 +204,7 @@ not know; they are now counted with the clock tree.
 at a macro clock buffer in the north-east corner beside the register files. It passes, but with
 little margin.
 
-Not checked: crosstalk; scan patterns for the new chains; the die-level timing with the 1.4
+Not checked: the bank number's way from the dispatch unit through the feature crossbar and the
+lanes to the partial-sum crossbar's room table, which the range proofs leave to an argument from
+the RTL (``runs/ranges_1_4.rst``); crosstalk; scan patterns for the new chains; the die-level timing with the 1.4
 models (the view check compares them with the block's own timing only).

@@ -95,6 +95,10 @@ Open or weak:
 - The proof against release 1.3 joins unit jobs and a top job with those units as boxes; the join
   is our argument, and no single job proves the design against the 1.3 RTL
   (`runs/equiv_1_4.rst`). Mixed bank counts (such as 5 and 7) were not proved.
+- The range proofs take each unit alone (`runs/ranges_1_4.rst`). The bank number into the
+  partial-sum crossbar's room table is proved in range where the dispatch unit gives it; its way
+  through the feature crossbar and the lanes is argued from the RTL, and a proof over the three
+  units together ran out of its 25 minutes. The crossbar and dispatch are proved at five banks.
 - Power, drop and every SRAM path rest on typical-only SRAM views and are estimates. Sign-off's
   power and drop load each SRAM with its Liberty power plus the specification's figure, which is
   pessimistic. The GDS holds the SRAMs as empty cells.
