@@ -1350,6 +1350,22 @@ Targets of 1.4
      - met as in 1.2 and 1.3
      - sign-off and the project's checks
 
+As built
+~~~~~~~~
+
+The first 1.4 layout (run ``impl14_a``, ``runs/respin_1_4.rst``) followed the plan and met every
+goal, so no second layout was made. Points where it differs from the plan's figures:
+
+- The clock-tree stage left the port leaves 18.6 to 56.4 ps ahead by midpoints on placement
+  estimates, and the routing stage sized them to 19.7 to 34.2 ps on global routes with four
+  delay buffers. Sign-off reads the port skew as 35.3 ps at SS and 22.9 ps at FF.
+- Hold took 2,706 buffers, 988 of them at the skid D pins and 137 on scan hops; the SRAM inputs
+  took 286, 77 more than in 1.2.
+- The static drop on VDD rose to 1.77% (1.2: 1.63%), close to the goal of 1.8%, at a macro clock
+  buffer beside the register files in the north-east corner.
+- The cell cost check did not know the delay buffers' names at first, and now counts them with
+  the clock tree.
+
 Verification
 ------------
 

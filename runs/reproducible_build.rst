@@ -85,3 +85,27 @@ A CI-style ``make test`` (clean clone of ``a3c405d``, empty ``HOME``, ``THREADS=
 11 minutes beside the release run, with the 1.3 bench's lock, design, bench, coverage and mutant
 checks, and ``.ci/run`` itself passed on a clean clone of ``b4da217``.
 
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``f9f614d``. In a fresh clone with an empty build folder at ``THREADS=8``
+(run ``release_1_4``, started 2026-12-21 13:10 UTC):
+
+- ``make signoff`` rebuilt release 1.3 from ``150a621`` in its worktree, whose final DEF
+  ``dfb2d4b45ec81fe98720f50a31f4cc9a873c6249ae3df06dab39980f81c1ca71`` and own 1.2 DEF
+  ``7a2bdf54a58939fc32490a3614121bf0123b0a9c57aefc5b00ed9e2a5c742cc6`` were the released ones,
+  built the 1.4 layout with the final DEF
+  ``eff968f94957e864ebe0250f169400b9a620449e3caa76ea30e3168fc9dbdfb0``, the same bytes as the
+  working build of ``impl14_a``, and gave ``SIGNOFF PASS sgu: 30 passed``. Every project check
+  passed: cell audit, SLVT share, utilization, floorplan on the placed and routed layout, spares
+  with the slave and crossing count, cell cost, drop, view check at SS and FF (func) and SS
+  (shift), scan shift through 17 chains, four-state reset, the synthesis check for reads past an
+  end, ``equiv-1.3``, the 67 range proofs, ``port-diff`` (LEF and routed pin order the same as
+  1.3's), the clock report, and every check on its bad input (32 minutes).
+- ``signoff run signoff/sgu.toml --release`` gave ``SIGNOFF PASS sgu: 30 passed`` (19 minutes), with
+  nothing in ``signoff/pending`` or ``tb/pending``.
+
+Before the run, ``make release-1.2-def`` on a clean clone of ``db87fed`` rebuilt 1.2 from
+``37442c0`` and found its final DEF to be the released one, and ``.ci/run`` passed on the same
+clone with an empty ``HOME`` in 6 minutes (run ``citest14``).

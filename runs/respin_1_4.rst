@@ -5,7 +5,8 @@ Release 1.4 is the block's respin for the next tape-out (``doc/plan.rst``, Relea
 The 1.3 function moved into ``rtl/`` and ``tb/``, the reads that could pass an array's end were
 closed, and the block was placed and routed again on the 1.3 abstract. The layout figures below
 come from run ``impl14_a``, the working build of commit 23f0815 at ``THREADS=8``, and are repeated
-by the clean-clone run ``release_1_4`` (``runs/reproducible_build.rst``). The before figures are
+by the clean-clone run ``release_1_4`` on commit f9f614d, whose final DEF is the same bytes
+(``runs/reproducible_build.rst``). The before figures are
 those of runs ``release_1_2`` and ``release_1_3``. Power, drop and SRAM paths rest on
 typical-only SRAM views and are estimates.
 

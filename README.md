@@ -16,7 +16,7 @@ patched RTL, with 1.3's undefined values free, at 5, 6 and 7 banks (`runs/equiv_
 layout sets the input skid registers' clock lead on routed timing (port skew 35.3 ps, against
 53.7 ps in 1.2 and 1.3) and places a finer spare grid over the register slave and the crossing.
 The LEF and the routed pin order are byte for byte 1.3's, and the ID still reads 0x5347_5503.
-Release 1.4 is commit RELEASE_1_4_COMMIT, run `release_1_4`: the clean-checkout `make signoff` and the
+Release 1.4 is commit f9f614d, run `release_1_4`: the clean-checkout `make signoff` and the
 `--release` run of the sign-off command gave SIGNOFF PASS, with nothing in `signoff/pending` or
 `tb/pending`, and every project check passed.
 
@@ -42,7 +42,7 @@ spare groups.
 Figures come from the release runs `release_1_0` on commit `d16fb1e` (`runs/release.rst`),
 `release_1_1` on commit `dfec6f7` (`runs/eco_1_1.rst`), `release_1_2` on commit `37442c0`
 (`runs/recovery_1_2.rst`), `release_1_3` on commit `150a621` (`runs/eco_1_3.rst`) and
-`release_1_4` on commit RELEASE_1_4_COMMIT (`runs/respin_1_4.rst`), unless the row names another run. Figures marked (est.) rest on the
+`release_1_4` on commit f9f614d (`runs/respin_1_4.rst`), unless the row names another run. Figures marked (est.) rest on the
 typical-only SRAM views and are estimates.
 
 | target | specification | 1.0 (`release_1_0`) | 1.1 (`release_1_1`) | 1.2 (`release_1_2`) | 1.3 (`release_1_3`) | 1.4 (`release_1_4`) |
