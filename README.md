@@ -18,7 +18,8 @@ layout sets the input skid registers' clock lead on routed timing (port skew 35.
 The LEF and the routed pin order are byte for byte 1.3's, and the ID still reads 0x5347_5503.
 Release 1.4 is commit f9f614d, run `release_1_4`: the clean-checkout `make signoff` and the
 `--release` run of the sign-off command gave SIGNOFF PASS, with nothing in `signoff/pending` or
-`tb/pending`, and every project check passed.
+`tb/pending`, and every project check passed. Commits after f9f614d change only documents and run
+records.
 
 **Earlier releases.** Release 1.0 is commit d16fb1e (run `release_1_0`, `runs/release.rst`).
 Release 1.1 added the counter PSUM_STALLS as a functional ECO on the 1.0 layout; it is commit
