@@ -436,9 +436,11 @@ every row in range. The nine findings below were settled before the first layout
      - The rows past the last entry cannot be reached by the locked bench, and that no pointer,
        bank or lane number reaches them was only argued.
      - medium
-     - A formal check proves each pointer, bank and lane number below its count from reset on;
-       unit benches drive the crossbar's bank input past its last bank and check ``folded_row``'s
-       table.
+     - A formal check proves each queue pointer, the collector's and the crossbar's pointers and
+       the bank number that the dispatch unit gives below their counts from reset on; the bank
+       number's way from there to the crossbar is argued from the RTL (``runs/ranges_1_4.rst``).
+       Unit benches drive the crossbar's bank input past its last bank and check
+       ``folded_row``'s table.
      - ``make check-ranges``, ``make unit``
    * - RW-6
      - ``make equiv-1.3`` was planned at five banks only, while five to seven of each are
