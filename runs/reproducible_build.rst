@@ -109,3 +109,6 @@ Release 1.4 is commit ``f9f614d``. In a fresh clone with an empty build folder a
 Before the run, ``make release-1.2-def`` on a clean clone of ``db87fed`` rebuilt 1.2 from
 ``37442c0`` and found its final DEF to be the released one, and ``.ci/run`` passed on the same
 clone with an empty ``HOME`` in 6 minutes (run ``citest14``).
+
+After the release, ``.ci/run`` passed again on a clean clone of ``906a1a9`` with an empty ``HOME``
+(run ``citest14b``, 7 minutes).
