@@ -11,15 +11,19 @@ THREADS ?= 8
 all: help
 
 help:
-	@echo "targets: test bench unit model refmodel synth place gds views signoff check-layout check-views check-ranges equiv-1.3 releases port-diff clock-report"
+	@echo "targets: test bench unit model refmodel synth place gds views signoff signoff-sgu signoff-f6p6 check-layout check-views check-ranges equiv-1.3 releases port-diff clock-report"
+	@echo "six-bank derivative: add FEATURE_BANKS=6 PSUM_BANKS=6 to a flow or check target"
 
 # TEST
-# The sign-off tool's function checks, the latency test, the range proofs,
-# the reference model's self-test, and the flow through global placement
-# with its checks.
+# The sign-off tool's function checks on the product and the derivative's
+# lock, design and bench, the unit tests with the latency at six banks,
+# the range proofs, the reference model's self-test, and the product's flow
+# through global placement with its checks.
 test:
 	signoff run signoff/sgu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/test/function
+	signoff run signoff/sgu_f6p6.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/test/function_f6p6
 	$(MAKE) unit
+	$(MAKE) unit-latency $(F6P6) UNIT_BUILD=$(BUILD)/unit/f6p6
 	$(MAKE) check-ranges check-ranges-bad
 	$(MAKE) refmodel-check
 	$(MAKE) ci-flow
@@ -27,15 +31,33 @@ test:
 	$(MAKE) check-floorplan
 
 # SIGN-OFF
-# The layout to GDS with its ECO stage and hand-off views, and release
-# 1.3's final DEF and views, where the frozen check and the port table
-# start; then the whole sign-off, the project's own checks on the same
-# layout, and the proofs of the RTL against release 1.3.
-signoff:
+# Both blocks, one after the other: the product at five and five banks,
+# then the six-bank derivative.
+F6P6 := FEATURE_BANKS=6 PSUM_BANKS=6
+
+.PHONY: signoff-sgu signoff-f6p6
+
+signoff: signoff-sgu signoff-f6p6
+
+# The product's layout to GDS with its hand-off views, checked against the
+# 1.4 final DEF, and release 1.3's final DEF and views, where the frozen
+# check and the port table start; then the whole sign-off, the project's
+# own checks on the same layout, and the proofs of the RTL against release
+# 1.3.
+signoff-sgu:
 	$(MAKE) gds views release-1.3-views
+	$(MAKE) check-release-1.4-def
 	signoff run signoff/sgu.toml -j $(THREADS)
 	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x \
 	  check-array-reads equiv-1.3 check-ranges port-diff clock-report check-bad-inputs check-views-bad
+
+# The derivative's layout to GDS with its views in its own run folder, its
+# whole sign-off, and the project's checks on that layout.
+signoff-f6p6:
+	$(MAKE) gds views $(F6P6)
+	signoff run signoff/sgu_f6p6.toml -j $(THREADS)
+	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x \
+	  check-array-reads clock-report $(F6P6)
 
 include tools/tools.mk
 -include model/model.mk

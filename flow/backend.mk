@@ -164,7 +164,7 @@ spare-picture: $(SPARE_PICTURE)
 # The functional setup paths at SS, one an endpoint, on the final
 # database and the SPEF given (sign-off's own, when it has run).
 WORST_LAYOUT ?= $(RUN_DIR)/final.odb
-WORST_SPEF ?= $(BUILD)/signoff/$(SYNTH_TOP)/parasitics/SS.spef
+WORST_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
 WORST_COUNT ?= 20
 WORST_REPORT ?= $(REPORT_DIR)/worst_setup.paths
 

@@ -29,7 +29,8 @@ read_constraints
 
 # MACRO ROW
 # Feature banks fill the west half and partial-sum banks the east half, in
-# bank order, flush with the core's north edge.  Neighbours pair up so
+# bank order, flush with the core's north edge.  The partial-sum group ends
+# MACRO_EAST_INSET short of the core's east edge.  Neighbours pair up so
 # that both face their pins into one channel.  Pairs stand
 # MACRO_PAIR_GAP apart, which leaves rows wide enough for taps between
 # their backs.
@@ -108,7 +109,7 @@ proc group_width {macros} {
 set feature_macros [macros_of [setting FEATURE_MACRO]]
 set psum_macros [macros_of [setting PSUM_MACRO]]
 set west_end [place_group $feature_macros $core_left 0]
-set east_start [expr {$core_right - [group_width $psum_macros]}]
+set east_start [expr {$core_right - [setting MACRO_EAST_INSET] - [group_width $psum_macros]}]
 if {$east_start - $west_end < $pair_gap} {
     error "floorplan: macro row does not fit, middle band [format %.1f [expr {$east_start - $west_end}]] um"
 }

@@ -13,6 +13,7 @@ RELEASE_1_0_DEF_SHA256 := 4d35ef83faad761154263b44b2e43357981c3b24dab8ab5c8e120b
 RELEASE_1_1_DEF_SHA256 := 81e4b4be3a411ae2a74e60a579f572ca37310fd15d2f42b77500d4abf67140dd
 RELEASE_1_2_DEF_SHA256 := 7a2bdf54a58939fc32490a3614121bf0123b0a9c57aefc5b00ed9e2a5c742cc6
 RELEASE_1_3_DEF_SHA256 := dfb2d4b45ec81fe98720f50a31f4cc9a873c6249ae3df06dab39980f81c1ca71
+RELEASE_1_4_DEF_SHA256 := eff968f94957e864ebe0250f169400b9a620449e3caa76ea30e3168fc9dbdfb0
 RELEASE_1_0_DEF := $(RELEASE_DIR)/1.0/build/flow/f5p5/final.def
 RELEASE_1_1_VIEW_DIR := $(RELEASE_DIR)/1.1/build/eco/flow/f5p5/views
 RELEASE_1_2_DEF := $(RELEASE_DIR)/1.2/build/flow/f5p5/final.def
@@ -60,6 +61,13 @@ $(RELEASE_1_3_VIEW_DIR)/MANIFEST: | $(RELEASE_DIR)/1.3/Makefile
 
 $(RELEASE_1_3_DEF): $(RELEASE_1_3_VIEW_DIR)/MANIFEST
 	@test -s $@
+
+# Release 1.4 is this checkout's product layout: its final DEF must stay
+# byte for byte the released one.
+.PHONY: check-release-1.4-def
+check-release-1.4-def:
+	@$(MAKE) --no-print-directory check-release-def RELEASE_CHECK_DEF=$(BUILD)/flow/f5p5/final.def \
+	  RELEASE_CHECK_SHA256=$(RELEASE_1_4_DEF_SHA256)
 
 .PHONY: check-release-def release-1.0-def release-1.1-views release-1.2-def release-1.3-views releases port-diff
 release-1.0-def: $(RELEASE_1_0_DEF)
@@ -136,3 +144,27 @@ equiv-1.3-bad: $(DONT_USE_FILE) $(EQUIV_1_3_FILELIST) $(EQUIV_RELEASE_SCRIPT_FIL
 	@grep "^release equivalence:" $(EQUIV_1_3_DIR)/bad_proof.log
 	@grep -q "job sgu_ahb_regs_release exit 1," $(EQUIV_1_3_DIR)/bad_proof.log
 	@grep -q "counterexample of sgu_ahb_regs_release" $(EQUIV_1_3_DIR)/bad_proof.log
+
+# PORTS OF THE SIX-BANK DERIVATIVE
+# The derivative's timing models against the product's, arc by arc at SS
+# and FF, and its routed south pin order against the product's, which must
+# be the same.  Both view sets must be built first (make views, with and
+# without FEATURE_BANKS=6 PSUM_BANKS=6).
+PRODUCT_VIEW_DIR := $(BUILD)/flow/f5p5/views
+DERIVATIVE_VIEW_DIR := $(BUILD)/flow/f6p6/views
+PORT_DIFF_F6P6_DIR := $(BUILD)/port_diff/f6p6
+
+.PHONY: port-diff-f6p6
+port-diff-f6p6:
+	@for file in $(PRODUCT_VIEW_DIR)/MANIFEST $(DERIVATIVE_VIEW_DIR)/MANIFEST; do \
+	  test -f $$file || { echo "port diff: no view set at $$(dirname $$file)"; exit 1; }; \
+	done
+	@mkdir -p $(PORT_DIFF_F6P6_DIR)
+	@for corner in ss ff; do \
+	  python3 scripts/lib_compare.py $(PRODUCT_VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib $(DERIVATIVE_VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib 0.5 \
+	    > $(PORT_DIFF_F6P6_DIR)/$$corner.txt || exit 1; \
+	  head -n 1 $(PORT_DIFF_F6P6_DIR)/$$corner.txt; \
+	done
+	@cmp $(PRODUCT_VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins $(DERIVATIVE_VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins \
+	  || { echo "pin order: the derivative's differs from the product's"; exit 1; }
+	@echo "pin order: the same as the product's"

@@ -50,6 +50,7 @@ PSUM_MACRO := fakeregfile_64x64
 MACRO_PIN_CHANNEL := 10.0
 MACRO_PAIR_GAP := 16.0
 MACRO_HALO := 0.54
+MACRO_EAST_INSET := 0
 SOUTH_PINS_FILE := flow/sgu_south.pins
 WEST_PINS_FILE := flow/sgu_west.pins
 SOUTH_PIN_LAYER := M5
@@ -120,3 +121,15 @@ CTS_MAX_SKEW := 40
 ROUTE_LAYER_ADJUSTMENT := 0.25
 # Fillers only: decaps placed after routing can break spacing to wires.
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# SIGN-OFF CONFIGURATION AND CHECK FOLDER
+SIGNOFF_NAME := sgu
+CHECK_SUBDIR :=
+RTL_DEFINES :=
+
+# SIX-BANK DERIVATIVE
+# Six feature and six partial-sum banks on an outline of their own; every
+# setting not named there is the product's.
+ifeq ($(FEATURE_BANKS)/$(PSUM_BANKS),6/6)
+include flow/settings_f6p6.mk
+endif

@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR := $(BUILD)/checks$(CHECK_SUBDIR)
 RUN_DIR ?= $(BUILD)/flow/f$(FEATURE_BANKS)p$(PSUM_BANKS)
 FINAL_DEF ?= $(RUN_DIR)/final.def
 PLACED_DEF ?= $(RUN_DIR)/place.def
@@ -100,7 +100,7 @@ check-cell-cost: $(CHECK_DIR)/cells/approved.txt
 # Each rail's worst drop from the last whole sign-off run, against the
 # release's bound, which keeps a tenth of the specification's 2% limit.
 DROP_MAX_PCT ?= 1.8
-DROP_LOGS ?= $(BUILD)/signoff/$(SYNTH_TOP)/ir/VDD.log $(BUILD)/signoff/$(SYNTH_TOP)/ir/VSS.log
+DROP_LOGS ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/ir/VDD.log $(BUILD)/signoff/$(SIGNOFF_NAME)/ir/VSS.log
 
 check-drop:
 	tclsh scripts/drop_per_rail.tcl $(DROP_MAX_PCT) $(DROP_LOGS)
@@ -123,7 +123,7 @@ scan-hops:
 
 # POWER BY GROUP
 # The instance power of the last whole sign-off run, summed by group.
-POWER_TABLE ?= $(BUILD)/signoff/$(SYNTH_TOP)/power/instances.tsv
+POWER_TABLE ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/power/instances.tsv
 
 .PHONY: power-groups
 power-groups:
@@ -143,7 +143,7 @@ check-reset-x: check-reset-x-rtl check-reset-x-netlist
 check-reset-x-rtl:
 	@test -f $(RTL_FILELIST) || { echo "no file list $(RTL_FILELIST)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/reset_x
-	$(CHECK_SIM_RUN) --top reset_x_tb scripts/reset_x_tb.sv -f $(RTL_FILELIST) $(MACRO_MODELS) \
+	$(CHECK_SIM_RUN) --top reset_x_tb $(RTL_DEFINES) scripts/reset_x_tb.sv -f $(RTL_FILELIST) $(MACRO_MODELS) \
 	  > $(CHECK_DIR)/reset_x/rtl.log 2>&1 || { tail -n 20 $(CHECK_DIR)/reset_x/rtl.log; exit 1; }
 	@tail -n 1 $(CHECK_DIR)/reset_x/rtl.log
 

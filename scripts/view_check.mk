@@ -10,7 +10,7 @@ VIEW_CHECK_SDC_shift ?= $(VIEW_CHECK_DIR)/$(SYNTH_TOP)_shift.sdc
 VIEW_CHECK_LAYOUT ?= $(RUN_DIR)
 VIEW_CHECK_ODB ?= $(VIEW_CHECK_LAYOUT)/final.odb
 VIEW_CHECK_SPEF ?= $(VIEW_CHECK_LAYOUT)/final.spef
-VIEW_CHECK_OUT ?= $(BUILD)/checks/views
+VIEW_CHECK_OUT ?= $(BUILD)/checks$(CHECK_SUBDIR)/views
 VIEW_CHECK_BAD := $(VIEW_CHECK_OUT)/bad
 VIEW_CHECK_RUNS := func_ss func_ff shift_ss
 
