@@ -1366,6 +1366,250 @@ goal, so no second layout was made. Points where it differs from the plan's figu
 - The cell cost check did not know the delay buffers' names at first, and now counts them with
   the clock tree.
 
+Six-bank derivative
+-------------------
+
+Release 1.5 adds a derivative of the 1.4 function for a second die that wants its rate: the same
+RTL at six feature and six partial-sum banks, twelve SRAMs, on an outline of its own. Release 1.4
+stays the product at five and five, built and signed off as before. Integration sees a second
+block with the same ports and pin order on a longer south edge, and the ID value 0x5347_6603
+(``sgu_ahb_regs`` already forms the two bank digits from the parameters).
+
+Selecting the top
+~~~~~~~~~~~~~~~~~
+
+The locked bench instantiates ``sgu`` with its defaults and reads the bank counts from the ID
+register, and sign-off reads the design through a design file. The top's parameter defaults
+therefore come from two defines, ``SGU_FEATURE_BANKS`` and ``SGU_PSUM_BANKS``, which default to 5
+in ``rtl/sgu.sv``. ``design_f6p6.json`` sets both to 6, and ``signoff/sgu_f6p6.toml`` names it.
+Synthesis sets the parameters as before (``FEATURE_BANKS=6 PSUM_BANKS=6`` on make's command line),
+and ``flow/settings_f6p6.mk`` holds the derivative's floorplan, spares and bounds. With the
+change in place the 5/5 synthesized netlist hashes to 795445e2..., as before it, and its layout
+must rebuild to the 1.4 final DEF eff968f9... (``make check-release-1.4-def``).
+
+The locked bench passes all its runs on the 6/6 RTL through ``design_f6p6.json``
+(``signoff run signoff/sgu_f6p6.toml --only bench``: 16 of 16 items, 3.89 edges per cycle), and
+the latency unit test gives 17 cycles in every bank at 6/6.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Synthesis at SS (gatesyn, ``make synth``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 5/5 (1.4)
+     - 6/6
+   * - cells
+     - 56,478
+     - 61,538
+   * - flops
+     - 19,557
+     - 21,478
+   * - standard-cell area
+     - 12,606 um2
+     - 14,121 um2
+   * - macros
+     - 5 x 351.1 + 5 x 234.1 = 2,926 um2
+     - 6 x 351.1 + 6 x 234.1 = 3,511 um2
+
+In 1.4 the routed standard cells, taps and fill aside, came to 12,276 um2, 0.974 times the
+synthesized area: scan flops, the tree and 2,706 hold buffers added area, and repair sized
+cells down. At the same ratio the 6/6 layout needs 13,751 um2 of standard cells and 17,262 um2
+with its macros, and a core of 34,524 um2 at 50%. The core is 4,880 sites by 484 rows, 263.52 x
+130.68 um (34,437 um2, 50.1% by this estimate), in a die of 265.68 x 132.84 um (35,293 um2, 2.000:1)
+with the product's 1.08 um margin. 484 rows put the core's top edge on the M4 track grid, as in
+the product. The goal on ``die_area_um2`` is the range of 2:1 dies that hold 17,262 um2 at 49% to
+51%, 34,700 to 36,100 um2. The estimate carries the hold buffers at the 1.4 rate; if the routed
+utilization leaves 49% to 51%, the core is resized from the routed area and laid out again.
+
+The cell count is 61,538, 23% over the planned 50,000, for the planned twelve SRAMs.
+
+Rate
+~~~~
+
+The reference model (``model/sgu_ref.py rate``, lane depth 12, pair depth 2) runs a uniform
+random graph of 8,192 vertices and 131,072 edges, the shape of the bench workload from the model's
+own draw. It gives 3.850 edges per cycle at 6/6 against 3.727 at 5/5 (``make refmodel``).
+The goal on ``bench_edges_per_cycle`` is that figure less 2%, 3.773, which is above the
+specification's 3.5. The locked bench measures 3.89 on the 6/6 RTL.
+
+Floorplan
+~~~~~~~~~
+
+The row of macros along the north edge and the unit placement stay as in the product
+(``Floorplan``). Measured on the 6/6 floorplan (``make floorplan FEATURE_BANKS=6 PSUM_BANKS=6``):
+
+- The six feature RAMs span x = 1.08 to 113.23 um in three mirrored pairs; the six register files
+  span 138.46 to 250.60 um. Each group is 112.2 um long (product: 93.8 um), and the middle band is
+  25.2 um wide.
+- The register-file group ends 14 um short of the core's east edge (``MACRO_EAST_INSET``). The
+  die is 15.1 um wider than the product's, so flush with the edge the last register file would lie
+  27 um east of the last VDD bump column. Inset, it spans 242.24 to 250.60 um, between that column
+  (238.68) and the last VSS column (249.48), as the product's last register file does (241.11 to
+  249.47).
+- The 904 south pins keep their order (fill, edge, active, partial sum) at 0.290 um spacing
+  (product: 0.273 um), from x = 2.08 to 262.60. AHB, clocks, resets and scan stay on the west
+  edge at the product's heights; the die is 6.5 um taller, so the scan ports move up with the
+  core's top edge.
+
+Reach, by Manhattan distance on the floorplan from a pin group's centre or a unit's likely place
+to the far macro's pin edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - path
+     - 5/5
+     - 6/6
+     - register on the way
+   * - fill pins to the east-most feature RAM
+     - about 180 um
+     - about 195 um
+     - fill skid, feature crossbar
+   * - dispatch (above the edge pins) to feature RAM 0
+     - about 165 um
+     - about 170 um
+     - middle-band request register
+   * - lanes to the east-most register file
+     - about 150 um
+     - about 160 um
+     - middle-band product register
+   * - collector to the partial-sum pins
+     - about 40 um
+     - about 40 um
+     - output skid
+
+Every long reach keeps its middle-band or skid register, so no path gains a wire of more than
+about 15 um over 1.4. 1.4 met setup at SS by +81.2 ps with its worst paths inside the adders and
+lanes, whose logic does not change; the goal at 6/6 is +40 ps.
+
+At six banks the partial-sum loop is the product's: each bank compares its stage-10 index with
+its own updates in flight, in one cycle, and the bank number only selects which bank. The bank
+hash is now dst mod 6 and the index (dst >> 1) mod 64, both in dispatch's stage 2, which has its
+own register. The edge-to-write latency stays 17 cycles within the 18 allowed, measured at 6/6 by
+the latency unit test.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The grid is the product's (``flow/pdn.tcl``): followpins on M1 and M2, M5 to M7 straps, M8 and M9
+straps as the supply pins, and the register files' 0.216 um M5 straps. The derivative's supply
+pins are its own, so nothing of the product's abstract binds them.
+
+Bumps are assumed at the product's pitch, 43.2 by 42.12 um a rail, on the first M9 strap of every
+other pair: six columns a rail, VDD from 22.68 um and VSS from 33.48 um, in three rows at 24.30,
+66.42 and 108.54 um, centred on the die's height. The array lies 3.2 um east of the die's centre,
+the nearest that the M9 straps allow.
+
+1.4 read its worst VDD drop, 1.770%, at a macro clock buffer beside the register files in the
+north-east corner, 11.9 um east of the last VDD column; the 1.2 grid study put three quarters of
+the drop there on M8 and M9. With the inset the derivative's last register file and its clock
+buffers lie at the same distance from the last VDD column, and one more VSS column lies over it.
+The north edge is 24.3 um from the top bump row against 21.06 um in 1.4, about 3 um further. We
+therefore expect the derivative's worst drop near 1.8% on VDD, at the same place; the goal is
+1.8% a rail and the limit 2.0%.
+
+Power on the workload at TT, by group, scaled from 1.4's sign-off (``make power-groups``,
+estimates on the SRAMs' typical-only views):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - group
+     - 1.4 (mW)
+     - scaled by
+     - 6/6 (mW)
+   * - SRAMs, Liberty
+     - 37.73
+     - 12 / 10
+     - 45.3
+   * - clock network
+     - 8.81
+     - flops, 1.10
+     - 9.7
+   * - registers
+     - 11.21
+     - flops, 1.10
+     - 12.3
+   * - combinational logic, repair and hold buffers
+     - 5.35
+     - area 1.12, rate 1.04
+     - 6.2
+   * - macros, specification's figure
+     - 35.0
+     - 6 x 3.0 + 6 x 4.0
+     - 42.0
+   * - total
+     - 98.11
+     -
+     - 115.5
+
+The goal on ``power_mw`` is 116.0 mW.
+
+Clock tree, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The clock tree is the product's: SRAM clock pins on the register tree after it is built, a
+  BUFx12 tree with its wires on M5, and the skid registers on their own leaves, sized on global
+  routes with the lead of 34 ps (``PORT_CLOCK_LEAD``) as in 1.4. 1.4 landed the port skew at
+  35.3 ps at SS with this setting, so we keep it and read the routed skew.
+- Scan: 16 core chains and one bus chain, each in one domain. 21,478 flops give about 1,310 a
+  core chain, under 1,500.
+- Hold buffers: 1.4 took 2,706 for 19,557 flops and ten SRAMs. Scaled by flops and macros the
+  derivative takes about 3,000, under the goal of 3,300, with at most 300 on scan hops.
+- Spares: the product's 22 um grid with the dense regions stretched over the derivative's west
+  strip (the full height) and the partial-sum side (x = 150 to 262 um, y below 80 um), and the
+  6.3 um grid over the slave and crossing, whose pins stay at the product's heights. Every cell
+  must lie within 30 um of a complete group, and every cell of the slave and crossing within
+  30 um of ten.
+
+Targets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - figure
+     - goal
+     - checked by
+   * - die
+     - 2:1, 34,700 to 36,100 um2
+     - sign-off goal ``die_area_um2``, utilization check
+   * - utilization
+     - 49% to 51%
+     - sign-off goal ``utilisation_pct``, utilization and floorplan checks
+   * - setup slack, func at SS
+     - at least +40 ps
+     - sign-off goal ``setup_slack_func_SS_ns``
+   * - port skew
+     - at most 40 ps
+     - sign-off goal ``port_skew_ns``
+   * - hold buffers, all and on scan hops
+     - at most 3,300 and 300
+     - cell cost check (``HOLD_BUFFERS_MAX``)
+   * - power at TT on the workload
+     - at most 116.0 mW (estimate)
+     - sign-off goal ``power_mw``
+   * - static drop on each rail
+     - at most 1.8%
+     - sign-off goal ``ir_drop_pct`` and the drop check
+   * - sustained rate
+     - at least 3.773 edges per cycle
+     - sign-off goal ``bench_edges_per_cycle``
+   * - spares
+     - every cell within 30 um of a complete group
+     - ``scripts/spare_check.tcl``
+   * - every mission target and locked limit
+     - as for 1.4
+     - sign-off (``signoff/sgu_f6p6.toml``) and the project's checks
+
+The 1.4 layout must still rebuild byte for byte, and ``make signoff`` signs off both blocks.
+
 Verification
 ------------
 
