@@ -22,6 +22,9 @@ help:
 test:
 	signoff run signoff/sgu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/test/function
 	signoff run signoff/sgu_f6p6.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/test/function_f6p6
+	$(MAKE) check-config
+	$(MAKE) check-config $(F6P6)
+	$(MAKE) check-config-bad
 	$(MAKE) unit
 	$(MAKE) unit-latency $(F6P6) UNIT_BUILD=$(BUILD)/unit/f6p6
 	$(MAKE) check-ranges check-ranges-bad
@@ -45,6 +48,7 @@ signoff: signoff-sgu signoff-f6p6
 # own checks on the same layout, and the proofs of the RTL against release
 # 1.3.
 signoff-sgu:
+	$(MAKE) check-config
 	$(MAKE) gds views release-1.3-views
 	$(MAKE) check-release-1.4-def
 	signoff run signoff/sgu.toml -j $(THREADS)
@@ -54,6 +58,7 @@ signoff-sgu:
 # The derivative's layout to GDS with its views in its own run folder, its
 # whole sign-off, and the project's checks on that layout.
 signoff-f6p6:
+	$(MAKE) check-config $(F6P6)
 	$(MAKE) gds views $(F6P6)
 	signoff run signoff/sgu_f6p6.toml -j $(THREADS)
 	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x \

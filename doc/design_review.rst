@@ -472,3 +472,111 @@ every row in range. The nine findings below were settled before the first layout
      - Added to the goal table and to ``interface.rst``; the plan explains the 156 cells as
        synthesis variation in units the change does not touch.
      - cell audit, SLVT share check, sign-off ``bench``
+
+Six-bank derivative review
+--------------------------
+
+The plan's Six-bank derivative section was reviewed before the derivative's first layout, by
+reading only the requirements, ``interface.rst`` and that section, with no part in the plan.
+The reviewer worked the die, pin, scan, power and rate arithmetic, the bank and index of keys
+0, 1, 6, 383, 384 and 0xFFFC to 0xFFFF at six banks, the fill count and tile size, and the ID
+value, and found those consistent. Its eleven findings were settled before the first layout;
+where a finding asks for a measurement, the covering run is the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - SB-1
+     - ``interface.rst`` described only the five-bank block: no ID, fill count or tile size at six
+       banks, no 1.5 line, and nothing on the 16-bit base past 64,512 (from base 0, tile 21 at
+       six banks).
+     - medium
+     - ``interface.rst`` names both blocks and their IDs, gives 384 fill beats and 3,072
+       sources at six banks, a 1.5 history line (release code 0x03), and that the base wraps
+       modulo 65,536, as the RTL's 16-bit adder does at either count.
+     - the locked bench at 6/6, which takes its fill count, tile size and range bounds from the
+       ID (``signoff run signoff/sgu_f6p6.toml --only bench``)
+   * - SB-2
+     - The reach table understated the growth (fill to the east-most feature RAM) and left out
+       the register files' way to the partial-sum pins, which grows by about 30 um.
+     - medium
+     - Rows recomputed from both floorplans' pin and macro coordinates, the eviction way added
+       (178 to 207 um, through the bank pipeline, eviction queue, collector and output skid). No
+       register is added; the placed and routed paths are read at the first layout.
+     - sign-off ``slack`` on the first layout; ``runs/derivative_1_5.rst``
+   * - SB-3
+     - Six by three bumps a rail on both dies and 18% more power put the scaled drop at 1.89% to
+       2.01%, over the goal of 1.8% and near the limit; the inset leaves standard cells up to
+       26 um east of the last VDD column.
+     - medium
+     - The plan gives both scalings and the attempts in order if the first layout reads over
+       1.8%: denser M6 and M7 in the register files' macro grids, a blockage over the north-east
+       strip if the worst point lies there, and the inset from the measured worst point. A third
+       M9 strap a rail was tried on the floorplan and not kept by the grid generator
+       (``probe15_m9``). The goal stays at 1.8%.
+     - sign-off ``ir`` and goal ``ir_drop_pct``, ``make check-drop``
+   * - SB-4
+     - The power table adds the SRAMs' Liberty power and the specification's per-SRAM figure,
+       and the goal sits 0.5 mW over the estimate.
+     - medium
+     - The plan says that sign-off's ``power_mw`` counts both, as in every release, and gives the
+       figure without the specification's part (73.5 mW) and the SRAM row scaled by the rate
+       instead (about 39 mW). The goal is the estimate, as the derivative's targets ask.
+     - sign-off goal ``power_mw``; ``make power-groups``
+   * - SB-5
+     - The plan named no limits file for the derivative, and one sign-off over both blocks would
+       let a derivative miss hide the product's result.
+     - medium
+     - The derivative reads ``signoff/sgu_f6p6.limits.toml``, the specification's own file for it.
+       ``make signoff`` runs ``signoff-sgu`` and ``signoff-f6p6``, which also run alone.
+     - ``signoff lock``; ``make signoff-sgu``
+   * - SB-6
+     - Two settings select the configuration (the design file's defines for simulation and
+       sign-off, make's variables for synthesis), which can disagree.
+     - medium
+     - ``make check-config`` compares the design file's bank counts, with the top's defaults,
+       and the run folder of each sign-off configuration against make's, and fails on a design
+       file whose feature count disagrees. It runs in ``make test`` and before each sign-off.
+       Sign-off's equivalence and gate-level runs read the netlist against the RTL through the
+       design file.
+     - ``make check-config``, ``make check-config-bad``
+   * - SB-7
+     - The product's die was not given, and the sentences on the flush and inset register file
+       did not match the coordinates.
+     - low
+     - The plan gives the product's die (250.56 x 126.36 um, 1.983:1), and both positions against
+       the VDD and VSS columns.
+     - ``make check-utilization`` on both layouts
+   * - SB-8
+     - 904 pins from 2.08 to 262.60 um are 0.2885 um apart, not 0.290.
+     - low
+     - The pins run to 263.60 um at 0.2896 um before they are snapped to the M5 tracks; the
+       plan says so.
+     - floorplan check (pin order and layer) on the 6/6 layout
+   * - SB-9
+     - Scaling the hold buffers by flops and macros together gives 3,566, over the goal.
+     - low
+     - The plan scales the SRAM-input buffers by the macros and the rest by the flops, which gives
+       3,000.
+     - cell cost check (``HOLD_BUFFERS_MAX`` 3,300)
+   * - SB-10
+     - The feature-bank hash and the tag content at six banks were not written down.
+     - low
+     - None in the section: the plan's Feature banks and Partial-sum banks sections give both
+       hashes and the entry's key for any bank count, and the locked bench at 6/6 compares every
+       output pair's key and sum with its own model, including two keys on one bank index.
+     - the locked bench at 6/6 (``psum_cases``, ``workload``)
+   * - SB-11
+     - No SLVT figure, 4.7 ps of port-skew margin with no fallback, an uncited grid study, cut
+       hashes, and a tool name in a caption.
+     - low
+     - The plan gives 1.4's SLVT share and reads the derivative's at the first layout, sets the
+       lead again from routed arrivals if the skew passes 40 ps, cites the grid study by section,
+       and gives the hashes in full where a check reads them.
+     - SLVT share check, sign-off goal ``port_skew_ns``

@@ -89,7 +89,9 @@ All stream ports are on ``clk_core``. All AHB ports are on ``hclk``.
      - scan chains 0 to 15 on ``clk_core``, chain 16 on ``hclk``
 
 ``FEATURE_BANKS`` and ``PSUM_BANKS`` are the size parameters of the top module ``sgu``. Each may
-be 5, 6 or 7. The delivered block uses 5 and 5, and the ID register reports them.
+be 5, 6 or 7. Two blocks are delivered: the product with 5 and 5 (ID 0x5347_5503), and from
+release 1.5 the six-bank derivative with 6 and 6 (ID 0x5347_6603). Both have the same ports and
+the same south pin order, and the ID register reports the counts.
 
 Streams
 -------
@@ -140,7 +142,7 @@ Fill beat
 
 Four 32-bit words. Within a tile, word q = 4t + j is word j of fill beat t. It holds the feature of
 source ``base + 2q`` in bits 15:0 and of source ``base + 2q + 1`` in bits 31:16. A tile's fill is
-exactly 64 x ``FEATURE_BANKS`` beats (320 at five banks), covering 512 x ``FEATURE_BANKS``
+exactly 64 x ``FEATURE_BANKS`` beats (320 at five banks, 384 at six), covering 512 x ``FEATURE_BANKS``
 consecutive sources from the tile's base.
 
 Partial-sum beat
@@ -155,7 +157,8 @@ key.
 Tiles and passes
 ----------------
 
-A tile is a block of 512 x ``FEATURE_BANKS`` consecutive source vertices (2,560 at five banks). A
+A tile is a block of 512 x ``FEATURE_BANKS`` consecutive source vertices (2,560 at five banks,
+3,072 at six). A
 pass is a run of tiles. Partial sums stay in the block from one tile to the next, so a destination
 keeps accumulating across tiles until another key displaces it or the pass ends.
 
@@ -163,9 +166,11 @@ Normal operation is the following sequence.
 
 #. Software writes TILE_BASE with the first source of the pass and sets CTRL.ENABLE.
 #. LOAD. ``fill_ready`` is high while ENABLE is set, until the tile's 64 x ``FEATURE_BANKS``
-   fill beats have been accepted, and it is low in the cycle after the last of them. The block
-   takes the base from its copy of TILE_BASE when it accepts the first fill beat of a pass, and
-   adds 512 x ``FEATURE_BANKS`` to it at the first fill beat of every later tile of the pass.
+   fill beats (320 at five banks, 384 at six) have been accepted, and it is low in the cycle
+   after the last of them. The block takes the base from its copy of TILE_BASE when it accepts
+   the first fill beat of a pass, and adds 512 x ``FEATURE_BANKS`` to it at the first fill beat of
+   every later tile of the pass. The base is 16 bits wide and the addition wraps modulo 65,536,
+   so a pass should end before its tiles pass vertex 0xFFFE.
 #. RUN. The edge and active streams are consumed. The beat with bit 294 ends the tile's edges,
    and the block then consumes active beats up to and including the terminator.
 #. The next tile's LOAD starts as soon as the last edge beat of the current tile has finished
@@ -235,7 +240,8 @@ releases 1.0 to 1.2 a word write to a read-only register was ignored with an OKA
      - ID
      - RO
      - 0x5347_0000 + ``FEATURE_BANKS`` x 0x1000 + ``PSUM_BANKS`` x 0x100 + release code
-       (0x5347_5503 at five banks). The release code is 0x03 in releases 1.3 and 1.4, 0x02 in
+       (0x5347_5503 at five banks, 0x5347_6603 at six). The release code is 0x03 in releases 1.3,
+       1.4 and 1.5, 0x02 in
        releases 1.1 and 1.2, and 0x01 in 1.0.
    * - 0x004
      - CTRL
@@ -332,6 +338,9 @@ The release history of the register map:
      - ERROR response to writes to read-only registers, STATUS bit 6 BUS_ERROR, release code 0x03
    * - 1.4
      - new layout of 1.3, no change at the ports or registers; release code 0x03 as in 1.3
+   * - 1.5
+     - the product unchanged from 1.4; adds the six-bank derivative, the same registers with
+       ID 0x5347_6603 (release code 0x03)
 
 Resets
 ------

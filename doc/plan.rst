@@ -1383,9 +1383,23 @@ register, and sign-off reads the design through a design file. The top's paramet
 therefore come from two defines, ``SGU_FEATURE_BANKS`` and ``SGU_PSUM_BANKS``, which default to 5
 in ``rtl/sgu.sv``. ``design_f6p6.json`` sets both to 6, and ``signoff/sgu_f6p6.toml`` names it.
 Synthesis sets the parameters as before (``FEATURE_BANKS=6 PSUM_BANKS=6`` on make's command line),
-and ``flow/settings_f6p6.mk`` holds the derivative's floorplan, spares and bounds. With the
-change in place the 5/5 synthesized netlist hashes to 795445e2..., as before it, and its layout
-must rebuild to the 1.4 final DEF eff968f9... (``make check-release-1.4-def``).
+and ``flow/settings_f6p6.mk`` holds the derivative's floorplan, spares and bounds. The
+derivative's limits are the specification's ``signoff/sgu_f6p6.limits.toml``, which is the
+product's without its die area.
+
+Two settings thus name the bank counts: the design file's defines for simulation and sign-off,
+and make's variables for synthesis and layout. ``make check-config`` compares the two for each
+configuration, with the run folder that the sign-off configuration reads, and fails on a design
+file whose feature count disagrees (``tests/cases/design_banks_mismatch.json``). Sign-off's own
+equivalence and gate-level runs read the netlist against the RTL through the design file as well.
+
+With the change in place the 5/5 synthesized netlist hashes to
+``795445e2cc6039ea...`` as before, and the product's floorplan database came out byte for byte
+the same, so no later stage ran again. ``make check-release-1.4-def`` compares the product's final
+DEF with release 1.4's,
+``eff968f94957e864ebe0250f169400b9a620449e3caa76ea30e3168fc9dbdfb0``. ``make signoff`` runs
+``signoff-sgu`` and then ``signoff-f6p6``; each can run alone, so a miss in the derivative does not
+hide the product's result.
 
 The locked bench passes all its runs on the 6/6 RTL through ``design_f6p6.json``
 (``signoff run signoff/sgu_f6p6.toml --only bench``: 16 of 16 items, 3.89 edges per cycle), and
@@ -1394,7 +1408,7 @@ the latency unit test gives 17 cycles in every bank at 6/6.
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-.. list-table:: Synthesis at SS (gatesyn, ``make synth``)
+.. list-table:: Synthesis at SS (``make synth``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1441,34 +1455,41 @@ Floorplan
 The row of macros along the north edge and the unit placement stay as in the product
 (``Floorplan``). Measured on the 6/6 floorplan (``make floorplan FEATURE_BANKS=6 PSUM_BANKS=6``):
 
+- The product's die is 250.56 x 126.36 um (1.983:1, core 248.4 x 124.2 um); the derivative's is
+  15.12 um wider and 6.48 um taller.
 - The six feature RAMs span x = 1.08 to 113.23 um in three mirrored pairs; the six register files
   span 138.46 to 250.60 um. Each group is 112.2 um long (product: 93.8 um), and the middle band is
   25.2 um wide.
-- The register-file group ends 14 um short of the core's east edge (``MACRO_EAST_INSET``). The
-  die is 15.1 um wider than the product's, so flush with the edge the last register file would lie
-  27 um east of the last VDD bump column. Inset, it spans 242.24 to 250.60 um, between that column
-  (238.68) and the last VSS column (249.48), as the product's last register file does (241.11 to
-  249.47).
-- The 904 south pins keep their order (fill, edge, active, partial sum) at 0.290 um spacing
-  (product: 0.273 um), from x = 2.08 to 262.60. AHB, clocks, resets and scan stay on the west
-  edge at the product's heights; the die is 6.5 um taller, so the scan ports move up with the
-  core's top edge.
+- The register-file group ends 14 um short of the core's east edge (``MACRO_EAST_INSET``). Flush
+  with the edge, the last register file would span 256.24 to 264.60 um, 17.6 to 25.9 um east of
+  the last VDD bump column (238.68 um). Inset, it spans 242.24 to 250.60 um, 3.6 to 11.9 um east of
+  that column, with the last VSS column (249.48 um) over it; the product's last register file spans
+  241.11 to 249.47 um against the same VDD column. Standard cells fill the strip east of it, up to
+  26 um east of the VDD column.
+- The 904 south pins keep their order (fill, edge, active, partial sum), spread from x = 2.08 to
+  263.60 um at 0.2896 um (product: 2.08 to 247.40 um at 0.2733 um) and snapped to the M5 tracks.
+  AHB, clocks, resets and scan stay on the west edge at the product's heights; the die is 6.5 um
+  taller, so the scan ports move up with the core's top edge.
 
-Reach, by Manhattan distance on the floorplan from a pin group's centre or a unit's likely place
-to the far macro's pin edge:
+Reach, by Manhattan distance on the two floorplans from a pin group's centre to the middle of the
+far macro's pin edge (pins: fill 0 to 129, partial sum 710 to 903 in pin order):
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 14 14 32
 
    * - path
      - 5/5
      - 6/6
-     - register on the way
+     - registers on the way, all the product's
    * - fill pins to the east-most feature RAM
-     - about 180 um
-     - about 195 um
-     - fill skid, feature crossbar
+     - 180 um
+     - 195 um
+     - fill skid, feature crossbar's write register
+   * - west-most register file to the partial-sum pins
+     - 178 um
+     - 207 um
+     - bank pipeline, eviction queue, collector, output skid
    * - dispatch (above the edge pins) to feature RAM 0
      - about 165 um
      - about 170 um
@@ -1477,14 +1498,13 @@ to the far macro's pin edge:
      - about 150 um
      - about 160 um
      - middle-band product register
-   * - collector to the partial-sum pins
-     - about 40 um
-     - about 40 um
-     - output skid
 
-Every long reach keeps its middle-band or skid register, so no path gains a wire of more than
-about 15 um over 1.4. 1.4 met setup at SS by +81.2 ps with its worst paths inside the adders and
-lanes, whose logic does not change; the goal at 6/6 is +40 ps.
+The two longest reaches grow by 15 and 29 um; the last two rows depend on where the placer puts
+dispatch and the lanes. Each reach crosses at least two registers, so no single stage carries the
+whole growth, and no register is added. 1.4 met setup at SS by +81.2 ps with its worst paths
+inside the adders and lanes, whose logic does not change; the goal at 6/6 is +40 ps, and the
+placed and routed paths from the fill skid and into the eviction queues are read at the first
+layout.
 
 At six banks the partial-sum loop is the product's: each bank compares its stage-10 index with
 its own updates in flight, in one cycle, and the bank number only selects which bank. The bank
@@ -1505,15 +1525,33 @@ other pair: six columns a rail, VDD from 22.68 um and VSS from 33.48 um, in thre
 the nearest that the M9 straps allow.
 
 1.4 read its worst VDD drop, 1.770%, at a macro clock buffer beside the register files in the
-north-east corner, 11.9 um east of the last VDD column; the 1.2 grid study put three quarters of
-the drop there on M8 and M9. With the inset the derivative's last register file and its clock
-buffers lie at the same distance from the last VDD column, and one more VSS column lies over it.
-The north edge is 24.3 um from the top bump row against 21.06 um in 1.4, about 3 um further. We
-therefore expect the derivative's worst drop near 1.8% on VDD, at the same place; the goal is
-1.8% a rail and the limit 2.0%.
+north-east corner, 11.9 um east of the last VDD column. The grid study of 1.2 (this plan, Release
+1.2 re-implementation, Grid) put over half of the drop at the worst register file on M9 and about
+three quarters on M8 and M9. With the inset the derivative's last register file lies at the same
+distance from the last VDD column, and one more VSS column lies over it, but the north edge is
+24.3 um from the top bump row against 21.06 um in 1.4.
+
+The main change is the current per bump. Both dies hold six columns by three rows a rail, and
+power rises by about 18% (below), so each bump carries about 18% more current while the mean
+current density rises about 7%. Scaling 1.4's 1.770% by the density gives 1.89%; scaling the
+M8 and M9 three quarters by the bump current gives 2.01%. The derivative's drop is therefore
+expected between 1.8% and 2.0%, at or over the goal of 1.8% and near the limit of 2.0%. A third
+M9 strap a rail in every 21.6 um, which the 1.2 study found worth about 0.1 point, was tried on
+the derivative's floorplan (probe ``probe15_m9``): of the strap offsets tried 3 to 3.8 um apart,
+the grid generator kept at most two series a rail (10.8, 13.8 and 16.8 um gave two; 10.8 with
+14.4 or with 18.0 gave one), with no message. The cause was not traced, so the derivative keeps
+the product's M9 pattern. The first layout's
+sign-off gives the figure and the worst place. If it is over 1.8%, the attempts in order are
+denser M6 and M7 straps in the register files' macro grids (the 1.2 study put about 2 mV at each
+register file), a placement blockage over the standard-cell strip in the north-east corner if
+that is where the worst point lies, and the inset set from the measured worst point.
 
 Power on the workload at TT, by group, scaled from 1.4's sign-off (``make power-groups``,
-estimates on the SRAMs' typical-only views):
+estimates on the SRAMs' typical-only views). As in the product (Power and drop of 1.1), the
+sign-off figure ``power_mw`` counts each SRAM twice: its Liberty power in the instance table, and
+the specification's 3 or 4 mW on top. The SRAMs' Liberty power is scaled by their number, since
+most of it is clock and idle power; scaled by the rate instead (3.850 / 3.727) it would be about
+39 mW.
 
 .. list-table::
    :header-rows: 1
@@ -1537,18 +1575,19 @@ estimates on the SRAMs' typical-only views):
      - 12.3
    * - combinational logic, repair and hold buffers
      - 5.35
-     - area 1.12, rate 1.04
+     - area 1.12, rate 1.033
      - 6.2
    * - macros, specification's figure
      - 35.0
      - 6 x 3.0 + 6 x 4.0
      - 42.0
    * - total
-     - 98.11
+     - 98.11 (rows 98.10)
      -
      - 115.5
 
-The goal on ``power_mw`` is 116.0 mW.
+The goal on ``power_mw`` is the estimate rounded up to 116.0 mW. Without the specification's
+per-SRAM figure, the integration's own budget, the estimate is 73.5 mW.
 
 Clock tree, scan and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1559,8 +1598,13 @@ Clock tree, scan and spares
   35.3 ps at SS with this setting, so we keep it and read the routed skew.
 - Scan: 16 core chains and one bus chain, each in one domain. 21,478 flops give about 1,310 a
   core chain, under 1,500.
-- Hold buffers: 1.4 took 2,706 for 19,557 flops and ten SRAMs. Scaled by flops and macros the
-  derivative takes about 3,000, under the goal of 3,300, with at most 300 on scan hops.
+- Hold buffers: 1.4 took 2,706 for 19,557 flops and ten SRAMs, 286 of them at SRAM inputs.
+  Scaling the SRAM-input buffers by the macros (12 / 10) and the rest by the flops (1.098) gives
+  2,420 x 1.098 + 286 x 1.2 = 3,000, under the goal of 3,300, with at most 300 on scan hops.
+- The port skew goal keeps 40 ps; 1.4 read 35.3 ps at SS with the 34 ps lead. If the derivative
+  reads more, the lead is set again from the routed skid-register arrivals.
+- SLVT: 1.4 used 3.61% of the cells, against a cap of 32%; the derivative is read at its first
+  layout.
 - Spares: the product's 22 um grid with the dense regions stretched over the derivative's west
   strip (the full height) and the partial-sum side (x = 150 to 262 um, y below 80 um), and the
   6.3 um grid over the slave and crossing, whose pins stay at the product's heights. Every cell

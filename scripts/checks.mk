@@ -84,6 +84,19 @@ check-spares:
 
 check-layout: check-audit check-slvt check-utilization check-floorplan check-spares
 
+# BANK COUNTS OF THE CONFIGURATION
+# The design file and run that the sign-off configuration names against
+# the bank counts that synthesis and layout take from make; the bad input
+# is a design file whose feature banks disagree.
+.PHONY: check-config check-config-bad
+check-config:
+	python3 scripts/config_check.py signoff/$(SIGNOFF_NAME).toml rtl/sgu.sv $(FEATURE_BANKS) $(PSUM_BANKS)
+
+check-config-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	! python3 scripts/config_check.py tests/cases/sgu_banks_mismatch.toml rtl/sgu.sv 6 6 > $(CHECK_DIR)/bad/config.log 2>&1
+	grep "CONFIG CHECK FAIL: tests/cases/design_banks_mismatch.json gives SGU_FEATURE_BANKS = 5" $(CHECK_DIR)/bad/config.log
+
 # CELL COST
 # Every placed instance by origin against the synthesized netlist of the
 # same run, and the release's bounds on hold buffers.
