@@ -51,7 +51,8 @@ proc clock_root {clock_pin} {
     return ""
 }
 
-# The flops that feed a data pin, through up to four levels of logic.
+# The flops that feed a data pin, through up to four levels of logic
+# besides buffers and inverters.
 proc source_flops {data_pin} {
     set found {}
     set seen {}
@@ -72,9 +73,12 @@ proc source_flops {data_pin} {
         if {[regexp {^(SDF|DFF)} [$master getName]]} {
             lappend found $inst
         } elseif {![$master isBlock]} {
+            # Buffers and inverters count no level, so a buffered reset
+            # net does not hide its source flop.
+            set step [expr {[is_buffer_master [$master getName]] ? 0 : 1}]
             foreach term [$inst getITerms] {
                 if {[$term isInputSignal]} {
-                    lappend queue [list [$term getNet] [expr {$depth + 1}]]
+                    lappend queue [list [$term getNet] [expr {$depth + $step}]]
                 }
             }
         }

@@ -231,3 +231,20 @@ check-bad-inputs: $(CHECK_DIR)/bad/turned_macro.def $(CHECK_DIR)/bad/cut_chain.v
 	$(MAKE) --no-print-directory equiv-1.3-bad
 	$(MAKE) --no-print-directory check-ranges-bad
 	@echo "every check failed on its bad input"
+
+# HOLD BUFFERS AT SRAM INPUTS
+# The hold buffers at each macro's inputs by pin group, each macro's clock
+# feed, and the clock arrivals at SS and FF of the macros against their
+# launching registers.  A measurement, not a check; it stops on a missing
+# database or extraction.
+SRAM_HOLD_STAGE ?= final
+SRAM_HOLD_REPORT ?= $(CHECK_DIR)/sram_hold.txt
+
+.PHONY: sram-hold
+sram-hold:
+	@mkdir -p $(CHECK_DIR)
+	RUN_DIR=$(RUN_DIR) STAGE=$(SRAM_HOLD_STAGE) $(PNR_RUN) scripts/sram_hold_trace.tcl > $(SRAM_HOLD_REPORT).log 2>&1 \
+	  || { tail -n 5 $(SRAM_HOLD_REPORT).log; exit 1; }
+	@sed -n '/^sram hold trace:/,$$p' $(SRAM_HOLD_REPORT).log | grep -v '^\[' > $(SRAM_HOLD_REPORT)
+	@test -s $(SRAM_HOLD_REPORT) || { echo "sram hold trace: no report in $(SRAM_HOLD_REPORT).log"; exit 1; }
+	@cat $(SRAM_HOLD_REPORT)
