@@ -8,7 +8,7 @@ export ECO_EDITS
 empty :=
 space := $(empty) $(empty)
 GDS_ALLOW_EMPTY ?= $(subst $(space),|,$(strip $(MACROS)))
-LAYOUT_PICTURE := runs/$(SYNTH_TOP)_layout.png
+LAYOUT_PICTURE := runs/$(SIGNOFF_NAME)_layout.png
 
 # One session a view: the abstract, the netlists, the constraints of each
 # mode, then the timing model and SPEF of each corner.
@@ -126,7 +126,7 @@ layout-picture: $(LAYOUT_PICTURE)
 # too few colours for the units, so its Tcl writes the cell boxes by unit
 # and klayout draws them.  Another run's layout is drawn by giving its DEF
 # in UNIT_PICTURE_DEF; the boxes and the log stay under the build.
-UNIT_PICTURE := runs/$(SYNTH_TOP)_units.png
+UNIT_PICTURE := runs/$(SIGNOFF_NAME)_units.png
 UNIT_PICTURE_DEF ?= $(RUN_DIR)/final.def
 UNIT_PICTURE_DIR := $(BUILD)/pictures
 
@@ -145,7 +145,7 @@ unit-picture: $(UNIT_PICTURE)
 # SPARE PICTURE
 # The final layout with the spare groups marked and the reach of each,
 # drawn the same way as the unit picture.
-SPARE_PICTURE := runs/$(SYNTH_TOP)_spares.png
+SPARE_PICTURE := runs/$(SIGNOFF_NAME)_spares.png
 SPARE_PICTURE_DEF ?= $(RUN_DIR)/final.def
 
 $(SPARE_PICTURE): $(SPARE_PICTURE_DEF) flow/spare_picture.tcl flow/spare_kinds.tcl flow/spare_picture.py
