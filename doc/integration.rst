@@ -584,6 +584,133 @@ Power is 98.1 mW at TT on the workload and the static drop 1.77% on VDD and 1.67
 estimates on the typical-only SRAM views (1.3: 98.2 mW, 1.63% and 1.68%). Software sees no
 change from 1.3.
 
+Six-bank derivative (release 1.5)
+---------------------------------
+
+Release 1.5 adds a second block for a second die: the 1.4 function at six feature and six
+partial-sum banks, with twelve SRAMs, laid out on its own outline (``plan.rst``, Six-bank
+derivative). The product, five and five banks, is unchanged. Figures in this section come from
+run ``impl15_b`` with sign-off run ``signoff15_b`` (``runs/derivative_1_5.rst``), repeated by
+the release run ``release_1_5``. Power, drop and SRAM paths are estimates on the typical-only
+SRAM views.
+
+``make views FEATURE_BANKS=6 PSUM_BANKS=6`` writes the derivative's views, the same files as the
+product's, into ``build/flow/f6p6/views/``; ``make check-views FEATURE_BANKS=6 PSUM_BANKS=6``
+checks its timing models against its own layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - product (``build/flow/f5p5/views/``)
+     - derivative (``build/flow/f6p6/views/``)
+   * - banks, SRAMs
+     - 5 and 5; five ``fakeram7_256x32``, five ``fakeregfile_64x64``
+     - 6 and 6; six of each
+   * - ID register
+     - 0x5347_5503
+     - 0x5347_6603
+   * - die (LEF ``SIZE``)
+     - 250.56 x 126.36 um (31,661 um2)
+     - 265.68 x 132.84 um (35,293 um2)
+   * - south pins (M5)
+     - 904, from x = 2.08 to 247.40 um, 0.273 um apart
+     - 904 in the same order, from x = 2.08 to 263.60 um, 0.290 um apart
+   * - west pins (M4)
+     - AHB, clocks, resets at the 1.0 heights; scan ports below the core's top edge
+     - AHB, clocks and resets at the same heights; the scan ports move up with the core's top edge
+       (6.48 um)
+   * - supply pins
+     - M8 and M9 straps over the whole block
+     - the same pattern over the larger block
+   * - power at TT on the workload (sign-off, est.)
+     - 98.1 mW
+     - 114.5 mW
+   * - static drop VDD, VSS (est.)
+     - 1.77%, 1.67%
+     - 1.68%, 1.41%
+   * - assumed bumps, each rail
+     - 6 x 3, centred on the die
+     - 6 x 3 at the same pitch (43.2 x 42.12 um): VDD from x = 22.68 um, VSS from 33.48 um, rows
+       at y = 24.30, 66.42 and 108.54 um (``signoff/sgu_f6p6.toml``)
+   * - scan chains
+     - 16 on ``clk_core`` (1,200 or 1,201 flops), 1 on ``hclk`` (351)
+     - 16 on ``clk_core`` (1,320 or 1,321 flops), 1 on ``hclk`` (351)
+   * - tile, fill
+     - 2,560 sources, 320 fill beats
+     - 3,072 sources, 384 fill beats
+   * - sustained rate, bench workload
+     - 3.74 edges per cycle
+     - 3.89 edges per cycle
+
+Telling the two apart. Both blocks are the cell ``sgu`` with the same ports, so one die uses one of
+them. A library that holds both keeps them in separate folders, as the build does; each view
+folder's ``MANIFEST`` names its run (``f5p5`` or ``f6p6``) and commit, the LEF ``SIZE`` differs,
+and software tells them apart by the ID register's bank digits (0x55 or 0x66).
+
+The ports against the product's. The routed south pin order is the product's, line for line
+(``make port-diff-f6p6``, which also compares the timing models arc by arc). The timing models
+differ from the product's as a different placement and a wider die give. The table gives the range
+of change over each group's arcs and table entries, derivative less product; a positive setup or
+clock-to-output change asks more of the level above, a positive hold change asks it to hold its
+data longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - arc
+     - change at SS
+     - change at FF
+   * - ``edge_data`` setup, hold
+     - -45 to +45 ps, -26 to +48 ps
+     - -28 to +16 ps, -3 to +31 ps
+   * - ``active_data`` setup, hold
+     - -28 to +81 ps, -39 to +26 ps
+     - -22 to +33 ps, -12 to +23 ps
+   * - ``fill_data`` setup, hold
+     - -28 to +25 ps, -16 to +60 ps
+     - -13 to +6 ps, -6 to +30 ps
+   * - ``edge_valid``, ``active_valid``, ``fill_valid`` setup
+     - +35 to +52, +48 to +56, +3 to +7 ps
+     - +38 to +40, +16 to +21, -5 to -3 ps
+   * - ``psum_ready`` setup, hold
+     - +27 to +40 ps, -23 to -6 ps
+     - +4 to +6 ps, -5 to +2 ps
+   * - ``psum_data`` clock to output
+     - -42 to +71 ps
+     - -7 to +20 ps
+   * - ``psum_valid`` clock to output
+     - +32 ps
+     - +21 ps
+   * - ``edge_ready``, ``active_ready``, ``fill_ready`` clock to output
+     - -6 to -4, +26 to +28, +15 ps
+     - +9, +17, +17 ps
+   * - AHB setup and hold (``haddr``, ``hsize``, ``hwrite``, ``hwdata``, ``hsel``, ``htrans``, ``hready``)
+     - -26 to +15 ps, -20 to +12 ps
+     - -12 to +12 ps, -13 to +5 ps
+   * - ``hresetn`` setup, hold
+     - +54 to +66 ps, -55 to -36 ps
+     - +14 to +15 ps, -27 to -19 ps
+   * - ``hrdata`` clock to output
+     - -80 to +106 ps
+     - -30 to +53 ps
+   * - ``clk_core`` clock tree path, late and early
+     - +22 to +25 ps, +10 ps
+     - +19 to +22 ps, +9 to +10 ps
+   * - ``scan_in`` setup, hold; ``scan_out`` clock to output
+     - -112 to +66 ps, -61 to +100 ps; -125 to +65 ps
+     - -52 to +26 ps, -20 to +49 ps; -32 to +56 ps
+
+Every setup arc fits its port budget and every hold arc the zero minimum input delay, since
+sign-off times the derivative against the same budgets at every corner in both modes and passes;
+the port registers lie within 36.4 ps of the mean clock arrival at SS (window 55.6 ps). The
+models' clock tree path at ``clk_core`` is 22 to 25 ps longer at SS than the product's (sign-off's
+mean clock arrival: 269.8 against 256.4 ps), which a die that balances its tree to the block must
+allow for. Some output arcs exist in one model only, where a port's
+last cell inverts in one block and not in the other.
+
 Software
 --------
 

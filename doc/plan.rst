@@ -1654,6 +1654,26 @@ Targets of the derivative
 
 The 1.4 layout must still rebuild byte for byte, and ``make signoff`` signs off both blocks.
 
+As built
+~~~~~~~~
+
+The second layout of the derivative (run ``impl15_b``, ``runs/derivative_1_5.rst``) met every goal,
+so no further attempt was made. Points where it differs from the plan:
+
+- The first layout (``impl15_a``) ended the bus-domain scan chain on the first stage of the
+  synchronizer that carries the core reset into ``hclk``: at six banks two buffers stand between
+  the reset mux and that flop, and the stitcher's four-level search for synchronizer inputs ran out.
+  Buffers and inverters now count no level; the product's databases did not change.
+- Utilization is 49.54% against the planned 50.1%: the routed standard cells with taps took
+  13,548 um2 (``make check-utilization``), 0.959 times the synthesized area against 0.974 in 1.4.
+- The worst drop is 1.68% on VDD and 1.41% on VSS, under the plan's scaled range of 1.89% to
+  2.01%, so none of the planned attempts was needed.
+- Hold took 3,261 buffers against the plan's 3,000, with 1,229 at the skid registers' D pins
+  (1.4: 988) and 279 at SRAM inputs (planned 343), within the goal of 3,300.
+- Power on the workload is 114.5 mW against the estimate of 115.5 mW.
+- Setup at SS is +90.3 ps and the port skew 36.4 ps. The plan's long reaches keep 153 to 294 ps
+  of slack at SS, up to 51 ps less than in 1.4.
+
 Verification
 ------------
 

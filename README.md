@@ -6,8 +6,20 @@ feature by the edge's BF16 weight in six lanes, and accumulates the FP32 product
 keyed by destination, which leave on a four-pair output stream. It is one flat ASAP7 block with five
 feature banks and five partial-sum banks, closed at 900 MHz under the approved cell list, with an
 AHB-Lite register port on its own 300 MHz clock. The die tiles 64 copies of this layout.
+A six-bank derivative of the same RTL, with twelve SRAMs on its own outline, serves a second die
+(release 1.5).
 
 ![layout](runs/sgu_layout.png)
+
+**Release 1.5** keeps release 1.4 as the product, unchanged (its final DEF is rebuilt byte for
+byte), and adds the **six-bank derivative**: the same RTL at six feature and six partial-sum banks,
+twelve SRAMs, on a 265.68 x 132.84 um die, with the product's ports and pin order and ID
+0x5347_6603 (`runs/derivative_1_5.rst`, picture `runs/sgu_f6p6_layout.png`). The top takes its
+bank counts from two defines, which `design_f6p6.json` sets to 6; `signoff/sgu_f6p6.toml` signs
+it off, and `make signoff` signs off both blocks. Release 1.5 is commit RELEASE_COMMIT, run
+`release_1_5`: the clean-checkout `make signoff` and the `--release` runs of both configurations
+gave SIGNOFF PASS, with nothing in `signoff/pending` or `tb/pending`, and every project check
+passed on both layouts.
 
 **Release 1.4** is a new layout of the 1.3 function for the die's next tape-out, on the 1.3
 abstract (`runs/respin_1_4.rst`). The 1.3 function now stands in `rtl/` and `tb/`, every array
@@ -70,6 +82,36 @@ typical-only SRAM views and are estimates.
 | cell count | about 50,000 (estimate) | 55,835 synthesized, 72,513 placed | 56,107 synthesized, 72,864 placed | 56,107 synthesized, 65,840 placed | 56,312 synthesized (patched RTL), 65,840 placed | 56,468 synthesized, 66,486 placed |
 | ECO goals | set from the ECO plan before its first layout | (none) | 480 cells added (at most 600), 129 removed (200), 0 moved, 0 resized, 1,060 nets rerouted (2,000) | (none) | 0 added, 0 removed, 0 moved, 0 resized (each at most 0), 45 nets rerouted (at most 50) | (none) |
 | equivalence of the final netlist with the synthesized RTL | proved (sign-off `equiv`) | proved | proved | proved | open: 8 of 230 outputs differ, only in states no transfer reaches (`signoff/pending`) | proved; the RTL proved equal to 1.3's patched RTL (`make equiv-1.3`) |
+
+## The six-bank derivative
+
+Figures come from the release run `release_1_5` on commit RELEASE_COMMIT (`runs/derivative_1_5.rst`),
+against the product's `release_1_4`. Figures marked (est.) rest on the typical-only SRAM views.
+The derivative's goals were committed in `signoff/sgu_f6p6.toml` before its first layout
+(`doc/plan.rst`, Six-bank derivative).
+
+| target | specification, derivative's goal | product, 1.4 (`release_1_4`) | derivative, 1.5 (`release_1_5`) |
+|---|---|---|---|
+| clk_core setup at SS | slack >= 0 at 1.111 ns; goal +40 ps | +81.2 ps (TT +215.8, FF +271.8) | +90.3 ps (TT +208.1, FF +265.8) |
+| hold at SS, TT and FF | slack >= 0 | +21.6, +11.2, +5.3 ps | +22.5, +12.6, +5.7 ps |
+| hclk and crossings | slack >= 0, crossings bounded | met; 321 crossings | met; 321 crossings |
+| modes | func and scan shift at SS, TT, FF | 42 of 42; shift setup +392.2 ps | 42 of 42; shift setup +446.1 ps |
+| port budgets, port skew | as the product; goal 40 ps | met; 35.3 ps | met; 36.4 ps |
+| scan | chains in one domain, at most 1,500 flops | 1,200 or 1,201 on clk_core, 351 on hclk | 1,320 or 1,321 on clk_core, 351 on hclk |
+| clock gating | throughout | 2,683 clock gates | 2,954 clock gates |
+| sustained rate, bench workload | at least 3.5; goal 3.773 (model 3.850 less 2%) | 3.74 | 3.89 |
+| edge to partial-sum write latency | at most 18 cycles | 17 | 17 (latency unit test at 6/6) |
+| SLVT share | at most 32% of cells | 3.61% | 2.89% |
+| approved cell list | no withdrawn master | 0 withdrawn | 0 withdrawn among 254 masters |
+| outline | 2:1 at 49% to 51%; goal die 34,700 to 36,100 um2 | 250.56 x 126.36 um (31,661 um2), 49.27% | 265.68 x 132.84 um (35,293 um2), 49.54% |
+| pins | streams south in the product's order, AHB and scan west | 904 south pins | 904 south pins, routed order equal to the product's |
+| static IR drop | at most 2% per rail; goal 1.8% | 1.77% VDD, 1.67% VSS (est.) | 1.68% VDD, 1.41% VSS (est.) |
+| power on the workload at TT | goal at most 116.0 mW, the plan's estimate | 98.1 mW (est.) | 114.5 mW (est.) |
+| hold buffers | goal at most 3,300, 300 on scan hops | 2,706, 137 on scan hops | 3,261, 144 on scan hops |
+| spare cells | every cell within 30 um of a complete group | 124 groups, 1,116 cells, 13 complete groups near the slave | 139 groups, 1,251 cells (1.71%), 17 complete groups near the slave |
+| DRC and LVS | as the product | 0 markers beyond the stock rules, LVS pass | same |
+| cell count | about 50,000 (estimate, for six and six banks) | 56,468 synthesized, 66,486 placed | 61,526 synthesized, 73,180 placed |
+| equivalence | proved | proved; RTL equal to 1.3's | proved; RTL equal to 1.3's at six banks (`equiv15_f6p6`) |
 
 ## What is closed and what is open
 
