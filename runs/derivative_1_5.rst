@@ -153,6 +153,21 @@ over the group):
 
 The reaches lose up to 51 ps against 1.4 where the die grew, and none comes near the worst path.
 
+Power by group from the derivative's sign-off (``make power-groups``, estimates on the SRAMs'
+typical-only views), against the plan's scaling of 1.4:
+
+.. code-block:: text
+
+    SRAMs, Liberty                                 12    45.29 mW   (plan 45.3)
+    clock network                                3392     9.82 mW   (plan 9.7)
+    registers                                   21617    11.64 mW   (plan 12.3)
+    hold buffers                                 3261     0.37 mW
+    combinational logic and repair buffers      43265     5.42 mW   (with hold buffers: plan 6.2)
+    all instances                              669553    72.54 mW
+
+Sign-off adds the specification's 42.0 mW for the twelve SRAMs to the instance power, which gives
+its 114.54 mW.
+
 The derivative against release 1.4
 ----------------------------------
 

@@ -54,3 +54,6 @@ impl15_b,6/6,route-final,84.3,0,6.2,-,-,72188,49.5,2.9,runs/derivative_1_5.rst,1
 signoff15_a,6/6,signoff-stopped,-,-,-,-,-,-,-,-,runs/derivative_1_5.rst,3b680de,2026-12-21T15:13:19Z
 signoff15_b,6/6,signoff,90.3,0,5.7,-,0,73180,49.5,2.9,runs/derivative_1_5.rst,1cfb850,2026-12-21T15:20:35Z
 equiv15_f6p6,6/6,equiv-1.3,-,-,-,-,-,-,-,-,runs/derivative_1_5.rst,55583de,2026-12-21T15:43:00Z
+citest15,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,23ce5ee,2026-12-21T15:45:35Z
+record15_f6p6,6/6,signoff-record,90.3,0,5.7,-,0,73180,49.5,2.9,runs/derivative_1_5.rst,55583de,2026-12-21T15:42:38Z
+record15_sgu,5/5,signoff-record,81.2,0,5.3,-,0,66486,49.3,3.6,runs/reproducible_build.rst,af007c1,2026-12-21T16:10:07Z

@@ -14,9 +14,9 @@ A six-bank derivative of the same RTL, with twelve SRAMs on its own outline, ser
 **Release 1.5** keeps release 1.4 as the product, unchanged (its final DEF is rebuilt byte for
 byte), and adds the **six-bank derivative**: the same RTL at six feature and six partial-sum banks,
 twelve SRAMs, on a 265.68 x 132.84 um die, with the product's ports and pin order and ID
-0x5347_6603 (`runs/derivative_1_5.rst`, picture `runs/sgu_f6p6_layout.png`). The top takes its
+0x5347_6603 (`runs/derivative_1_5.rst`; layout picture [runs/sgu_f6p6_layout.png](runs/sgu_f6p6_layout.png)). The top takes its
 bank counts from two defines, which `design_f6p6.json` sets to 6; `signoff/sgu_f6p6.toml` signs
-it off, and `make signoff` signs off both blocks. Release 1.5 is commit RELEASE_COMMIT, run
+it off, and `make signoff` signs off both blocks. Release 1.5 is the commit tagged `v1.5`, run
 `release_1_5`: the clean-checkout `make signoff` and the `--release` runs of both configurations
 gave SIGNOFF PASS, with nothing in `signoff/pending` or `tb/pending`, and every project check
 passed on both layouts.
@@ -30,8 +30,8 @@ layout sets the input skid registers' clock lead on routed timing (port skew 35.
 The LEF and the routed pin order are byte for byte 1.3's, and the ID still reads 0x5347_5503.
 Release 1.4 is commit f9f614d, run `release_1_4`: the clean-checkout `make signoff` and the
 `--release` run of the sign-off command gave SIGNOFF PASS, with nothing in `signoff/pending` or
-`tb/pending`, and every project check passed. Commits after f9f614d change only documents and run
-records.
+`tb/pending`, and every project check passed. Release 1.5 rebuilds the same 1.4 final DEF, byte
+for byte.
 
 **Earlier releases.** Release 1.0 is commit d16fb1e (run `release_1_0`, `runs/release.rst`).
 Release 1.1 added the counter PSUM_STALLS as a functional ECO on the 1.0 layout; it is commit
@@ -85,7 +85,7 @@ typical-only SRAM views and are estimates.
 
 ## The six-bank derivative
 
-Figures come from the release run `release_1_5` on commit RELEASE_COMMIT (`runs/derivative_1_5.rst`),
+Figures come from the release run `release_1_5` on the commit tagged `v1.5` (`runs/derivative_1_5.rst`),
 against the product's `release_1_4`. Figures marked (est.) rest on the typical-only SRAM views.
 The derivative's goals were committed in `signoff/sgu_f6p6.toml` before its first layout
 (`doc/plan.rst`, Six-bank derivative).
@@ -115,26 +115,39 @@ The derivative's goals were committed in `signoff/sgu_f6p6.toml` before its firs
 
 ## What is closed and what is open
 
-Release 1.4 is signed off, and every goal of its plan is met.
+Release 1.5 is signed off: the product (1.4, unchanged) and the six-bank derivative each give
+SIGNOFF PASS, with `--release`, and every goal of the derivative's plan is met.
 
-Closed: function (bench, coverage 99.8% of lines and 99.2% of branches, mutants 29 of 30 and 20 of
-20, gate-level simulation), equivalence of the netlist with the RTL and of the RTL with release
-1.3's, the RTL check, structure, crossings, timing in both modes at every corner, electrical
-limits, clocks, placement, routing, DRC and LVS as far as the kit allows, power and IR drop, the
-frozen abstract, the goals, and the project's own checks (cell audit, SLVT share, utilization,
-floorplan and scan on the placed and routed layout, cell cost with the hold-buffer goals, spare
-coverage with the slave and crossing count, drop per rail, scan shift, four-state reset, the
-hand-off view check, the synthesis check for reads past an array's end, and the formal range
-proofs). Two builds of one commit give one final database (`runs/reproducible_build.rst`).
+Closed, on both blocks: function (bench, coverage 99.8% of lines and 99.2% of branches, mutants
+29 of 30 and 20 of 20, gate-level simulation), equivalence of the netlist with the RTL and of the
+RTL with release 1.3's (at five banks in `make signoff`, at six in run `equiv15_f6p6`), the RTL
+check, structure, crossings, timing in both modes at every corner, electrical limits, clocks,
+placement, routing, DRC and LVS as far as the kit allows, power and IR drop, the goals, and the
+project's own checks (configuration, cell audit, SLVT share, utilization, floorplan and scan on
+the placed and routed layout, cell cost with the hold-buffer goals, spare coverage with the slave
+and crossing count, drop per rail, scan shift, four-state reset, the hand-off view check, and the
+synthesis check for reads past an array's end). On the product also the frozen abstract, the
+port table against 1.3, the formal range proofs and the check that its final DEF is release
+1.4's. Two builds of one commit give one final database for each block
+(`runs/reproducible_build.rst`).
 
 Open or weak:
 
-- The design is 12% over the planned 50,000 cells at five banks, the smallest accepted bank count,
-  and has ten SRAMs in place of the planned twelve.
-- The static drop on VDD is 1.77%, 0.03 points under the 1.8% goal (1.2: 1.63%), at a macro clock
-  buffer in the north-east corner beside the register files.
-- Hold slack at FF is +5.3 ps (1.2: +8.5 ps), from the final stage's hold margin of 4 ps.
-- Utilization is 49.27%, 0.27 points above the bottom of the 49% to 51% goal on the same die.
+- The product is 12% over the planned 50,000 cells at five banks, the smallest accepted bank
+  count, with ten SRAMs in place of twelve. The derivative, at the planned six banks and twelve
+  SRAMs, is 23% over (61,526 cells).
+- The product's static drop on VDD is 1.77%, 0.03 points under the 1.8% goal, at a macro clock
+  buffer in the north-east corner beside the register files. The derivative's is 1.68%.
+- Hold slack at FF is +5.3 ps on the product and +5.7 ps on the derivative, from the final
+  stage's hold margin of 4 ps.
+- The derivative took 3,261 hold buffers, 39 under its goal of 3,300; 1,229 of them pad the skid
+  registers' D pins. The buffers at SRAM inputs follow where each macro's clock feed lands in the
+  tree, about 30 ps a level (`runs/derivative_1_5.rst`); why the routing stage's hold repair pads
+  macro inputs up to about 16 ps of slack was not traced.
+- Utilization is 49.27% (product) and 49.54% (derivative), inside 49% to 51% with little room
+  below.
+- A third M9 strap a rail, tried on the derivative's floorplan, was not kept by the grid
+  generator; the cause was not traced.
 - The proof against release 1.3 joins unit jobs and a top job with those units as boxes; the join
   is our argument, and no single job proves the design against the 1.3 RTL
   (`runs/equiv_1_4.rst`). Mixed bank counts (such as 5 and 7) were not proved.
@@ -146,11 +159,13 @@ Open or weak:
   power and drop load each SRAM with its Liberty power plus the specification's figure, which is
   pessimistic. The GDS holds the SRAMs as empty cells.
 - The spare pool serves fixes of a few gates and state bits; a change the size of 1.1's needs
-  new base layers. It was not tried on a fix in 1.4.
+  new base layers. It was not tried on a fix in 1.4 or 1.5.
 - The timing model is pessimistic on outputs by the block's common-path credit, and `rst_core_n`
-  cannot be timed against it (`doc/integration.rst`). The 1.4 model differs from 1.3's at most
-  ports, as that document lists, and every scan chain's contents changed, so patterns must be
-  generated again.
+  cannot be timed against it (`doc/integration.rst`). The product's model differs from 1.3's at
+  most ports, and the derivative's from the product's, as that document lists. Scan patterns for
+  either block's chains were not generated.
+- Die-level timing with the 1.4 or derivative models was not run; the view check compares each
+  model with its own block only.
 - One mutant survives (a half-cycle early status snapshot); `tb/README.rst` explains why no port
   test can see it.
 - Sign-off's RTL check leaves multiplier compare points to random simulation; `make equiv`
@@ -160,8 +175,9 @@ Open or weak:
 ## Rebuilding
 
 The test command is `make test`, which `.ci/run` calls after installing what it needs. It runs the
-sign-off tool's lock, design, bench, coverage and mutant checks, the unit tests, the
-reference model's self-test, the flow through global placement with equivalence, the early
+sign-off tool's lock, design, bench, coverage and mutant checks on the product and its lock,
+design and bench checks on the derivative, the configuration check on both, the unit tests with
+the latency at six banks, the reference model's self-test, the flow through global placement with equivalence, the early
 sign-off, the synthesis check for reads past an array's end, the formal range proofs and the
 floorplan check.
 
@@ -173,22 +189,27 @@ floorplan check.
 | `make model` | the two Murphi models (needs rumur; outside CI) |
 | `make refmodel` | the reference model's self-test and rate runs |
 | `make place`, `make gds` | the flow to placement and to GDS, final stage included |
-| `make views` | every hand-off view into `build/flow/f5p5/views/` (`doc/integration.rst`) |
-| `make signoff` | GDS, views, release 1.3's final DEF and views, the whole sign-off and every project check, from a clean checkout |
-| `make check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x` | the project's own checks on the layout |
+| `make views` | every hand-off view into `build/flow/f5p5/views/` (`doc/integration.rst`); with `FEATURE_BANKS=6 PSUM_BANKS=6`, the derivative's into `build/flow/f6p6/views/` |
+| `make signoff` | both blocks from a clean checkout: `make signoff-sgu` (GDS, views, the check against the 1.4 final DEF, release 1.3's final DEF and views, the whole sign-off and every project check) and `make signoff-f6p6` (the derivative's GDS, views, whole sign-off and project checks) |
+| `make check-config` | the bank counts of the sign-off configuration's design file and run against make's (add `FEATURE_BANKS=6 PSUM_BANKS=6` for the derivative) |
+| `make check-release-1.4-def` | the product's final DEF against release 1.4's |
+| `make check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x` | the project's own checks on the layout; with `FEATURE_BANKS=6 PSUM_BANKS=6`, on the derivative's |
 | `make check-array-reads` | fails when the synthesis log warns of a read past an array's end |
 | `make equiv-1.3` | the RTL against release 1.3's patched RTL, unit by unit, with 1.3's undefined values free (needs the git history) |
 | `make check-bad-inputs check-views-bad` | each own check run once on a bad input, which it must fail |
-| `signoff run signoff/sgu.toml --release` | the release bars of the sign-off command |
+| `signoff run signoff/sgu.toml --release`, `signoff run signoff/sgu_f6p6.toml --release` | the release bars of the sign-off command for the product and the derivative |
 | `make releases` | releases 1.0 to 1.3, each built from its commit and checked against its released final DEF (needs the git history); `make release-1.3-views` builds 1.3 alone |
 | `make port-diff` | this layout's abstract, pin order and timing models against release 1.3's |
+| `make port-diff-f6p6` | the derivative's timing models and routed pin order against the product's (both view sets built first) |
+| `make sram-hold` | the hold buffers at each SRAM's inputs, its clock feed and the arrivals against its launching registers |
 | `make clock-report` | the spread of the clock arrivals at SS, with and without the input skid registers |
 | `make scan-hops`, `make power-groups`, `make worst-paths` | clock arrivals at the scan hops, power by group, the worst setup paths |
 | `make west-pins`, `make south-pins` | the pin files, from the 1.0 final DEF and from `doc/interface.rst` |
 
 To build a release in full, check out its commit and run `make signoff` there (1.1: `make
 eco-signoff`; 1.3: `make signoff`, then `make eco-signoff`, which ends SIGNOFF OPEN on its
-equivalence row). On this commit `make signoff` builds release 1.4. The sign-off command
+equivalence row; 1.4: `make signoff`). On this commit `make signoff` builds release 1.5: the 1.4
+product and the six-bank derivative. The sign-off command
 `signoff` must be installed; only its SIGNOFF PASS counts as signed off. The synthesis, layout,
 simulation and equivalence tools are named, with their versions and the step each runs, in
 `tools/README.rst`; the formal range proofs use the open SymbiYosys flow. The flow needs the
