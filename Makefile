@@ -56,13 +56,15 @@ signoff-sgu:
 	  check-array-reads equiv-1.3 check-ranges port-diff clock-report check-bad-inputs check-views-bad
 
 # The derivative's layout to GDS with its views in its own run folder, its
-# whole sign-off, and the project's checks on that layout.
+# whole sign-off, the project's checks on that layout, and its ports against
+# the product's, whose views signoff-sgu builds.
 signoff-f6p6:
 	$(MAKE) check-config $(F6P6)
 	$(MAKE) gds views $(F6P6)
 	signoff run signoff/sgu_f6p6.toml -j $(THREADS)
 	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x \
-	  check-array-reads clock-report $(F6P6)
+	  check-array-reads clock-report sram-hold $(F6P6)
+	$(MAKE) port-diff-f6p6
 
 include tools/tools.mk
 -include model/model.mk
