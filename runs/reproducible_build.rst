@@ -112,3 +112,37 @@ clone with an empty ``HOME`` in 6 minutes (run ``citest14``).
 
 After the release, ``.ci/run`` passed again on a clean clone of ``906a1a9`` with an empty ``HOME``
 (run ``citest14b``, 7 minutes).
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``1e4f841``: the 1.4 product unchanged and the six-bank derivative. In a
+fresh clone with an empty build folder at ``THREADS=8`` (run ``release_1_5``, started
+2026-12-21 16:34 UTC):
+
+- ``make signoff`` (49 minutes) ran ``signoff-sgu`` and then ``signoff-f6p6``.
+- ``signoff-sgu`` rebuilt the product's layout, whose final DEF
+  ``eff968f94957e864ebe0250f169400b9a620449e3caa76ea30e3168fc9dbdfb0`` is release 1.4's
+  (``make check-release-1.4-def``). It rebuilt release 1.3 from ``150a621`` in its worktree,
+  whose final DEF ``dfb2d4b4...`` and own 1.2 DEF ``7a2bdf54...`` were the released ones, and
+  gave ``SIGNOFF PASS sgu: 30 passed``. Every project check passed: configuration, cell audit,
+  SLVT share, utilization, floorplan on the placed and routed layout, spares, cell cost, drop,
+  view check, scan shift, four-state reset, reads past an end, ``equiv-1.3``, the 67 range
+  proofs, ``port-diff`` (LEF and routed pin order the same as 1.3's), the clock report, and every
+  check on its bad input.
+- ``signoff-f6p6`` built the derivative's layout, whose final DEF
+  ``188cda3ac2905383c3741c97f37af926099799c5ab230beb5c252cdd32bb53a1`` is the same bytes as the
+  working build of ``impl15_b``, and gave ``SIGNOFF PASS sgu_f6p6: 29 passed``. Every project
+  check passed on it: configuration, cell audit, SLVT share (2.89%), utilization (49.54%),
+  floorplan, spares (17 complete groups near the slave and crossing), cell cost (3,261 hold
+  buffers, 144 on scan hops), drop (1.680% VDD, 1.410% VSS), view check at SS and FF (func) and
+  SS (shift), scan shift through 17 chains, four-state reset on the RTL and the netlist, reads
+  past an end, the clock report, the SRAM hold trace and ``port-diff-f6p6`` (routed pin order the
+  same as the product's).
+- ``signoff run signoff/sgu.toml --release`` gave ``SIGNOFF PASS sgu: 30 passed`` (16 minutes),
+  and ``signoff run signoff/sgu_f6p6.toml --release`` gave ``SIGNOFF PASS sgu_f6p6: 29 passed``
+  (20 minutes), with nothing in ``signoff/pending`` or ``tb/pending``.
+
+Before the run, ``make test`` passed on a clean clone of ``23ce5ee`` with an empty ``HOME`` at
+``THREADS=4`` in 8 minutes (run ``citest15``). Releases 1.0 and 1.1 were not rebuilt for 1.5;
+their make rules and commits are unchanged.

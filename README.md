@@ -16,10 +16,11 @@ byte), and adds the **six-bank derivative**: the same RTL at six feature and six
 twelve SRAMs, on a 265.68 x 132.84 um die, with the product's ports and pin order and ID
 0x5347_6603 (`runs/derivative_1_5.rst`; layout picture [runs/sgu_f6p6_layout.png](runs/sgu_f6p6_layout.png)). The top takes its
 bank counts from two defines, which `design_f6p6.json` sets to 6; `signoff/sgu_f6p6.toml` signs
-it off, and `make signoff` signs off both blocks. Release 1.5 is the commit tagged `v1.5`, run
+it off, and `make signoff` signs off both blocks. Release 1.5 is commit 1e4f841, run
 `release_1_5`: the clean-checkout `make signoff` and the `--release` runs of both configurations
 gave SIGNOFF PASS, with nothing in `signoff/pending` or `tb/pending`, and every project check
-passed on both layouts.
+passed on both layouts (`runs/reproducible_build.rst`). Commits after 1e4f841 change only
+documents and run records.
 
 **Release 1.4** is a new layout of the 1.3 function for the die's next tape-out, on the 1.3
 abstract (`runs/respin_1_4.rst`). The 1.3 function now stands in `rtl/` and `tb/`, every array
@@ -85,7 +86,7 @@ typical-only SRAM views and are estimates.
 
 ## The six-bank derivative
 
-Figures come from the release run `release_1_5` on the commit tagged `v1.5` (`runs/derivative_1_5.rst`),
+Figures come from the release run `release_1_5` on commit 1e4f841 (`runs/derivative_1_5.rst`),
 against the product's `release_1_4`. Figures marked (est.) rest on the typical-only SRAM views.
 The derivative's goals were committed in `signoff/sgu_f6p6.toml` before its first layout
 (`doc/plan.rst`, Six-bank derivative).
