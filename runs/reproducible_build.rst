@@ -146,3 +146,6 @@ fresh clone with an empty build folder at ``THREADS=8`` (run ``release_1_5``, st
 Before the run, ``make test`` passed on a clean clone of ``23ce5ee`` with an empty ``HOME`` at
 ``THREADS=4`` in 8 minutes (run ``citest15``). Releases 1.0 and 1.1 were not rebuilt for 1.5;
 their make rules and commits are unchanged.
+
+After the release, ``.ci/run`` passed on a clean clone of ``59b2a56`` with an empty ``HOME``
+(run ``citest15b``, 7 minutes).

@@ -58,3 +58,4 @@ citest15,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,23ce5ee,2
 record15_f6p6,6/6,signoff-record,90.3,0,5.7,-,0,73180,49.5,2.9,runs/derivative_1_5.rst,55583de,2026-12-21T15:42:38Z
 record15_sgu,5/5,signoff-record,81.2,0,5.3,-,0,66486,49.3,3.6,runs/reproducible_build.rst,af007c1,2026-12-21T16:10:07Z
 release_1_5,both,signoff-release,90.3,0,5.7,-,0,73180,49.5,2.9,runs/reproducible_build.rst,1e4f841,2026-12-21T16:34:18Z
+citest15b,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,59b2a56,2026-12-21T18:01:30Z
