@@ -102,6 +102,7 @@ def main(boxes_path, out_path):
     row = 7.0
     left = die.right + 6.0
     top_y = die.top - 4.0
+    right = left
     legend = [(key, label) for key, label, _ in UNITS if key in cells]
     for index, (key, label) in enumerate(legend):
         y = top_y - index * row
@@ -110,6 +111,7 @@ def main(boxes_path, out_path):
         text = generator.text(f"{label} ({len(cells[key])})", dbu, 3.6).moved(
             db.Vector(int((left + 7.0) / dbu), int((y - 3.8) / dbu)))
         top.shapes(text_layer).insert(text)
+        right = max(right, text.bbox().right * dbu)
     y = top_y - len(legend) * row
     top.shapes(frame_layer).insert(
         db.Region(db.DBox(left, y - 4.0, left + 5.0, y).to_itype(dbu))
@@ -117,6 +119,7 @@ def main(boxes_path, out_path):
     text = generator.text("SRAM macros and die outline", dbu, 3.6).moved(
         db.Vector(int((left + 7.0) / dbu), int((y - 3.8) / dbu)))
     top.shapes(text_layer).insert(text)
+    right = max(right, text.bbox().right * dbu)
 
     # VIEW
     view = lay.LayoutView()
@@ -130,7 +133,8 @@ def main(boxes_path, out_path):
     add_layer(view, 51, "#000000")
     view.max_hier()
 
-    target = db.DBox(die.left - 2.0, die.bottom - 9.0, left + 92.0, die.top + 2.0)
+    # The image is widened to the longest legend line to keep every label whole.
+    target = db.DBox(die.left - 2.0, die.bottom - 9.0, right + 3.0, die.top + 2.0)
     height = int(WIDTH_PX * target.height() / target.width())
     view.save_image_with_options(out_path, WIDTH_PX, height, 0, 1, 0, target, False)
 

@@ -47,8 +47,8 @@ impl14_a_record,5/5,signoff-pass-record,81.2,0,5.3,2,0,66486,49.3,3.6,runs/respi
 citest14,5/5,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,db87fed,2026-12-21T12:46:00Z
 release_1_4,5/5,signoff-release,81.2,0,5.3,2,0,66486,49.3,3.6,runs/reproducible_build.rst,f9f614d,2026-12-21T13:10:14Z
 citest14b,5/5,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,906a1a9,2026-12-21T14:05:30Z
-probe15_floorplan,6/6,floorplan-trial,-,-,-,-,-,-,-,-,runs/derivative_1_5.rst,eb57031,2026-12-21T14:47:00Z
-probe15_m9,6/6,floorplan-trial,-,-,-,-,-,-,-,-,runs/derivative_1_5.rst,eb57031,2026-12-21T15:02:00Z
+probe15_floorplan,6/6,floorplan-trial,-,-,-,-,-,-,-,-,runs/derivative_1_5.rst,32914d8 with uncommitted files,2026-12-21T14:47:00Z
+probe15_m9,6/6,floorplan-trial,-,-,-,-,-,-,-,-,runs/derivative_1_5.rst,acf644c with uncommitted files,2026-12-21T15:02:00Z
 impl15_a,6/6,route-final,80.6,0,7.0,-,-,72138,49.6,3.7,runs/derivative_1_5.rst,3b680de,2026-12-21T15:09:27Z
 impl15_b,6/6,route-final,84.3,0,6.2,-,-,72188,49.5,2.9,runs/derivative_1_5.rst,1cfb850,2026-12-21T15:17:32Z
 signoff15_a,6/6,signoff-stopped,-,-,-,-,-,-,-,-,runs/derivative_1_5.rst,3b680de,2026-12-21T15:13:19Z
