@@ -248,3 +248,42 @@ sram-hold:
 	@sed -n '/^sram hold trace:/,$$p' $(SRAM_HOLD_REPORT).log | grep -v '^\[' > $(SRAM_HOLD_REPORT)
 	@test -s $(SRAM_HOLD_REPORT) || { echo "sram hold trace: no report in $(SRAM_HOLD_REPORT).log"; exit 1; }
 	@cat $(SRAM_HOLD_REPORT)
+
+# TIMING CENSUS AT 1.0 GHZ
+# Every end that misses setup at SS under the 1.0 GHz constraints, classed
+# by path: on release 1.4's routed and placed databases, rebuilt in its
+# worktree, and on this checkout's.  A measurement, not a check; the table
+# script fails on an end that no class takes.
+CENSUS_DIR := $(BUILD)/census
+CENSUS_SDC := constraints/sgu_1ghz_func.sdc
+CENSUS_1_4_DIR = $(RELEASE_DIR)/1.4/build/flow/f5p5
+
+# $(1) database, $(2) extraction or none, $(3) output list
+census_run = CENSUS_LAYOUT=$(1) CENSUS_SPEF=$(2) CENSUS_SDC=$(CENSUS_SDC) CENSUS_OUT=$(3) \
+  $(PNR_RUN) scripts/timing_census.tcl > $(3).log 2>&1 || { tail -n 20 $(3).log; exit 1; }
+
+.PHONY: census census-1.4 census-bad
+
+census-1.4: release-1.4-views
+	@mkdir -p $(CENSUS_DIR)
+	$(call census_run,$(CENSUS_1_4_DIR)/final.odb,$(CENSUS_1_4_DIR)/final.spef,$(CENSUS_DIR)/release_1_4_routed.tsv)
+	$(call census_run,$(CENSUS_1_4_DIR)/place.odb,none,$(CENSUS_DIR)/release_1_4_placed.tsv)
+	python3 scripts/census_table.py $(CENSUS_DIR)/release_1_4_routed.tsv "Release 1.4 routed, at 1.0 GHz" > $(CENSUS_DIR)/release_1_4.rst
+	python3 scripts/census_table.py $(CENSUS_DIR)/release_1_4_placed.tsv "Release 1.4 placed, at 1.0 GHz" >> $(CENSUS_DIR)/release_1_4.rst
+	@cat $(CENSUS_DIR)/release_1_4.rst $(CENSUS_DIR)/release_1_4_routed.tsv.ports
+
+census: $(RUN_DIR)/final.odb
+	@mkdir -p $(CENSUS_DIR)
+	$(call census_run,$(RUN_DIR)/final.odb,$(RUN_DIR)/final.spef,$(CENSUS_DIR)/$(SIGNOFF_NAME)_routed.tsv)
+	$(call census_run,$(RUN_DIR)/place.odb,none,$(CENSUS_DIR)/$(SIGNOFF_NAME)_placed.tsv)
+	python3 scripts/census_table.py $(CENSUS_DIR)/$(SIGNOFF_NAME)_routed.tsv "This layout routed, at 1.0 GHz" > $(CENSUS_DIR)/$(SIGNOFF_NAME).rst
+	python3 scripts/census_table.py $(CENSUS_DIR)/$(SIGNOFF_NAME)_placed.tsv "This layout placed, at 1.0 GHz" >> $(CENSUS_DIR)/$(SIGNOFF_NAME).rst
+	@cat $(CENSUS_DIR)/$(SIGNOFF_NAME).rst $(CENSUS_DIR)/$(SIGNOFF_NAME)_routed.tsv.ports
+
+# An end in no class, and a line whose slack is not a number, must each stop the table.
+census-bad:
+	! python3 scripts/census_table.py tests/cases/census_unclassed.tsv "bad" > /dev/null 2> $(CENSUS_DIR).unclassed.log
+	grep -q "in no class" $(CENSUS_DIR).unclassed.log
+	! python3 scripts/census_table.py tests/cases/census_unparsed.tsv "bad" > /dev/null 2> $(CENSUS_DIR).unparsed.log
+	grep -q "unparsed line" $(CENSUS_DIR).unparsed.log
+	@echo "census: both bad lists refused"
