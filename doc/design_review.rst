@@ -580,3 +580,104 @@ where a finding asks for a measurement, the covering run is the first layout.
        lead again from routed arrivals if the skew passes 40 ps, cites the grid study by section,
        and gives the hashes in full where a check reads them.
      - SLVT share check, sign-off goal ``port_skew_ns``
+
+1.0 GHz grade review
+--------------------
+
+The plan's 1.0 GHz grade section was reviewed before the first RTL change landed and before the
+first 2.0 layout, by reading only the requirements, ``interface.rst``, the census of 1.4 at 1.0 GHz
+(``runs/census_1_4.rst``) and that section, with no part in the plan. The reviewer worked the loop
+with repeats one to four cycles apart and two to four in a row, the latency at 5/5 and 6/6, the
+port budgets, the die area, the power scaling, the strap spacing, the hold-buffer goal and the
+census sums, and found those consistent. Its twelve findings were settled before the RTL change
+landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R20-1
+     - fill_ready stood in the 445 ps ready row with +119.5 ps, though a ready shares its stream's
+       budget, 610 ps for fill.
+     - high
+     - The constraints already give fill_ready 610 ps (``fill_outputs``), and the +119.5 ps was
+       taken against it; the plan's table moves fill_ready to the fill row.
+     - sign-off port budgets (``slack``) on each layout
+   * - R20-2
+     - The inside budgets left out the skid registers' lead, and the fill slack came from a probe
+       with a 6 ps lead, not the adopted 32 ps.
+     - medium
+     - The plan says what the lead takes (fill input 323 ps inside) and quotes every port path
+       from ``probe20g``, which has the 32 ps lead: fill into its skid's clock gates +85.6 ps.
+     - ``probe20g``; sign-off ``slack`` and ``clocks`` on each layout
+   * - R20-3
+     - The third M9 series changes supply pins while the abstract target keeps 1.4's pins.
+     - medium
+     - The frozen check compares signal ports, pins, pin order and outline, and passes on
+       ``probe20g``; the supply-pin change is stated in the plan and in ``integration.rst``. The
+       grid run ``powergrid20_v1`` tried the M5 and M6 straps without the M9 series, which left
+       VDD at 1.96% at 1.0 GHz.
+     - ``so20_g_frozen``; the frozen check in each sign-off
+   * - R20-4
+     - The adopted probe had the 1.4 grid; the new M5 and M6 straps take tracks over the register
+       files, where the worst routed class ends.
+     - medium
+     - ``probe20g`` repeats the probe with the new grid: +66.0 ps routed, 0 overflow, hold buffers
+       1,451, utilization 49.30%, arbitration into the banks +106.5 ps.
+     - ``probe20g``, ``so20_g_ir``
+   * - R20-5
+     - The placed census added the partial-sum crossbar (2 ends, -28.1 ps) and the eviction
+       collector's input (2 ends, -13.1 ps), not the stream inputs, and neither had a fix.
+     - low
+     - Text corrected; both classes are in the row fixed by the repair at 1.0 GHz.
+     - ``probe20g`` census (no end under +66 ps)
+   * - R20-6
+     - The expected gains (150 and 200 ps in adder stages 1 and 2) were not borne out: 88 and
+       106 ps on ``probe20``.
+     - low
+     - The plan gives the measured worst end by class on ``probe20g`` beside the 1.4 census.
+     - ``probe20g``
+   * - R20-7
+     - The proofs of the rebuilt units named no commit, and the adder's proof against 1.4 had no
+       run.
+     - medium
+     - ``make equiv-arith`` (every register of the adder against 1.4's) and ``make equiv-1.3`` run
+       on the commit that lands the RTL, and both are in ``make test`` or ``make signoff``.
+     - ``equiv20_b`` on the RTL commit
+   * - R20-8
+     - A die-area goal of 31,600 to 31,700 um2 passes a die of 250.56 x 126.12 um.
+     - low
+     - The goal is 31,660 to 31,661 um2, and the frozen check holds the outline to 1.4's exactly.
+     - sign-off ``goals`` and ``frozen``
+   * - R20-9
+     - The plan expected 49.6% to 49.8% utilization where the adopted probe read 49.28%.
+     - low
+     - The plan gives ``probe20g``'s 49.30% and its 0.30 points over the floor.
+     - ``make check-utilization`` on each layout
+   * - R20-10
+     - The drop goal was called the 1.4 figures rounded up, which gives 2.0% or 1.8%; the power
+       goal rests on a figure that counts each SRAM twice.
+     - low
+     - The drop goal is the release's 1.9%, a twentieth under the limit; the power goal is marked
+       as carrying the 38.95 mW double count, with 69.9 mW without it.
+     - sign-off ``goals``, ``make check-drop``
+   * - R20-11
+     - Hold at FF read +3.8 ps on the flow with the new option; the 0.5 ps gap to sign-off came
+       from 1.4, where ends sat far from the margin.
+     - medium
+     - Sign-off's own timing on ``probe20g`` read hold at FF +1.0 ps where the flow read +4.0 ps;
+       the final stage's hold margin rises from 4 to 7 ps, and the option stays.
+     - ``so20_g_slack``
+   * - R20-12
+     - The targets left out the latency, the one-cycle check, the repeat stall count, the SLVT cap
+       and the audit, and ``interface.rst`` gave only "at most three cycles" while the bench
+       counts exactly three a back-to-back repeat.
+     - low
+     - Rows added to the targets; ``interface.rst`` gives 4 - d stalls at distance d of 1 to 3;
+       the plan states the in-flight window 11 to 15 with the write in 15.
+     - ``make unit-latency``, the locked bench

@@ -7,7 +7,8 @@ accumulates the product into an FP32 partial sum keyed by the destination vertex
 leave on the output stream when another key displaces them or when a pass ends. This note gives
 everything that can be seen at the block's ports and registers. Verification works from it.
 
-The block has two clocks. ``clk_core`` (900 MHz) runs the datapath and the four streams.
+The block has two clocks. ``clk_core`` runs the datapath and the four streams, at 900 MHz, or at
+1.0 GHz for the product from release 2.0, whose one layout serves both grades.
 ``hclk`` (300 MHz, asynchronous to ``clk_core``) runs the AHB-Lite register slave.
 
 Ports
@@ -26,7 +27,7 @@ All stream ports are on ``clk_core``. All AHB ports are on ``hclk``.
    * - ``clk_core``
      - in
      - 1
-     - core clock, 1.111 ns
+     - core clock, 1.111 ns, or 1.000 ns for the 2.0 product
    * - ``rst_core_n``
      - in
      - 1
@@ -341,6 +342,9 @@ The release history of the register map:
    * - 1.5
      - the product unchanged from 1.4; adds the six-bank derivative, the same registers with
        ID 0x5347_6603 (release code 0x03)
+   * - 2.0
+     - the product at 1.0 GHz as well as 900 MHz, on a new layout; no change at the ports or
+       registers, release code 0x03; the derivative laid out again at 900 MHz
 
 Resets
 ------
@@ -393,7 +397,7 @@ Where requests meet
    * - several edges of one beat read different words of one bank
      - the reads go one per cycle; the beat waits until all are done
    * - updates to one key in flight together
-     - each is added exactly once; a repeat waits for the earlier sum (at most three cycles); the order across lanes is free, within a lane it is the edge order
+     - each is added exactly once; a repeat waits for the earlier sum, 4 - d cycles when it reaches its bank d = 1 to 3 cycles after its key and none from 4 on, so 3 for each back-to-back repeat, each counted in REPEAT_STALLS; the order across lanes is free, within a lane it is the edge order
    * - updates to two keys that share a bank index
      - the later update displaces the earlier key, whose sum is evicted; no update is lost
    * - a fill beat and edge reads on one feature bank

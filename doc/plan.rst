@@ -1674,6 +1674,415 @@ so no further attempt was made. Points where it differs from the plan:
 - Setup at SS is +90.3 ps and the port skew 36.4 ps. The plan's long reaches keep 153 to 294 ps
   of slack at SS, up to 51 ps less than in 1.4.
 
+1.0 GHz grade
+-------------
+
+Release 2.0 is the product's 1.0 GHz speed grade, for the die bin whose data fabric runs from an
+8.0 Gb/s HBM3 pin rate: ``clk_core`` at 1.000 ns. The function is 1.4's (five feature and five
+partial-sum banks, the same registers, ID 0x5347_5503), on 1.4's die and signal pins, so that the
+die's 64-tile floorplan holds. One layout serves both grades: it is laid out and signed off at
+1.0 GHz (``signoff/sgu_1ghz.toml``, level ``sgu_1ghz``) and, unchanged, at 900 MHz
+(``signoff/sgu.toml``). The limits are the specification's ``sgu_1ghz.limits.toml``: the 1.4 limits
+with the period at 1.0 ns, the port budgets kept in picoseconds and each SRAM's power scaled to
+1.0 GHz (3.34 and 4.45 mW). The six-bank derivative is rebuilt from the same RTL at 900 MHz on its
+1.5 outline.
+
+The 1.0 GHz constraints are ``constraints/sgu_1ghz_func.sdc``, which sets the period and reads the
+functional constraints that both grades share (``sgu_func_body.sdc``); ``sgu_func.sdc`` does the
+same at 1.111 ns. The product's flow reads the 1.0 GHz file, the derivative's the 900 MHz one.
+
+Census of 1.4 at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make census-1.4`` times release 1.4's databases, rebuilt from f9f614d, under the 1.0 GHz
+constraints at SS with the derates and uncertainty in, and puts every failing end into a class by
+its end and start registers (``scripts/timing_census.tcl``, ``scripts/census_table.py``; the tables
+are ``runs/census_1_4.rst``). The routed database, on its own extraction, misses at 69 ends, worst
+-46.8 ps, total -806.5 ps. The placed database, with ideal clocks and the placement repair that
+1.4 stopped at its own clock's margin, misses at 354 ends, worst -71.2 ps.
+
+.. list-table:: Release 1.4 routed, at 1.0 GHz (run ``census20_routed``)
+   :header-rows: 1
+   :widths: 40 10 12 12 26
+
+   * - class
+     - ends
+     - worst (ps)
+     - total (ps)
+     - logic, buffers, wire, skew (ps)
+   * - adder stage 1: classify, compare and align
+     - 10
+     - -32.9
+     - -161.8
+     - 835, 0, 51, -20
+   * - adder stage 2: add and leading zeros
+     - 13
+     - -41.6
+     - -204.7
+     - 858, 0, 42, -22
+   * - adder stage 3: normalize, round and pack
+     - 27
+     - -19.4
+     - -180.6
+     - 784, 0, 46, -25
+   * - partial-sum crossbar arbitration into the banks
+     - 2
+     - -46.8
+     - -47.1
+     - 747, 36, 73, -23
+   * - lane multiplier
+     - 10
+     - -19.8
+     - -117.8
+     - 821, 0, 32, -9
+   * - eviction collector out to the partial-sum stream
+     - 5
+     - -16.0
+     - -64.0
+     - 642, 156, 62, -22
+   * - stream inputs and ready outputs
+     - 1
+     - -12.1
+     - -12.1
+     - 712, 60, 110, -8
+   * - dispatch
+     - 1
+     - -18.4
+     - -18.4
+     - 810, 0, 76, -9
+
+No routed end in the in-flight check and forward select, the register-file read into the adder,
+the eviction collector's input, the feature crossbar, the feature RAMs' address and data, or the
+partial-sum outputs misses. The placed database adds three classes, all within -72 ps: the
+counters and control (24 ends), the partial-sum crossbar and its arbitration (2 ends, -28.1 ps)
+and the eviction collector's input (2 ends, -13.1 ps).
+
+Every port path meets 1.0 GHz on the 1.4 layout, but the fill input into its skid buffer's clock
+gates has only +5.8 ps, under the goal below.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Three quarters of the routed misses lie in the adder, whose three stages each hold 780 to 860 ps of
+logic. The adder's loop sets the repeat stall, which the specification shows at the ports
+(``REPEAT_STALLS``, three cycles a repeat), so the adder keeps its three stages and its registers,
+and each stage's logic is rebuilt. Synthesis of the 1.4 adder alone shows where the time goes: the
+leading-zero count, written as a priority loop, maps to a chain of one gate per bit, and the
+alignment's sticky bit waits for the 50-bit shifter and a 24-input OR behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 30 12
+
+   * - class
+     - cause
+     - fix
+     - expected gain
+   * - adder stage 1
+     - the shift amount waits for a compare with 26, and sticky for the shifter and the OR of the
+       bits shifted out
+     - the amount saturates at 31 by an OR of the difference's top bits; sticky compares the
+       mantissa's trailing zeros with the amount, beside the shifter
+     - about 150 ps
+   * - adder stage 2
+     - the leading-zero count is a priority chain after the 28-bit add
+     - a tree of pairs, five levels deep (also used for the trailing zeros)
+     - about 200 ps
+   * - adder stage 3
+     - the exponent's range checks wait for the rounding increment's carry
+     - the carry is round-up AND an all-ones mantissa; both exponent candidates and their checks
+       are ready early and the carry selects
+     - about 100 ps
+   * - arbitration into the banks
+     - the crossbar's pick decides ``update_valid`` late, and ready then adds it into a seven-term
+       count and a compare
+     - ready is worked out for both values of the valid, which selects last
+     - about 150 ps
+   * - lane multiplier, eviction collector in and out, partial-sum crossbar, stream inputs,
+       dispatch, counters
+     - 1.4 repaired these only to its own clock (+25 ps at 1.111 ns)
+     - the flow's repair at 1.0 GHz (sizing, SLVT within its cap); no RTL change
+     - the misses, -12 to -20 ps
+   * - fill input to its skid buffer's clock gates
+     - as above
+     - the flow's repair and placement at 1.0 GHz
+     - to +20 ps or more
+
+Each rebuilt unit keeps its registers, so the proofs against release 1.3's RTL (``make
+equiv-1.3``) still cover the whole design, the adder and the bank included. That proof holds:
+9 jobs, 0 open points (run ``equiv20_a``). Release 1.3's adder and bank are 1.4's.
+
+A four-stage adder, with the bank's pipeline one cycle longer (18 cycles to the write, the
+in-flight window 11 to 16), was tried first. It cleared the adder with room to spare, but it holds
+a repeat four cycles: the locked bench's case of one repeat a key reads 32 stalls where the
+specification gives 24 (run ``bench20_four_stages``). It was dropped.
+
+The fixes were judged at placement and then routed, from uncommitted files on 088b03c, with
+scan flops, clock gates, OCV and uncertainty in. ``probe20`` read +37.8 ps placed with ideal
+clocks, +49.2 ps at global route and +55.4 ps on the routed extraction, with no failing end.
+``probe20g``, with the flow's hold, port-clock and grid changes below, read +53.3 ps at global route
+and +66.0 ps routed. Its worst end by class, against the 1.4 census (the gain is the RTL change and
+the repair at 1.0 GHz together):
+
+.. list-table:: Worst end by class at 1.0 GHz, routed, on the flow's extraction
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - class
+     - 1.4 (ps)
+     - ``probe20g`` (ps)
+     - logic (ps)
+   * - adder stage 1
+     - -32.9
+     - +79.1
+     - 835 to 630
+   * - adder stage 2
+     - -41.6
+     - +70.5
+     - 858 to 730
+   * - adder stage 3
+     - -19.4
+     - +100.6
+     - 784 to 666
+   * - arbitration into the banks
+     - -46.8
+     - +106.5
+     - 747 to 559
+   * - lane multiplier
+     - -19.8
+     - +73.5
+     - 821 to 721
+   * - eviction collector out
+     - -16.0
+     - over +120
+     -
+   * - stream inputs (fill into its skid's clock gates)
+     - +5.8
+     - +85.6
+     -
+   * - dispatch
+     - -18.4
+     - +66.0
+     - 810 to 738
+
+The estimates above were larger than the measured gains in the adder (about 110 ps a stage
+against 100 to 200), since the repair at 1.0 GHz also sized the 1.4 logic that the RTL change
+replaced.
+
+The partial-sum loop
+~~~~~~~~~~~~~~~~~~~~
+
+The loop keeps its depth and its rules (Partial-sum banks, above): updates in the bank's stages 11
+to 15 are in flight, the adder takes 12 to 14 and the register file is written in 15. An update to
+a distinct key enters a bank every cycle, the in-flight check and the select of the forwarded sum
+take stage 10 alone, and a repeat of an in-flight key waits at most three cycles, the adder's
+depth: a repeat d cycles behind its key waits 4 - d cycles for d of 1 to 3 and none from 4 on, so
+back-to-back repeats of one key wait 3 cycles each, which ``REPEAT_STALLS`` counts. An accepted edge reaches its
+partial-sum write 17 cycles later at 5/5 and at 6/6, within the 18 allowed (``make unit-latency``,
+both configurations). Since neither the depth, the forwarding nor the stalls change, the Murphi
+pipeline model and the reference model stand as they are; the model's rate at 5/5 is 3.727 edges
+per cycle.
+
+Port budgets at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets keep their picoseconds, so each inside budget loses the 111 ps of the period. The
+input skid registers are clocked up to 32 ps ahead of the mean arrival, which the input paths
+lose as well; the port window at 1.0 GHz is 5% of the period, 50 ps, and the goal keeps the port
+skew at 40 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 26 30
+
+   * - interface
+     - outside delay
+     - inside at 1.000 ns less 35 ps (at 1.111 ns)
+     - worst path on the 1.4 layout at 1.0 GHz
+   * - edge and active inputs
+     - 445 ps
+     - 520 ps (631 ps)
+     - +148.4 ps (edge_valid to its skid)
+   * - edge and active readies
+     - 445 ps
+     - 520 ps (631 ps)
+     - +243.4 ps (edge_ready)
+   * - fill input and fill_ready
+     - 610 ps
+     - 355 ps (466 ps)
+     - +5.8 ps (fill_valid to a skid clock gate), +119.5 ps (fill_ready)
+   * - partial-sum stream
+     - 500 ps
+     - 465 ps (576 ps)
+     - +52.9 ps (psum_ready in), +221.2 ps out
+   * - AHB (3.333 ns less 100 ps)
+     - 1,670 ps
+     - 1,563 ps
+     - unchanged clock
+
+The inside budgets leave out the lead: an input path loses up to 32 ps more, so the fill input
+keeps 323 ps, and the slacks in the last column already count the 1.4 lead of up to 34 ps. The
+fill input is the tightest, as at 900 MHz. On ``probe20g``, with the 32 ps lead, the worst port
+paths are fill_valid into a fill skid clock gate at +85.6 ps, fill_ready at +153.0 ps, edge_valid
+at +160.9 ps, psum_ready at +174.0 ps and psum_valid at +248.9 ps.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Synthesis at SS against the 1.0 GHz clock (``make synth``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.4
+     - 2.0
+   * - cells
+     - 56,478
+     - 56,496
+   * - flops
+     - 19,557
+     - 19,557
+   * - standard-cell area
+     - 12,606 um2
+     - 12,671 um2
+
+The rebuilt adder costs about 1% of its own area. ``probe20`` read 48.5% at placement and 49.7%
+at global route, against 48.1% and 49.3% for 1.4, whose routed utilization by the project's check
+is 49.27%. With 2,200 fewer hold buffers (below), ``probe20g`` reads 49.30% by the project's check,
+0.30 points (about 95 um2) above the floor of 49%, inside 49% to 51% on the product's die of
+250.56 x 126.36 um. The die, pins and floorplan stay. Sign-off's frozen check holds the outline to
+1.4's exactly; the goal on ``die_area_um2`` is the range 31,660 to 31,661 um2 around that die's
+31,660.8 um2.
+
+Hold, SLVT and the padded SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``probe20`` took 3,702 hold buffers, against 2,706 in 1.4: 1,439 at the D pins of the input skid
+registers (1.4: 988), 337 at SRAM inputs (286) and 187 on scan hops (137). SLVT stays at 3.6% of
+the cells, far inside the cap of 32%, since the rebuilt adder needs no Vt swap to meet the clock.
+
+The routing stage's hold repair padded SRAM inputs up to about 16 ps of slack, far above its margin
+of 3 ps. A replay of 1.4's routing stage from its clock-tree database (``scripts/hold_margin_trace.tcl``,
+run ``holdtrace20``) reproduced the release exactly (2,706 buffers) and found the cause: by default
+the repair keeps slack in hand at ends that already meet the margin, up to where most register hold
+slacks sit at FF (14 to 18 ps). The line did not move with the margin (-0.1 to 8 ps), the SRAMs'
+derates or view, the period or the macro clock wires; it moved only when the registers' hold
+uncertainty moved, to about 22 ps with 0 ps and to 7 to 9 ps with 16 ps. On 1.4, 114 SRAM inputs
+between 3 and 16 ps took 127 buffers, and none of them would have gone under 4 ps on the extraction.
+The layout tool's option that repairs only the ends under the margin, in both the routing and the
+final stage (``tools/hooks/hold_repair.tcl``), gave 1,715 buffers on the same replay, 93 at SRAM
+inputs, with the final stage repairing 40 ends to 4 ps on the extraction.
+
+With that option ``probe20h`` (the same RTL and tree as ``probe20``) took 1,936 hold buffers
+instead of 3,702: 79 at SRAM inputs, 833 at the skid registers' D pins and 26 on scan hops, with
+hold at FF +3.8 ps and setup +54.5 ps on the flow's extraction.
+
+The skid registers' D pins then carried the largest share. Their leaves are sized on the global
+routes to put the earliest register at most 34 ps ahead of the mean, and at 1.0 GHz the latest came
+out only 6 ps ahead (1.4: 19.7 ps). A replay of the routing stage on ``probe20``'s tree (run
+``porthold20``) traced it to the tree, not to the spread inside a leaf (median 3.3 ps, as in 1.4):
+13 of the 22 port leaves, 804 registers, hang on a BUFx8 that the tree builder sized for its own 7
+loads before the leaves joined it, so their inputs arrive 20 to 26 ps after those on the other feed.
+In 1.4 every feed driver was a BUFx12. The routing stage now raises the drivers of the port leaves'
+feeds to the root buffer's size before it sizes the leaves, and the lead becomes 32 ps, which keeps
+the port skew where it was (30.3 ps against 30.4 ps on the replay; raising the drivers alone read
+37.6 ps). With both, ``probe20p`` took 1,481 hold buffers: 626 at the skid registers' D pins, 101 at
+SRAM inputs and 28 on scan hops, with setup +63.7 ps and hold +3.8 ps on the flow's extraction and
+49.28% utilization. The goal on hold buffers is 1,800, the probe's figure with a fifth for the
+variation between layouts and for the final margin below, and at most 300 on scan hops.
+
+With the repair padding only ends under its margin, many ends sit just above it, and 1.4's gap of
+0.5 ps between the flow and sign-off no longer bounds the worst end. Sign-off's own timing on
+``probe20g`` (run ``so20_g_slack``, every mode and corner passing) read hold at FF +1.0 ps, into a
+feature RAM's write data, where the flow read +4.0 ps. The final stage therefore repairs hold on
+its extraction to 7 ps instead of 4.
+
+Power and drop at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power on the bench workload, with the SRAMs at 3.34 and 4.45 mW, read 108.9 mW on the
+1.4 layout at 1.0 GHz against 98.1 mW at 900 MHz (run ``powergrid20_base``, an estimate on the
+SRAMs' typical-only views, which counts each SRAM twice as in 1.4). On the 1.4 grid the static drop
+at 1.0 GHz is 1.96% on VDD and 1.91% on VSS, over the goal of 1.9%, with 18 bumps a rail.
+
+The worst VDD point lies among the partial-sum register files in the north-east, beside the macro
+clock buffer that 1.4 placed there: the register files draw the most current per area, the point
+lies 11.9 um east of the last VDD bump column, and the M5 and M6 straps there stand 5.4 um apart.
+
+The grid generator kept at most two M9 strap series a rail because it drops, without a message, a
+strap that comes closer to another than the sum of both straps' spacings. Two 2 um straps need
+2 um between them there, twice the deck's rule, and the 4.4 um gaps between the existing pairs
+leave room for no 2 um strap. A third series of 0.96 um straps (spacing 0.5 um) midway in those
+gaps is kept. Together with a second M5 series over the register files' strip and a second M6
+series along the macro row, half a pitch from the first, the drop at 1.0 GHz on the same layout
+falls to 1.72% on VDD and 1.76% on VSS (run ``powergrid20_v2``), inside the goal of 1.9% by 0.14
+points. The M9 straps are supply pins, so the added series is a supply-pin change for integration;
+the bumps still land on the first M9 strap of every other pair, as in 1.4. The signal pins stay,
+and sign-off's frozen check (ports, pins, pin order and outline against the 1.4 DEF) passes on
+``probe20g``, which carries the new grid.
+
+The 2.0 layout's power differs from 1.4's by the rebuilt adder (about 1% of its area) and by 1,200
+fewer hold buffers, both small against the 108.9 mW. The power goals carry sign-off's double count of
+the SRAMs (38.95 mW at 1.0 GHz; without it the 1.4 layout reads about 69.9 mW): at most 109.5 mW at
+1.0 GHz, the 1.4 layout's 108.9 mW with half a percent for the rebuilt adder, and 98.4 mW at
+900 MHz, 1.4's goal. The drop goal at 1.0 GHz is the 1.9% that the release asks for, a twentieth
+under the specification's 2%, and 1.8% at 900 MHz as in 1.4. Static drop is measured by sign-off at each grade (``make check-drop``).
+
+Targets of 2.0
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - goal
+     - checked by
+   * - setup slack, func at SS
+     - at least +20 ps at 1.0 GHz; at least +55 ps at 900 MHz
+     - sign-off goal ``setup_slack_func_SS_ns`` in each configuration
+   * - port skew
+     - at most 40 ps
+     - sign-off goal ``port_skew_ns``
+   * - static drop on each rail
+     - at most 1.9% at 1.0 GHz, 1.8% at 900 MHz (estimates)
+     - sign-off goal ``ir_drop_pct`` and the drop check
+   * - power on the workload at TT
+     - at most 109.5 mW at 1.0 GHz, 98.4 mW at 900 MHz (estimates)
+     - sign-off goal ``power_mw``
+   * - hold buffers, all and on scan hops
+     - at most 1,800 and 300
+     - cell cost check (``HOLD_BUFFERS_MAX``)
+   * - sustained rate
+     - at least 3.652 edges per cycle, the model's 3.727 at 5/5 less 2%
+     - sign-off goal ``bench_edges_per_cycle``
+   * - latency and the partial-sum loop
+     - an accepted edge written within 18 cycles (17 planned); the in-flight check and forward
+       select in one cycle; 3 repeat stalls for each back-to-back repeat
+     - ``make unit-latency`` at 5/5 and 6/6, the locked bench's ``psum_cases`` and ``conflict``
+   * - SLVT share and cell audit
+     - at most 32% of the cells (3.6% planned); no withdrawn master
+     - SLVT share check, cell audit
+   * - die and utilization
+     - the product's die, 250.56 x 126.36 um (31,660 to 31,661 um2), 49% to 51%
+     - sign-off goals ``die_area_um2`` and ``utilisation_pct``, utilization check
+   * - abstract
+     - ports, pins, pin order and outline as 1.4; routed pin order byte for byte
+     - sign-off's frozen check from the rebuilt 1.4 DEF, ``make port-diff``
+   * - spares
+     - every cell within 30 um of a complete group
+     - ``scripts/spare_check.tcl``
+   * - equivalence
+     - the RTL equal to release 1.3's patched RTL in full, the adder to 1.4's register by register
+     - ``make equiv-1.3``, ``make equiv-arith``, sign-off
+   * - every mission target and locked limit
+     - as for 1.4, at 1.0 GHz and at 900 MHz
+     - ``signoff/sgu_1ghz.toml``, ``signoff/sgu.toml`` and the project's checks
+
+The derivative keeps every 1.5 goal in ``signoff/sgu_f6p6.toml`` on its 1.5 outline and pins.
+``probe20f6`` (the 2.0 RTL at 6/6, 900 MHz, with the hold option) read +61.9 ps of setup on the
+flow's extraction, 996 hold buffers and 49.36% utilization, inside its goals.
+
 Verification
 ------------
 

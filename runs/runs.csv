@@ -59,3 +59,27 @@ record15_f6p6,6/6,signoff-record,90.3,0,5.7,-,0,73180,49.5,2.9,runs/derivative_1
 record15_sgu,5/5,signoff-record,81.2,0,5.3,-,0,66486,49.3,3.6,runs/reproducible_build.rst,af007c1,2026-12-21T16:10:07Z
 release_1_5,both,signoff-release,90.3,0,5.7,-,0,73180,49.5,2.9,runs/reproducible_build.rst,1e4f841,2026-12-21T16:34:18Z
 citest15b,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,59b2a56,2026-12-21T18:01:30Z
+rebuild14_r20,5/5,release rebuild,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,f9f614d (worktree; rule uncommitted on 2f83d37),2026-12-21T18:28:04Z
+rebuild15_r20,6/6,release rebuild,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,1e4f841 (worktree; rule uncommitted on 2f83d37),2026-12-21T18:28:05Z
+census20_routed,5/5,census at 1.0 GHz on 1.4 routed,-46.8,-806.5,-,-,-,-,-,-,runs/census_1_4.rst,088b03c,2026-12-21T18:39:47Z
+census20_placed,5/5,census at 1.0 GHz on 1.4 placed,-71.2,-8492.0,-,-,-,-,-,-,runs/census_1_4.rst,088b03c,2026-12-21T18:39:47Z
+bench20_four_stages,5/5,bench,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T18:47:11Z
+place20_four_stages,5/5,place,35.1,0,6.4,8,-,66594,49.9,4.8,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T18:47:35Z
+probe20_skid,5/5,route-final,98.6,0,4.2,0,-,65993,49.5,5.3,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T18:50:00Z
+probe20_sticky_fault,5/5,route-final,48.6,0,8.9,1,-,66925,49.6,3.5,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T18:51:45Z
+equiv20_a,5/5,equivalence with 1.3,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T18:54:48Z
+bench20_a,5/5,bench,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T18:54:48Z
+probe20,5/5,route-final,55.4,0,8.7,0,-,67710,49.7,3.6,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T18:54:52Z
+probe20h,5/5,route-final,54.5,0,3.8,0,-,65944,49.5,3.7,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T19:02:53Z
+probe20f6,6/6,route-final,61.9,0,4.0,0,-,71212,49.4,2.6,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T19:07:14Z
+function20_a,5/5 and 6/6,bench coverage mutants,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T19:18:06Z
+probe20p,5/5,route-final,63.7,0,3.8,1,-,65156,49.3,4.4,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T19:33:27Z
+powergrid20_base,5/5,power and drop at 1.0 GHz on 1.4,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,2f83d37 with uncommitted files (worktree),2026-12-21T18:28:40Z
+holdtrace20,5/5,route-stage replays of 1.4,64.2,0,5.8,-,-,-,-,-,runs/speed_2_0.rst,f9f614d (snapshot) and 4c6699c with uncommitted files,2026-12-21T18:32:37Z
+porthold20,5/5,route-stage replays of probe20,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T18:58:22Z
+powergrid20_v1,5/5,power and drop at 1.0 GHz,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,2f83d37 with uncommitted files (worktree),2026-12-21T19:28:01Z
+powergrid20_v2,5/5,power and drop at 1.0 GHz,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,2f83d37 with uncommitted files (worktree),2026-12-21T19:55:06Z
+probe20g,5/5,route-final,66.0,0,4.0,0,-,65141,49.3,4.4,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T20:04:01Z
+so20_g_ir,5/5,power grid and drop at 1.0 GHz,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T20:07:02Z
+so20_g_frozen,5/5,frozen check against 1.4,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T20:07:51Z
+so20_g_slack,5/5,sign-off slack at 1.0 GHz,-,-,1.0,-,-,-,-,-,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T20:09:17Z

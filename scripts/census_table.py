@@ -31,6 +31,7 @@ CLASSES = [
     ("stream inputs and ready outputs", r"u_stream_in\.|u_merge\.|_ready$", r""),
     ("dispatch", r"u_dispatch\.", r""),
     ("counters and control", r"u_ctrl\.|u_core_cdc\.|u_ahb_regs\.", r""),
+    ("scan ports", r"^scan_", r""),
 ]
 
 

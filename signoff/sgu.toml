@@ -10,16 +10,22 @@ def = "build/flow/$run/final.def"
 gds = "build/flow/$run/sgu.gds"
 
 # FROZEN ABSTRACT
-# Release 1.4 replaces 1.3 in the die, which places it from the 1.3
-# abstract: the 1.3 final DEF, rebuilt from commit 150a621 by make
-# release-1.3-views, is where the comparison starts.
+# The 2.0 layout replaces release 1.4 in the die, on its outline and
+# signal pins: the 1.4 final DEF, rebuilt from commit f9f614d by make
+# release-1.4-views, is where the comparison starts.
 [frozen]
-start = "build/releases/1.3/build/eco/flow/f5p5/final.def"
+start = "build/releases/1.4/build/flow/f5p5/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# GOALS OF RELEASE 1.4
-# Setup at SS keeps most of 1.2's margin, the port registers land well
-# inside the port window, and power and drop stay at 1.2's goals.
+# GOALS OF RELEASE 2.0 AT 900 MHZ
+# The 2.0 layout at the 900 MHz grade keeps release 1.4's goals, with the
+# die, the rate of the reference model at 5/5 less 2%, and power and drop
+# at 900 MHz (estimates).
+[[goal]]
+figure = "die_area_um2"
+min = 31660
+max = 31661
+
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.055
@@ -40,6 +46,10 @@ max = 1.8
 figure = "utilisation_pct"
 min = 49.0
 max = 51.0
+
+[[goal]]
+figure = "bench_edges_per_cycle"
+min = 3.652
 
 # MODES
 [[mode]]

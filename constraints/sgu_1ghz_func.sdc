@@ -1,0 +1,5 @@
+# 1.0 GHz grade
+set core_period 1000
+set bus_period 3333
+
+source [file join [file dirname [info script]] sgu_func_body.sdc]
