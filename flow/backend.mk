@@ -12,7 +12,7 @@ LAYOUT_PICTURE := runs/$(SIGNOFF_NAME)_layout.png
 
 # One session a view: the abstract, the netlists, the constraints of each
 # mode, then the timing model and SPEF of each corner.
-VIEWS := abstract netlist func shift ss ff tt
+VIEWS := abstract netlist func shift ss ff tt $(if $(SDC_900MHZ_FILE),func_900mhz)
 VIEW_DIR := $(RUN_DIR)/views
 
 BACKEND_COMMON := $(LAYOUT_COMMON) flow/backend.tcl
@@ -61,9 +61,9 @@ $(LAYOUT_PICTURE): $(RUN_DIR)/final.odb flow/picture.tcl
 # The manifest is written last and stands for the whole set.
 VIEW_WORK := $(RUN_DIR)/views_work
 VIEWS_RUN ?= $(notdir $(RUN_DIR))
-VIEW_FILES := $(addprefix $(SYNTH_TOP),.gds .lef .v _physical.v _func.sdc _shift.sdc \
+VIEW_FILES := $(addprefix $(SYNTH_TOP),.gds .lef .v _physical.v _func.sdc _shift.sdc $(if $(SDC_900MHZ_FILE),_func_900mhz.sdc) \
   $(foreach corner,ss ff tt,_$(corner).lib _$(corner).spef) _south.pins _south_routed.pins _cell_audit.txt _scan_chains.txt)
-export VIEW_DIR VIEW_WORK
+export VIEW_DIR VIEW_WORK SDC_900MHZ_FILE
 
 $(RUN_DIR)/final.def: $(RUN_DIR)/final.odb
 	@test -s $@

@@ -84,6 +84,14 @@ proc restrict_cells {allow_slvt} {
     }
 }
 
+# HOLD REPAIR
+# The tool hook may add options of the layout tool's own.
+proc repair_hold {margin} {
+    set ::hold_repair_options {}
+    run_hook hold_repair
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+}
+
 # RESULTS
 proc write_stage {name} {
     set path [file join [setting RUN_DIR] $name.odb]

@@ -64,8 +64,8 @@ if {$needed} {
     # EDITS AND REPAIR
     # The repair keeps the extracted parasitics of the nets it leaves as
     # they are; an estimate from the global routes would replace them all.
-    # On extracted wires hold is repaired to FINAL_HOLD_MARGIN, which pads
-    # only the endpoints that meet hold by less.
+    # On extracted wires hold is repaired to FINAL_HOLD_MARGIN, and only
+    # the endpoints that meet hold by less are padded.
     global_route -start_incremental
     foreach script $edits {
         puts "eco: edits from $script"
@@ -75,7 +75,7 @@ if {$needed} {
     restrict_cells 1
     repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
     restrict_cells 0
-    repair_timing -hold -hold_margin [setting FINAL_HOLD_MARGIN]
+    repair_hold [setting FINAL_HOLD_MARGIN]
 
     # PLACEMENT
     # Cells that kept their master and place are locked, so only new and

@@ -123,9 +123,10 @@ picture: $(RUN_DIR)/place.png
 check-placed: $(RUN_DIR)/place.checked
 equiv: $(RUN_DIR)/equiv/passed
 
-# sign-off's early check on the placed DEF
+# sign-off's early check on the placed DEF, at each grade the layout serves
+EARLY_CONFIGS := $(SIGNOFF_NAME) $(if $(SDC_900MHZ_FILE),sgu_1ghz)
 early: $(RUN_DIR)/place.odb
-	signoff run signoff/$(SIGNOFF_NAME).toml --early $(RUN_DIR)/place.def
+	$(foreach config,$(EARLY_CONFIGS),signoff run signoff/$(config).toml --early $(RUN_DIR)/place.def &&) true
 
 ci-flow: check-south-pins check-placed equiv early
 

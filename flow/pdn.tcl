@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 1.6 um M8 straps at the tightest pitch that keeps their 1 um wide-metal
 # spacing, and on M9, whose widest strap is 2 um, pairs of straps 4.4 um
 # apart, the first under each bump column.  The M8 and M9 straps are the
-# block's supply pins, so they stay as released.
+# block's supply pins, so the released ones stay where they are.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -23,6 +23,13 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 0.8
 foreach offset {10.8 15.2} {
     add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 21.6 -offset $offset
 }
+
+# A third M9 series stands midway in the 4.4 um gaps between the rails,
+# each strap beside a pair of its own net.  The grid generator
+# silently drops a strap that comes within the sum of both straps' spacings
+# of another (2 um between 2 um straps, twice the deck's rule), so these
+# stay under 1 um wide, whose spacing is 0.5 um.
+add_pdn_stripe -grid core -layer M9 -width 0.96 -pitch 21.6 -offset 18.4 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -32,6 +39,29 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# REGISTER FILE ROW
+# The partial-sum register files draw the most current per area.  A second
+# M5 series from one pitch west of that group to the east edge halves the
+# rails' distance to a strap, where the macro clock buffers of several
+# banks can stand side by side, and a second M6 series from the bottom of
+# the group to the north edge carries current along the gaps between the
+# macros.  Both sit half a pitch from the first series.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set psum_left Inf
+set psum_bottom Inf
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq [setting PSUM_MACRO]} {
+        set psum_left [expr {min($psum_left, [[$inst getBBox] xMin] / $dbu)}]
+        set psum_bottom [expr {min($psum_bottom, [[$inst getBBox] yMin] / $dbu)}]
+    }
+}
+set m5_offset [expr {3.0 + 5.4 * (floor(($psum_left - [$core xMin] / $dbu - 3.0) / 5.4) - 1)}]
+set m6_offset [expr {3.213 + 5.4 * floor(($psum_bottom - [$core yMin] / $dbu - 3.213) / 5.4)}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 
 # MACRO GRIDS
 # The SRAM supply pins are M4 rails across each macro, and a macro draws

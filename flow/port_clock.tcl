@@ -73,6 +73,24 @@ if {![llength $leaves]} {
     error "port clock: no port clock leaves"
 }
 
+# FEED DRIVERS
+# The tree sizes its buffers for its own loads before the port leaves
+# hang on them, so a driver of a port leaf feed is raised to the root's
+# size.
+set feed_drivers {}
+foreach {buffer registers} $leaves {
+    set driver [driver_of [[$buffer findITerm A] getNet]]
+    if {$driver ne "" && [is_clock_buffer [$driver getInst]]} {
+        dict set feed_drivers [$driver getInst] 1
+    }
+}
+foreach driver [dict keys $feed_drivers] {
+    if {[[$driver getMaster] getName] ne [setting CTS_ROOT_BUFFER]} {
+        puts "port clock: [$driver getName] [[$driver getMaster] getName] to [setting CTS_ROOT_BUFFER]"
+        replace_cell $driver [setting CTS_ROOT_BUFFER]
+    }
+}
+
 estimate_parasitics -global_routing
 set mean [mean_clock_arrival clk_core ss]
 report_port_leaves "global routes" $leaves $mean

@@ -96,23 +96,23 @@ release-1.5-def: $(RELEASE_1_5_DEF)
 releases: release-1.0-def release-1.1-views release-1.2-def release-1.3-views release-1.4-views release-1.5-def
 
 # PORT DIFFERENCES
-# This layout's timing models against release 1.3's, arc by arc at SS and
-# FF, and its abstract and routed pin order against 1.3's.
+# This layout's timing models against release 1.4's, arc by arc at SS and
+# FF, and its abstract and routed pin order against 1.4's.
 PORT_DIFF_DIR := $(BUILD)/port_diff
 
-port-diff: views release-1.3-views
+port-diff: views release-1.4-views
 	@mkdir -p $(PORT_DIFF_DIR)
 	@for corner in ss ff; do \
-	  python3 scripts/lib_compare.py $(RELEASE_1_3_VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib $(VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib 0.5 \
+	  python3 scripts/lib_compare.py $(RELEASE_1_4_VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib $(VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib 0.5 \
 	    > $(PORT_DIFF_DIR)/$$corner.txt || exit 1; \
 	  head -n 1 $(PORT_DIFF_DIR)/$$corner.txt; \
 	done
-	@cmp $(RELEASE_1_3_VIEW_DIR)/$(SYNTH_TOP).lef $(VIEW_DIR)/$(SYNTH_TOP).lef \
-	  || { echo "LEF: differs from 1.3"; exit 1; }
-	@echo "LEF: the same as 1.3"
-	@cmp $(RELEASE_1_3_VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins $(VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins \
-	  || { echo "pin order: differs from 1.3"; exit 1; }
-	@echo "pin order: the same as 1.3"
+	@cmp $(RELEASE_1_4_VIEW_DIR)/$(SYNTH_TOP).lef $(VIEW_DIR)/$(SYNTH_TOP).lef \
+	  || { echo "LEF: differs from 1.4"; exit 1; }
+	@echo "LEF: the same as 1.4"
+	@cmp $(RELEASE_1_4_VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins $(VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins \
+	  || { echo "pin order: differs from 1.4"; exit 1; }
+	@echo "pin order: the same as 1.4"
 
 # EQUIVALENCE WITH RELEASE 1.3
 # Release 1.3's RTL is commit 150a621's rtl/ with that commit's own

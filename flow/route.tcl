@@ -39,7 +39,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
 restrict_cells 0
-repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
+repair_hold [setting HOLD_SLACK_MARGIN]
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path route.congestion_repaired]
 puts "route: [congested_edges [report_path route.congestion_repaired]] gcell edges over capacity after repair"

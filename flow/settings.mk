@@ -32,7 +32,11 @@ FLOP_VT := L
 # SYNTHESIS
 SYNTH_TOP := sgu
 RTL_FILELIST := rtl/sgu.f
-SDC_FILE := constraints/sgu_func.sdc
+# The product is laid out for its 1.0 GHz grade and signed off at 900 MHz
+# as well, on the same layout; the derivative keeps 900 MHz.
+SDC_FILE := constraints/sgu_1ghz_func.sdc
+# The product's views carry the 900 MHz grade's functional constraints too.
+SDC_900MHZ_FILE := constraints/sgu_func.sdc
 SDC_SHIFT_FILE := constraints/sgu_shift.sdc
 SDC_DIR := /opt/signoff
 SYNTH_LIBS := $(call corner_libs,SS,LVT RVT)
@@ -80,12 +84,13 @@ CLOCK_WIRE_LAYER := M5
 # multipliers, which repair leaves at zero slack unless asked for more.  A
 # hold margin of 15 ps took 6,600 more buffers and 52% utilization.  The
 # final stage repairs hold on its own extraction, so the earlier stages
-# keep only a small hold margin.  Over the 432 endpoints within 10 ps of a
-# hold miss at FF, the flow read up to 2.6 ps more slack than sign-off, so
-# the final stage repairs to 4 ps.
+# keep only a small hold margin.  Since the hold repair pads only the ends
+# under its margin, many ends sit just above it, and on one 1.0 GHz layout
+# sign-off read 3 ps less hold at FF than the flow (+1.0 against +4.0 ps,
+# into a feature RAM's data), so the final stage repairs to 7 ps.
 SETUP_SLACK_MARGIN := 25
 HOLD_SLACK_MARGIN := 3
-FINAL_HOLD_MARGIN := 4
+FINAL_HOLD_MARGIN := 7
 # Spare groups for metal-only fixes sit on a grid of this pitch in um over
 # the core.  A second grid offset by half a pitch doubles them inside each
 # dense region, given as boxes x0 y0 x1 y1 in um: the register slave,
@@ -101,15 +106,16 @@ SPARE_FINE_REGIONS := 0 16 40 62
 # CLOCK TREE
 MACRO_CLOCK_PINS := clk rclk wclk
 # The data and valid registers of the input skid buffers get a branch of
-# their own, at most 34 ps ahead of the mean arrival at SS, inside the
-# port window of 55.6 ps.  Less lead leaves hold buffers at their D inputs,
-# more puts them on the paths out of the skid buffers.  The routing stage
-# sizes each leaf on the global routes.
+# their own, at most 32 ps ahead of the mean arrival at SS, inside the
+# port window of 50 ps at 1.0 GHz.  Less lead leaves hold buffers at their
+# D inputs, more puts them on the paths out of the skid buffers and widens
+# the port skew.  The routing stage sizes each leaf on the global routes,
+# after the tree buffers that feed the leaves are raised to the root's size.
 # The ready registers, which drive output ports, keep their leaves.
 PORT_REGISTERS := ^u_stream_in\.u_(edge|active|fill)\.(head|spare)_
 PORT_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 PORT_CLOCK_FANOUT := 12
-PORT_CLOCK_LEAD := 34
+PORT_CLOCK_LEAD := 32
 PORT_CLOCK_SIZES := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
 PORT_CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_L
@@ -121,6 +127,11 @@ CTS_MAX_SKEW := 40
 ROUTE_LAYER_ADJUSTMENT := 0.25
 # Fillers only: decaps placed after routing can break spacing to wires.
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# HOLD BUFFER BOUNDS
+# The goals of release 2.0: at most 1,800 in all and 300 on scan hops.
+HOLD_BUFFERS_MAX := 1800
+SCAN_HOLD_BUFFERS_MAX := 300
 
 # SIGN-OFF CONFIGURATION AND CHECK FOLDER
 SIGNOFF_NAME := sgu

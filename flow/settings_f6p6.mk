@@ -5,6 +5,10 @@
 SIGNOFF_NAME := sgu_f6p6
 CHECK_SUBDIR := /f6p6
 
+# The derivative keeps the 900 MHz grade.
+SDC_FILE := constraints/sgu_func.sdc
+SDC_900MHZ_FILE :=
+
 # The top's bank counts for RTL simulations that take its defaults.
 RTL_DEFINES := -DSGU_FEATURE_BANKS=6 -DSGU_PSUM_BANKS=6
 

@@ -145,6 +145,12 @@ switch $view {
         set_propagated_clock [all_clocks]
         write_sdc [file join $out ${top}_$view.sdc]
     }
+    func_900mhz {
+        # CONSTRAINTS OF THE 900 MHZ GRADE
+        read_sdc [setting SDC_900MHZ_FILE]
+        set_propagated_clock [all_clocks]
+        write_sdc [file join $out ${top}_func_900mhz.sdc]
+    }
     ss -
     ff -
     tt {

@@ -111,8 +111,11 @@ check-cell-cost: $(CHECK_DIR)/cells/approved.txt
 
 # STATIC DROP PER RAIL
 # Each rail's worst drop from the last whole sign-off run, against the
-# release's bound, which keeps a tenth of the specification's 2% limit.
+# release's bound, which keeps a tenth of the specification's 2% limit at
+# 900 MHz.
 DROP_MAX_PCT ?= 1.8
+# At 1.0 GHz the goal keeps a twentieth of the limit.
+DROP_MAX_PCT_1GHZ ?= 1.9
 DROP_LOGS ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/ir/VDD.log $(BUILD)/signoff/$(SIGNOFF_NAME)/ir/VSS.log
 
 check-drop:
