@@ -15,16 +15,20 @@ help:
 	@echo "six-bank derivative: add FEATURE_BANKS=6 PSUM_BANKS=6 to a flow or check target"
 
 # TEST
-# The sign-off tool's function checks on the product and the derivative's
-# lock, design and bench, the unit tests with the latency at six banks,
+# The sign-off tool's function checks on the product, the 1.0 GHz grade's
+# lock and design, and the derivative's lock, design and bench, the adder's
+# proof against release 1.4, the unit tests with the latency at six banks,
 # the range proofs, the reference model's self-test, and the product's flow
 # through global placement with its checks.
 test:
 	signoff run signoff/sgu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/test/function
+	signoff run signoff/sgu_1ghz.toml --only lock,design -j $(THREADS) --out $(BUILD)/test/function_1ghz
 	signoff run signoff/sgu_f6p6.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/test/function_f6p6
 	$(MAKE) check-config
+	$(MAKE) check-config SIGNOFF_NAME=sgu_1ghz
 	$(MAKE) check-config $(F6P6)
 	$(MAKE) check-config-bad
+	$(MAKE) equiv-arith equiv-arith-bad
 	$(MAKE) unit
 	$(MAKE) unit-latency $(F6P6) UNIT_BUILD=$(BUILD)/unit/f6p6
 	$(MAKE) check-ranges check-ranges-bad
@@ -34,26 +38,28 @@ test:
 	$(MAKE) check-floorplan
 
 # SIGN-OFF
-# Both blocks, one after the other: the product at five and five banks,
-# then the six-bank derivative.
+# Both blocks, one after the other: the product's 2.0 layout at 1.0 GHz and
+# at 900 MHz, then the six-bank derivative at 900 MHz.
 F6P6 := FEATURE_BANKS=6 PSUM_BANKS=6
 
 .PHONY: signoff-sgu signoff-f6p6
 
 signoff: signoff-sgu signoff-f6p6
 
-# The product's layout to GDS with its hand-off views, checked against the
-# 1.4 final DEF, and release 1.3's final DEF and views, where the frozen
-# check and the port table start; then the whole sign-off, the project's
-# own checks on the same layout, and the proofs of the RTL against release
-# 1.3.
+# The product's layout to GDS with its hand-off views, and release 1.4's
+# final DEF and views, where the frozen check and the port table start;
+# then the whole sign-off at 1.0 GHz and at 900 MHz, the project's own
+# checks on the same layout, and the proofs of the RTL against releases
+# 1.3 and 1.4.
 signoff-sgu:
 	$(MAKE) check-config
-	$(MAKE) gds views release-1.3-views
-	$(MAKE) check-release-1.4-def
+	$(MAKE) check-config SIGNOFF_NAME=sgu_1ghz
+	$(MAKE) gds views release-1.4-views
+	signoff run signoff/sgu_1ghz.toml -j $(THREADS)
+	$(MAKE) check-drop SIGNOFF_NAME=sgu_1ghz DROP_MAX_PCT=$(DROP_MAX_PCT_1GHZ)
 	signoff run signoff/sgu.toml -j $(THREADS)
 	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x \
-	  check-array-reads equiv-1.3 check-ranges port-diff clock-report check-bad-inputs check-views-bad
+	  check-array-reads equiv-1.3 equiv-arith check-ranges port-diff clock-report check-bad-inputs check-views-bad
 
 # The derivative's layout to GDS with its views in its own run folder, its
 # whole sign-off, the project's checks on that layout, and its ports against
@@ -77,3 +83,4 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/view_check.mk
 -include flow/releases.mk
+-include tests/formal/arith.mk
