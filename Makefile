@@ -42,6 +42,10 @@ test:
 # at 900 MHz, then the six-bank derivative at 900 MHz.
 F6P6 := FEATURE_BANKS=6 PSUM_BANKS=6
 
+# --release holds each sign-off to the release bars; --record renews the
+# committed figures in runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
+
 .PHONY: signoff-sgu signoff-f6p6
 
 signoff: signoff-sgu signoff-f6p6
@@ -55,9 +59,9 @@ signoff-sgu:
 	$(MAKE) check-config
 	$(MAKE) check-config SIGNOFF_NAME=sgu_1ghz
 	$(MAKE) gds views release-1.4-views
-	signoff run signoff/sgu_1ghz.toml -j $(THREADS)
+	signoff run signoff/sgu_1ghz.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check-drop SIGNOFF_NAME=sgu_1ghz DROP_MAX_PCT=$(DROP_MAX_PCT_1GHZ)
-	signoff run signoff/sgu.toml -j $(THREADS)
+	signoff run signoff/sgu.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x \
 	  check-array-reads equiv-1.3 equiv-arith check-ranges port-diff clock-report check-bad-inputs check-views-bad
 
@@ -67,7 +71,7 @@ signoff-sgu:
 signoff-f6p6:
 	$(MAKE) check-config $(F6P6)
 	$(MAKE) gds views $(F6P6)
-	signoff run signoff/sgu_f6p6.toml -j $(THREADS)
+	signoff run signoff/sgu_f6p6.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x \
 	  check-array-reads clock-report sram-hold $(F6P6)
 	$(MAKE) port-diff-f6p6

@@ -23,7 +23,7 @@ $(RUN_DIR)/cts.odb: $(STAMP_DIR)/cts.hash
 	$(call run_layout,cts)
 
 # ROUTING
-$(eval $(call content_stamp,route,$(BACKEND_COMMON) flow/route.tcl flow/port_clock.tcl $(RUN_DIR)/cts.odb,$(LAYOUT_SETTINGS) ROUTE_LAYER_ADJUSTMENT FILL_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PORT_CLOCK_LEAD PORT_CLOCK_SIZES PORT_CLOCK_DELAY_BUFFER))
+$(eval $(call content_stamp,route,$(BACKEND_COMMON) flow/route.tcl flow/port_clock.tcl $(RUN_DIR)/cts.odb,$(LAYOUT_SETTINGS) ROUTE_LAYER_ADJUSTMENT FILL_CELLS SETUP_SLACK_MARGIN RECOVER_POWER_PERCENT RECOVER_POWER_MARGIN HOLD_SLACK_MARGIN PORT_CLOCK_LEAD PORT_CLOCK_SIZES PORT_CLOCK_DELAY_BUFFER))
 $(RUN_DIR)/route.odb: $(STAMP_DIR)/route.hash
 	$(call run_layout,route)
 

@@ -99,6 +99,9 @@ releases: release-1.0-def release-1.1-views release-1.2-def release-1.3-views re
 # This layout's timing models against release 1.4's, arc by arc at SS and
 # FF, and its abstract and routed pin order against 1.4's.
 PORT_DIFF_DIR := $(BUILD)/port_diff
+# The supply pins VDD and VSS are left out of the LEF comparison: release
+# 2.0 adds a third M9 strap series to them, which the integration notes state.
+SIGNAL_LEF_SED := -e '/^  PIN VDD$$/,/^  END VDD$$/d' -e '/^  PIN VSS$$/,/^  END VSS$$/d'
 
 port-diff: views release-1.4-views
 	@mkdir -p $(PORT_DIFF_DIR)
@@ -107,9 +110,17 @@ port-diff: views release-1.4-views
 	    > $(PORT_DIFF_DIR)/$$corner.txt || exit 1; \
 	  head -n 1 $(PORT_DIFF_DIR)/$$corner.txt; \
 	done
-	@cmp $(RELEASE_1_4_VIEW_DIR)/$(SYNTH_TOP).lef $(VIEW_DIR)/$(SYNTH_TOP).lef \
-	  || { echo "LEF: differs from 1.4"; exit 1; }
-	@echo "LEF: the same as 1.4"
+	@for lef in $(RELEASE_1_4_VIEW_DIR)/$(SYNTH_TOP).lef $(VIEW_DIR)/$(SYNTH_TOP).lef; do \
+	  test -s $$lef || { echo "LEF: no $$lef"; exit 1; }; \
+	done
+	@sed $(SIGNAL_LEF_SED) $(RELEASE_1_4_VIEW_DIR)/$(SYNTH_TOP).lef > $(PORT_DIFF_DIR)/release_1_4_signal.lef
+	@sed $(SIGNAL_LEF_SED) $(VIEW_DIR)/$(SYNTH_TOP).lef > $(PORT_DIFF_DIR)/signal.lef
+	@cmp $(PORT_DIFF_DIR)/release_1_4_signal.lef $(PORT_DIFF_DIR)/signal.lef \
+	  || { echo "LEF: differs from 1.4 outside the supply pins"; exit 1; }
+	@echo "LEF: the same as 1.4 outside the supply pins"
+	@diff $(RELEASE_1_4_VIEW_DIR)/$(SYNTH_TOP).lef $(VIEW_DIR)/$(SYNTH_TOP).lef > $(PORT_DIFF_DIR)/supply_pins.diff \
+	  && echo "LEF supply pins: the same as 1.4" \
+	  || echo "LEF supply pins: $$(grep -c '^>.*RECT' $(PORT_DIFF_DIR)/supply_pins.diff) shapes in 2.0 against $$(grep -c '^<.*RECT' $(PORT_DIFF_DIR)/supply_pins.diff) in 1.4 that differ"
 	@cmp $(RELEASE_1_4_VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins $(VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins \
 	  || { echo "pin order: differs from 1.4"; exit 1; }
 	@echo "pin order: the same as 1.4"

@@ -38,6 +38,12 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
+
+# POWER RECOVERY
+# Setup slack beyond RECOVER_POWER_MARGIN goes to smaller and slower cells,
+# mostly SLVT cells that the repair at 1.0 GHz put on paths it no longer
+# needs.
+repair_timing -recover_power [setting RECOVER_POWER_PERCENT] -setup_margin [setting RECOVER_POWER_MARGIN]
 restrict_cells 0
 repair_hold [setting HOLD_SLACK_MARGIN]
 detailed_placement

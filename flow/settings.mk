@@ -89,6 +89,11 @@ CLOCK_WIRE_LAYER := M5
 # sign-off read 3 ps less hold at FF than the flow (+1.0 against +4.0 ps,
 # into a feature RAM's data), so the final stage repairs to 7 ps.
 SETUP_SLACK_MARGIN := 25
+# The routing stage gives setup slack beyond the repair's margin to power,
+# on every path with slack.  At 40 ps it saved 0.01 mW; at 25 ps the 900 MHz
+# power fell from 98.42 to 98.31 mW and SLVT from 4.4% to 1.6% of the cells.
+RECOVER_POWER_PERCENT := 100
+RECOVER_POWER_MARGIN := 25
 HOLD_SLACK_MARGIN := 3
 FINAL_HOLD_MARGIN := 7
 # Spare groups for metal-only fixes sit on a grid of this pitch in um over
