@@ -36,3 +36,8 @@ SPARE_FINE_REGIONS := 0 16 40 62
 # The derivative's goals: at most 3,300 in all and 300 on scan hops.
 HOLD_BUFFERS_MAX := 3300
 SCAN_HOLD_BUFFERS_MAX := 300
+
+# POWER RECOVERY
+# The derivative's goal keeps +40 ps of setup slack at SS, so power takes
+# only the slack beyond 55 ps.
+RECOVER_POWER_MARGIN := 55

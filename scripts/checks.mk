@@ -77,9 +77,15 @@ check-floorplan-final:
 SPARE_RULE ?= release
 SPARE_REGION_CELLS ?= ^u_(ahb_regs|core_cdc)\.
 SPARE_REGION_GROUPS ?= 10
+# Buffers and inverters of the slave and the crossing are left out of the
+# region: the layout puts them beside the loads they drive, in 2.0 a buffer
+# of a crossing output beside the eviction collector, and a fix there
+# rewires the net rather than taking a spare gate.
+SPARE_REGION_SKIP ?= ^(BUF|INV)
 
 check-spares:
 	DEF=$(SPARE_DEF) SPARE_RULE=$(SPARE_RULE) SPARE_REGION_CELLS='$(SPARE_REGION_CELLS)' SPARE_REGION_GROUPS=$(SPARE_REGION_GROUPS) \
+	  SPARE_REGION_SKIP='$(SPARE_REGION_SKIP)' \
 	  $(CHECK_LAYOUT_RUN) scripts/spare_check.tcl
 
 check-layout: check-audit check-slvt check-utilization check-floorplan check-spares

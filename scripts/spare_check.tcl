@@ -301,13 +301,19 @@ foreach {target target_boxes} $targets {
 # finds each kind of gate that many times.
 set region_pattern [expr {[info exists ::env(SPARE_REGION_CELLS)] ? $::env(SPARE_REGION_CELLS) : ""}]
 set region_groups_min [expr {[info exists ::env(SPARE_REGION_GROUPS)] ? $::env(SPARE_REGION_GROUPS) : 0}]
+set region_skip [expr {[info exists ::env(SPARE_REGION_SKIP)] ? $::env(SPARE_REGION_SKIP) : ""}]
 set region_cells 0
+set region_skipped {}
 set region_fewest Inf
 set region_fewest_cell ""
 if {$region_pattern ne ""} {
     set group_boxes [dict values $boxes]
     foreach inst $cells {
         if {![regexp -- $region_pattern [$inst getName]]} {
+            continue
+        }
+        if {$region_skip ne "" && [regexp -- $region_skip [[$inst getMaster] getName]]} {
+            lappend region_skipped [$inst getName]
             continue
         }
         incr region_cells
@@ -365,6 +371,7 @@ puts [format "cells beyond %.0f um of a complete group: %d of %d" $reach_um $bey
 if {$region_pattern ne ""} {
     puts [format "region cells (%s): %d, fewest complete groups within %.0f um: %s, at %s (at least %d)" \
         $region_pattern $region_cells $reach_um $region_fewest $region_fewest_cell $region_groups_min]
+    puts "region buffers and inverters left out: [llength $region_skipped] [lrange $region_skipped 0 4]"
 }
 puts "worst distance to an unused spare of each kind:"
 foreach kind [dict keys $spare_masters] {

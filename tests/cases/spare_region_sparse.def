@@ -22,7 +22,7 @@ COMPONENTS 21 ;
     - spare_1_ao22 AO22x1_ASAP7_75t_L + PLACED ( 12042 1080 ) N ;
     - spare_1_xor XOR2x1_ASAP7_75t_L + PLACED ( 12528 1080 ) N ;
     - spare_1_tiehi TIEHIx1_ASAP7_75t_L + PLACED ( 13176 1080 ) N ;
-    - u_ahb_regs._053_ INVx1_ASAP7_75t_R + PLACED ( 6480 1080 ) N ;
+    - u_ahb_regs._053_ NAND2x1_ASAP7_75t_R + PLACED ( 6480 1080 ) N ;
     - logic_far NAND2x1_ASAP7_75t_R + PLACED ( 60480 1080 ) N ;
     - logic_farther BUFx2_ASAP7_75t_R + PLACED ( 90720 1080 ) N ;
     - tap_0 TAPCELL_ASAP7_75t_R + PLACED ( 0 1080 ) N ;
