@@ -711,6 +711,98 @@ mean clock arrival: 269.8 against 256.4 ps), which a die that balances its tree 
 allow for. Some output arcs exist in one model only, where a port's
 last cell inverts in one block and not in the other.
 
+1.0 GHz grade (release 2.0)
+---------------------------
+
+Release 2.0 replaces 1.4 in the die. It has the 1.4 function, registers and ID (0x5347_5503), on
+1.4's die of 250.56 x 126.36 um with the same signal pins and routed pin order, laid out for
+``clk_core`` at 1.0 GHz. The same layout is signed off at 1.0 GHz (``signoff/sgu_1ghz.toml``)
+and at 900 MHz (``signoff/sgu.toml``), so one block serves both bins. Figures in this section
+come from run ``impl20_d`` with the sign-off runs ``record20_sgu_1ghz`` and ``record20_sgu`` (``runs/speed_2_0.rst``), repeated
+by the release run ``release_2_0``. Power, drop and SRAM paths are estimates on the typical-only
+SRAM views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - 1.4
+     - 2.0
+   * - ``clk_core``
+     - 900 MHz
+     - 1.0 GHz or 900 MHz
+   * - port budgets
+     - 445, 610 and 500 ps, AHB 1.67 ns
+     - the same picoseconds at either grade
+   * - latency, accepted edge to its partial-sum write
+     - 17 cycles
+     - 17 cycles; 3 repeat stalls for each back-to-back repeat, as before
+   * - die, signal pins, routed pin order
+     - 250.56 x 126.36 um, 904 south pins
+     - the same (``make port-diff``: LEF outside the supply pins and routed pin order byte for
+       byte 1.4's)
+   * - supply pins
+     - M8 straps and two 2 um M9 series a rail
+     - as 1.4, plus a third M9 series a rail of 0.96 um straps, 11 VDD and 11 VSS, midway in
+       the 4.4 um gaps between the rails; the bump landings on the first M9 strap of every
+       other pair are unchanged
+   * - power on the workload at TT (sign-off, SRAMs counted twice)
+     - 98.11 mW at 900 MHz
+     - 109.01 mW at 1.0 GHz, 98.31 mW at 900 MHz
+   * - static drop, worst rail
+     - 1.770% (VDD) at 900 MHz
+     - 1.75% (VSS) at 1.0 GHz, 1.58% (VSS) at 900 MHz
+   * - scan
+     - 17 chains, 1,200 or 1,201 flops on ``clk_core``, 351 on ``hclk``
+     - the same lengths; every chain's order changed, so patterns must be generated again
+
+The views (``make views``, ``build/flow/f5p5/views/``) are 1.4's set, with the timing models
+written from the 1.0 GHz constraints and the 900 MHz grade's functional constraints added as
+``sgu_func_900mhz.sdc``. The timing models' arcs are those of the block and do not depend on the
+period; at the 900 MHz bin the die reads the same Liberty against its 900 MHz clock.
+
+Against 1.4's timing models, about 4,000 arcs at SS and at FF moved by 0.5 ps or more (``make
+port-diff``). By interface at SS, in ps (a negative setup change asks less of the die):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - interface
+     - setup
+     - hold
+     - clock to output
+   * - edge stream inputs, edge_ready
+     - -84.8 to +20.3
+     - -67.7 to +55.6
+     - -49.7
+   * - active stream inputs, active_ready
+     - -60.7 to +47.0
+     - -26.0 to +46.3
+     - +28.1 to +31.2
+   * - fill stream inputs, fill_ready
+     - -127.9 to -8.0
+     - -1.8 to +80.0
+     - -55.4 to -26.0
+   * - partial-sum stream
+     - psum_ready -150.2 to -135.4
+     - psum_ready +72.9 to +73.2
+     - -63.7 to +37.7
+   * - AHB
+     - -39.2 to +37.4
+     - -16.0 to +13.0
+     - -104.1 to +32.7
+
+Sign-off meets every port budget at both grades with the input minimum at 0 ps, as before. The
+hold requirements that rise most at SS are fill_valid's (+80.0 ps) and psum_ready's (+73.2 ps);
+the die's own timing must check its neighbours' minimum delays against these models, which was not
+run here.
+
+The six-bank derivative is laid out again from the 2.0 RTL at 900 MHz, on its 1.5 outline, with
+the same south pin order as the product (``make port-diff-f6p6``). Its supply pins gain the same
+third M9 series. Its ID, function and latency are 1.5's.
+
 Software
 --------
 

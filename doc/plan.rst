@@ -2083,6 +2083,28 @@ The derivative keeps every 1.5 goal in ``signoff/sgu_f6p6.toml`` on its 1.5 outl
 ``probe20f6`` (the 2.0 RTL at 6/6, 900 MHz, with the hold option) read +61.9 ps of setup on the
 flow's extraction, 996 hold buffers and 49.36% utilization, inside its goals.
 
+As built
+~~~~~~~~
+
+The layout of run ``impl20_d`` met every goal at 1.0 GHz (run ``record20_sgu_1ghz``: setup +49.8 ps at SS, port skew 36.6 ps, 1.75% of drop, 109.01 mW) and at 900 MHz (``record20_sgu``: setup +160.8 ps, 98.31 mW, 1.58%). Points where
+it differs from the plan:
+
+- The final stage repairs hold to 7 ps, as the review's last finding set, and the routing stage
+  gives setup slack beyond 25 ps to power: at 1.0 GHz the tree had 422 buffers against 324 in 1.4,
+  and the 900 MHz power read 98.42 mW against its goal of 98.4 mW; recovery gave 98.31 mW on the
+  probe and cut SLVT from 4.4% to 1.6% of the cells. Setup at SS at 1.0 GHz is therefore +49.8 ps,
+  not the +74.1 ps of the first layout (``signoff20_a``).
+- Hold took 1,790 buffers, against the goal of 1,800: 126 at SRAM inputs, 818 at the skid
+  registers' D pins and 72 on scan hops. The final margin of 7 ps added about 310 to the probe's
+  1,481.
+- The spare check's rule of ten complete groups near every cell of the slave and the crossing
+  failed on one buffer of a crossing output, which the layout placed beside its loads at
+  (86.8, 18.9) um and, with a fine spare grid added there, beside the eviction collector. Buffers
+  and inverters now leave that rule, since a fix rewires their net; the fewest is 13 groups.
+- Utilization is 49.29%, 0.29 points above the floor, and the drop 1.71% on VDD and 1.75% on VSS
+  at 1.0 GHz.
+- The derivative recovers power only beyond 55 ps, since its goal keeps +40 ps of setup.
+
 Verification
 ------------
 

@@ -83,3 +83,24 @@ probe20g,5/5,route-final,66.0,0,4.0,0,-,65141,49.3,4.4,runs/speed_2_0.rst,088b03
 so20_g_ir,5/5,power grid and drop at 1.0 GHz,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T20:07:02Z
 so20_g_frozen,5/5,frozen check against 1.4,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T20:07:51Z
 so20_g_slack,5/5,sign-off slack at 1.0 GHz,-,-,1.0,-,-,-,-,-,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T20:09:17Z
+probe20m,5/5,route-final,66.0,0,7.0,0,-,65482,49.4,4.4,runs/speed_2_0.rst,088b03c with uncommitted files,2026-12-21T20:16:30Z
+equiv20_b,5/5,equivalence with 1.3 and the adder with 1.4,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,4a100df,2026-12-21T20:17:03Z
+impl20_a,5/5,route-final,66.0,0,7.0,0,-,65482,49.4,4.4,runs/speed_2_0.rst,4a100df,2026-12-21T20:19:23Z
+signoff20_a,5/5,signoff at 1.0 GHz,74.1,0,4.6,-,0,66334,49.4,4.4,runs/speed_2_0.rst,4a100df,2026-12-21T20:21:48Z
+impl20_f6,6/6,route-final,144.6,0,6.7,0,-,71043,49.4,5.5,runs/speed_2_0.rst,4a100df,2026-12-21T20:21:50Z
+so20_power900,5/5,power at 900 MHz on impl20_a,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,4a100df,2026-12-21T20:28:04Z
+probe20r,5/5,route-final,65.5,0,7.0,0,-,65371,49.4,4.2,runs/speed_2_0.rst,4a100df with uncommitted files,2026-12-21T20:35:23Z
+so20_r_power900,5/5,power at 900 MHz on probe20r,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,4a100df with uncommitted files,2026-12-21T20:37:55Z
+probe20s,5/5,route-final,65.5,0,7.0,0,-,65371,49.4,4.2,runs/speed_2_0.rst,4a100df with uncommitted files,2026-12-21T20:45:01Z
+probe20t,5/5,route-final,37.3,0,6.5,1,-,65362,49.4,1.6,runs/speed_2_0.rst,4a100df with uncommitted files,2026-12-21T20:47:15Z
+impl20_f6b,6/6,route-final,61.9,0,7.1,0,-,70996,49.4,1.1,runs/speed_2_0.rst,4a100df with uncommitted files,2026-12-21T20:47:15Z
+impl20_b,5/5,route-final,37.3,0,6.5,1,-,65362,49.3,1.6,runs/speed_2_0.rst,203280d,2026-12-21T20:54:58Z
+census20_after,5/5,census at 1.0 GHz on impl20_d,37.3,0,-,-,-,-,-,-,runs/speed_2_0.rst,914b7b6 with uncommitted files,2026-12-21T21:34:34Z
+citest20,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,914b7b6,2026-12-21T21:22:31Z
+impl20_f6c,6/6,route-final,42.7,0,7.1,0,-,70988,49.3,0.8,runs/speed_2_0.rst,203280d with uncommitted files,2026-12-21T20:58:10Z
+impl20_f6d,6/6,route-final,68.4,0,7.1,1,-,70989,49.3,1.3,runs/speed_2_0.rst,203280d with uncommitted files,2026-12-21T21:01:36Z
+impl20_c,5/5,route-final,-,-,-,-,-,-,-,-,runs/speed_2_0.rst,203280d with uncommitted files,2026-12-21T21:08:30Z
+impl20_d,5/5,route-final,37.3,0,6.5,1,-,65362,49.3,1.6,runs/speed_2_0.rst,203280d with uncommitted files (the layout inputs of 914b7b6),2026-12-21T21:12:59Z
+record20_sgu_1ghz,5/5,signoff at 1.0 GHz,49.8,0,5.6,-,0,66214,49.3,1.6,runs/speed_2_0.rst,914b7b6,2026-12-21T21:15:16Z
+record20_sgu,5/5,signoff at 900 MHz,160.8,0,5.6,-,0,66214,49.3,1.6,runs/speed_2_0.rst,914b7b6,2026-12-21T21:33:51Z
+record20_sgu_f6p6,6/6,signoff at 900 MHz,87.2,0,4.2,-,0,71981,49.3,1.3,runs/speed_2_0.rst,914b7b6,2026-12-21T21:51:40Z

@@ -267,8 +267,8 @@ CENSUS_DIR := $(BUILD)/census
 CENSUS_SDC := constraints/sgu_1ghz_func.sdc
 CENSUS_1_4_DIR = $(RELEASE_DIR)/1.4/build/flow/f5p5
 
-# $(1) database, $(2) extraction or none, $(3) output list
-census_run = CENSUS_LAYOUT=$(1) CENSUS_SPEF=$(2) CENSUS_SDC=$(CENSUS_SDC) CENSUS_OUT=$(3) \
+# $(1) database, $(2) extraction or none, $(3) output list, $(4) slack bound in ps
+census_run = CENSUS_LAYOUT=$(1) CENSUS_SPEF=$(2) CENSUS_SDC=$(CENSUS_SDC) CENSUS_OUT=$(3) CENSUS_SLACK_MAX=$(or $(4),0) \
   $(PNR_RUN) scripts/timing_census.tcl > $(3).log 2>&1 || { tail -n 20 $(3).log; exit 1; }
 
 .PHONY: census census-1.4 census-bad
@@ -281,12 +281,16 @@ census-1.4: release-1.4-views
 	python3 scripts/census_table.py $(CENSUS_DIR)/release_1_4_placed.tsv "Release 1.4 placed, at 1.0 GHz" >> $(CENSUS_DIR)/release_1_4.rst
 	@cat $(CENSUS_DIR)/release_1_4.rst $(CENSUS_DIR)/release_1_4_routed.tsv.ports
 
+# On this checkout's layout the census also lists the ends within
+# CENSUS_NEAR ps of a miss, so that the classes closest to the clock show.
+CENSUS_NEAR ?= 100
+
 census: $(RUN_DIR)/final.odb
 	@mkdir -p $(CENSUS_DIR)
-	$(call census_run,$(RUN_DIR)/final.odb,$(RUN_DIR)/final.spef,$(CENSUS_DIR)/$(SIGNOFF_NAME)_routed.tsv)
-	$(call census_run,$(RUN_DIR)/place.odb,none,$(CENSUS_DIR)/$(SIGNOFF_NAME)_placed.tsv)
-	python3 scripts/census_table.py $(CENSUS_DIR)/$(SIGNOFF_NAME)_routed.tsv "This layout routed, at 1.0 GHz" > $(CENSUS_DIR)/$(SIGNOFF_NAME).rst
-	python3 scripts/census_table.py $(CENSUS_DIR)/$(SIGNOFF_NAME)_placed.tsv "This layout placed, at 1.0 GHz" >> $(CENSUS_DIR)/$(SIGNOFF_NAME).rst
+	$(call census_run,$(RUN_DIR)/final.odb,$(RUN_DIR)/final.spef,$(CENSUS_DIR)/$(SIGNOFF_NAME)_routed.tsv,$(CENSUS_NEAR))
+	$(call census_run,$(RUN_DIR)/place.odb,none,$(CENSUS_DIR)/$(SIGNOFF_NAME)_placed.tsv,$(CENSUS_NEAR))
+	python3 scripts/census_table.py $(CENSUS_DIR)/$(SIGNOFF_NAME)_routed.tsv "This layout routed, ends under +$(CENSUS_NEAR) ps at 1.0 GHz" > $(CENSUS_DIR)/$(SIGNOFF_NAME).rst
+	python3 scripts/census_table.py $(CENSUS_DIR)/$(SIGNOFF_NAME)_placed.tsv "This layout placed, ends under +$(CENSUS_NEAR) ps at 1.0 GHz" >> $(CENSUS_DIR)/$(SIGNOFF_NAME).rst
 	@cat $(CENSUS_DIR)/$(SIGNOFF_NAME).rst $(CENSUS_DIR)/$(SIGNOFF_NAME)_routed.tsv.ports
 
 # An end in no class, and a line whose slack is not a number, must each stop the table.

@@ -23,9 +23,10 @@ if {$spef ne "none"} {
 }
 
 # FAILING ENDS
-# One line for each endpoint bit that misses setup at SS, with its worst
-# path split into logic, buffers, wire and skew.
-report_failing_paths -format tsv -bits -slack_max 0 -scene ss -file [setting CENSUS_OUT]
+# One line for each endpoint bit under CENSUS_SLACK_MAX of setup slack at
+# SS (0: every end that misses), with its worst path split into logic,
+# buffers, wire and skew.
+report_failing_paths -format tsv -bits -slack_max [setting CENSUS_SLACK_MAX] -scene ss -file [setting CENSUS_OUT]
 puts "census: worst setup at SS [format %.1f [worst_slack -max -corner ss]] ps"
 puts "census: total negative setup slack at SS [format %.1f [total_negative_slack -max -corner ss]] ps"
 puts "census: [setting CENSUS_OUT]"
