@@ -54,6 +54,13 @@ derivative.
      - ``release_1_5``
      - ``runs/derivative_1_5.rst``, ``runs/reproducible_build.rst``
      - the 1.4 product unchanged, and the six-bank derivative
+   * - 2.0
+     - bac4ec8
+     - v2.0
+     - ``release_2_0``
+     - ``runs/speed_2_0.rst``, ``runs/reproducible_build.rst``
+     - the product's 1.0 GHz grade on a new layout of the 1.4 function, signed off at 1.0 GHz and
+       900 MHz; the derivative laid out again from the same RTL
 
 Releases 1.0 to 1.2
 -------------------
@@ -109,7 +116,7 @@ Figures of releases 1.0 to 1.3
 ------------------------------
 
 The figures come from the release runs in the table above. The figures of releases 1.4 and 1.5
-stand in ``README.md``. Figures marked (est.) rest on the typical-only SRAM views and are
+stand in the next section. Figures marked (est.) rest on the typical-only SRAM views and are
 estimates.
 
 .. list-table::
@@ -255,3 +262,106 @@ estimates.
      - proved
      - proved
      - open, 8 of 230 outputs differ, only in states no transfer reaches (``signoff/pending``)
+
+Figures of releases 1.4 and 1.5
+-------------------------------
+
+As the README gave them for release 1.5. Figures marked (est.) rest on the typical-only SRAM
+views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - target
+     - limit
+     - product, release 1.4, 900 MHz
+     - six-bank derivative, release 1.5, 900 MHz
+   * - run and commit
+     - 
+     - ``release_1_4`` on f9f614d (``runs/respin_1_4.rst``)
+     - ``release_1_5`` on 1e4f841 (``runs/derivative_1_5.rst``)
+   * - clk_core setup, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty
+     - slack >= 0 (period 1.111 ns at 900 MHz)
+     - +81.2 ps (TT +215.8, FF +271.8)
+     - +90.3 ps (TT +208.1, FF +265.8), goal +40 ps
+   * - hold at SS, TT and FF, 8 ps uncertainty
+     - slack >= 0
+     - +21.6, +11.2, +5.3 ps
+     - +22.5, +12.6, +5.7 ps
+   * - hclk 300 MHz, asynchronous, 100 ps uncertainty
+     - slack >= 0, crossings bounded
+     - met, 321 crossings
+     - met, 321 crossings
+   * - modes
+     - functional and scan shift (100 MHz) at SS, TT and FF
+     - 42 of 42 slack items, shift setup +392.2 ps
+     - 42 of 42 slack items, shift setup +446.1 ps
+   * - port budgets, ready signals, port skew
+     - 445, 610 and 500 ps, AHB 1.67 ns, port registers within 55.6 ps of the mean
+     - met, port skew 35.3 ps (goal 40)
+     - met, port skew 36.4 ps (goal 40)
+   * - scan
+     - chains in one domain, at most 1,500 flops
+     - 17 chains, 1,200 or 1,201 on clk_core, 351 on hclk, ordered along the clock tree
+     - 17 chains, 1,320 or 1,321 on clk_core, 351 on hclk
+   * - clock gating
+     - throughout
+     - 2,683 clock gates
+     - 2,954 clock gates
+   * - sustained rate, uniform random graph
+     - at least 3.5 edges per cycle
+     - 3.74
+     - 3.89 (goal 3.773, the model's 3.850 less 2%)
+   * - edge to partial-sum write latency
+     - at most 18 cycles
+     - 17
+     - 17 (latency unit test at six banks)
+   * - SLVT share
+     - at most 32% of cells
+     - 3.61%
+     - 2.89%
+   * - approved cell list
+     - no withdrawn master
+     - 0 withdrawn
+     - 0 withdrawn among 254 masters
+   * - outline
+     - 2:1 at 50% utilization (49% to 51%)
+     - 250.56 x 126.36 um (31,661 um2, goal 31,400 to 32,700), 49.27%
+     - 265.68 x 132.84 um (35,293 um2, goal 34,700 to 36,100), 49.54%
+   * - pins
+     - streams on the south edge in the stream engine's order, AHB and scan on the west
+     - 904 south pins, LEF and routed pin order byte for byte 1.3's (frozen check)
+     - 904 south pins, routed order equal to the product's
+   * - signal layers, supply layers
+     - signals on M1 to M7, M8 and M9 for power
+     - signals on M2 to M7, supply pins on M8 and M9
+     - no figure recorded
+   * - static IR drop
+     - at most 2% per rail
+     - 1.77% VDD, 1.67% VSS (est.), goal 1.8%
+     - 1.68% VDD, 1.41% VSS (est.), goal 1.8%
+   * - power on the workload at TT
+     - none
+     - 98.1 mW (est.), goal at most 98.4 mW
+     - 114.5 mW (est.), goal at most 116.0 mW
+   * - hold buffers
+     - none
+     - 2,706, 137 on scan hops (goals 3,000 and 300)
+     - 3,261, 144 on scan hops (goals 3,300 and 300)
+   * - spare cells
+     - none
+     - 124 groups, 1,116 cells (1.68%), at least 13 complete groups within 30 um of each cell of the slave and crossing (goal 10)
+     - 139 groups, 1,251 cells (1.71%), no cell beyond 30 um of a complete group, 17 complete groups near the slave and crossing (goal 10)
+   * - DRC and LVS
+     - no class of error beyond a stock block's
+     - 0 markers beyond the stock rules, LVS pass
+     - 0 markers beyond the stock rules, LVS pass
+   * - cell count
+     - about 50,000 (estimate)
+     - 56,468 synthesized, 66,486 placed
+     - 61,526 synthesized, 73,180 placed
+   * - equivalence
+     - final netlist proved equal to the RTL
+     - proved, and the RTL proved equal to release 1.3's patched RTL (``make equiv-1.3``)
+     - proved, and the RTL equal to 1.3's at six banks (run ``equiv15_f6p6`` on 55583de)

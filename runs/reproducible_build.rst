@@ -149,3 +149,40 @@ their make rules and commits are unchanged.
 
 After the release, ``.ci/run`` passed on a clean clone of ``59b2a56`` with an empty ``HOME``
 (run ``citest15b``, 7 minutes).
+
+Release 2.0
+-----------
+
+Release 2.0 is commit ``bac4ec8``: the product's 1.0 GHz grade, signed off at 1.0 GHz and at
+900 MHz on one layout, and the six-bank derivative laid out again from the same RTL. In a fresh
+clone with an empty build folder at ``THREADS=12`` (run ``release_2_0``, started 2026-12-21 22:16
+UTC), ``make signoff SIGNOFF_OPTIONS=--release`` ran ``signoff-sgu`` and then ``signoff-f6p6``,
+so each configuration's sign-off inside it was the ``--release`` run (80 minutes, ending 23:37 UTC):
+
+- ``signoff-sgu`` rebuilt the product's layout, whose final DEF
+  ``000472283d0e24b2cda85dcd0b9dca3399f5ff94ddfac13a0a3cb2c176d7363b`` is the same bytes as the working build's (``impl20_d``). It rebuilt release 1.4
+  from ``f9f614d`` in its worktree, whose final DEF ``eff968f9...`` is the released one, and gave
+  ``SIGNOFF PASS sgu_1ghz: 30 passed`` and ``SIGNOFF PASS sgu: 30 passed``. Every project check passed: configuration at both grades, drop at
+  1.0 GHz (within 1.9%) and at 900 MHz (within 1.8%), cell audit, SLVT share (1.62%), utilization
+  (49.29%), floorplan on the placed and routed layout, spares, cell cost (1,790 hold buffers, 72 on
+  scan hops), view check, scan shift through 17 chains, four-state reset on the RTL and the
+  netlist, reads past an end, ``equiv-1.3``, ``equiv-arith``, the 67 range proofs, ``port-diff``
+  (LEF outside the supply pins and routed pin order the same as 1.4's), the clock report, and every
+  check on its bad input.
+- ``signoff-f6p6`` built the derivative's layout, whose final DEF ``e1c930da8b275b2b3968d9b3a105396554b096593ee1a9f49eaf4de4d91a0332`` is the same bytes as
+  the working build's (``impl20_f6d``), and gave ``SIGNOFF PASS sgu_f6p6: 29 passed``. Every project check passed on it: configuration, cell audit, SLVT share
+  (1.26%), utilization (49.29%), floorplan, spares, cell cost (1,329 hold buffers, 61 on scan
+  hops), drop, view check, scan shift, four-state reset, reads past an end, the clock report, the
+  SRAM hold trace and ``port-diff-f6p6`` (routed pin order the same as the product's).
+- ``make release-1.5-def`` in the same clone rebuilt release 1.5's derivative from ``1e4f841`` in
+  its worktree; its final DEF is ``188cda3a...``, the released one (3.5 minutes at
+  ``THREADS=3``).
+
+Before the run, ``.ci/run`` passed on a clean clone of ``914b7b6`` with an empty ``HOME`` in
+10 minutes (run ``citest20``). Releases 1.0 to 1.3 were not rebuilt for 2.0; their make rules and
+commits are unchanged.
+
+Nothing stood in ``signoff/pending`` or ``tb/pending``. ``--release`` ran inside ``make signoff``
+rather than as three more runs after it, since each whole sign-off takes 17 to 20 minutes; each
+run's record check found its figures within 2% of those recorded from the working build, whose
+final DEFs are the same bytes.

@@ -5,15 +5,16 @@ source is in the active-vertex list, multiplies each source's BF16 feature by th
 six lanes, and accumulates the FP32 products into partial sums keyed by destination. The product
 is one flat ASAP7 block with five feature and five partial-sum banks, closed at 1.0 GHz and at
 900 MHz on one layout under the approved cell list, with an AHB-Lite register port on its own
-300 MHz clock, and its die tiles 64 copies of this layout. A six-bank derivative of the same RTL, with twelve SRAMs on its own
-outline, serves a second die.
+300 MHz clock, and its die tiles 64 copies of this layout. A six-bank derivative of the same RTL,
+with twelve SRAMs on its own outline, serves a second die.
 
 ![Product layout](runs/sgu_layout.png)
 
 ## Targets and results
 
-Release 2.0 is the product's 1.0 GHz grade: one layout, signed off at 1.0 GHz and at 900 MHz, on
-release 1.4's die and signal pins. The figures come from the working build of commit 914b7b6
+Release 2.0 (commit bac4ec8, tag v2.0) is the product's 1.0 GHz grade: one layout, signed off at
+1.0 GHz and at 900 MHz, on release 1.4's die and signal pins. The figures come from the working
+build of commit 914b7b6
 (layouts `impl20_d` and `impl20_f6d`, sign-off runs `record20_sgu_1ghz`, `record20_sgu` and
 `record20_sgu_f6p6`, `runs/speed_2_0.rst`) and are repeated by the clean-clone run `release_2_0`
 (`runs/reproducible_build.rst`). Figures marked (est.) rest on the typical-only SRAM views. The
@@ -52,8 +53,11 @@ function (bench, gate-level simulation, 99.8% of lines and 99.3% of branches, 28
 every control mutant caught), equivalence of the netlist with the RTL and of the RTL with release
 1.3's, the RTL check, structure, crossings, timing in both modes at every corner, electrical
 limits, clocks, placement, routing, DRC and LVS as far as the kit allows, power and drop, the
-goals, the frozen check against release 1.4's DEF, and the project's own checks. The clean-clone
-release run is recorded in `runs/reproducible_build.rst`.
+goals, the frozen check against release 1.4's DEF, and the project's own checks. Release 2.0 is
+commit bac4ec8: in the clean-clone run `release_2_0`, `make signoff` with the release bars gave
+SIGNOFF PASS on all three configurations and passed every project check, with final DEFs the same
+bytes as the working build's, and releases 1.4 and 1.5 rebuilt byte for byte
+(`runs/reproducible_build.rst`).
 
 Open or weak:
 
