@@ -186,3 +186,6 @@ Nothing stood in ``signoff/pending`` or ``tb/pending``. ``--release`` ran inside
 rather than as three more runs after it, since each whole sign-off takes 17 to 20 minutes; each
 run's record check found its figures within 2% of those recorded from the working build, whose
 final DEFs are the same bytes.
+
+After the release, ``.ci/run`` passed on a clean clone of ``a66e799`` with an empty ``HOME``
+(run ``citest20b``, 11 minutes).
