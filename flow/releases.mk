@@ -1,8 +1,8 @@
 # EARLIER RELEASES
 # Each earlier release is built from its own commit, checked out as a
 # worktree under the build folder and made there with its own scripts and
-# a clean environment.  The 1.4 final DEF is where sign-off's frozen check
-# starts, and the 1.4 views are what the port table compares against.  A
+# a clean environment.  The 2.0 final DEF is where sign-off's frozen check
+# starts, and the 2.0 views are what the port table compares against.  A
 # rebuilt DEF that differs from the released one stops the build.
 RELEASE_DIR := $(BUILD)/releases
 RELEASE_1_0_COMMIT := d16fb1e
@@ -11,12 +11,14 @@ RELEASE_1_2_COMMIT := 37442c0
 RELEASE_1_3_COMMIT := 150a621
 RELEASE_1_4_COMMIT := f9f614d
 RELEASE_1_5_COMMIT := 1e4f841
+RELEASE_2_0_COMMIT := bac4ec8
 RELEASE_1_0_DEF_SHA256 := 4d35ef83faad761154263b44b2e43357981c3b24dab8ab5c8e120b75e648f63f
 RELEASE_1_1_DEF_SHA256 := 81e4b4be3a411ae2a74e60a579f572ca37310fd15d2f42b77500d4abf67140dd
 RELEASE_1_2_DEF_SHA256 := 7a2bdf54a58939fc32490a3614121bf0123b0a9c57aefc5b00ed9e2a5c742cc6
 RELEASE_1_3_DEF_SHA256 := dfb2d4b45ec81fe98720f50a31f4cc9a873c6249ae3df06dab39980f81c1ca71
 RELEASE_1_4_DEF_SHA256 := eff968f94957e864ebe0250f169400b9a620449e3caa76ea30e3168fc9dbdfb0
 RELEASE_1_5_DEF_SHA256 := 188cda3ac2905383c3741c97f37af926099799c5ab230beb5c252cdd32bb53a1
+RELEASE_2_0_DEF_SHA256 := 000472283d0e24b2cda85dcd0b9dca3399f5ff94ddfac13a0a3cb2c176d7363b
 RELEASE_1_0_DEF := $(RELEASE_DIR)/1.0/build/flow/f5p5/final.def
 RELEASE_1_1_VIEW_DIR := $(RELEASE_DIR)/1.1/build/eco/flow/f5p5/views
 RELEASE_1_2_DEF := $(RELEASE_DIR)/1.2/build/flow/f5p5/final.def
@@ -25,6 +27,8 @@ RELEASE_1_3_VIEW_DIR := $(RELEASE_DIR)/1.3/build/eco/flow/f5p5/views
 RELEASE_1_4_DEF := $(RELEASE_DIR)/1.4/build/flow/f5p5/final.def
 RELEASE_1_4_VIEW_DIR := $(RELEASE_DIR)/1.4/build/flow/f5p5/views
 RELEASE_1_5_DEF := $(RELEASE_DIR)/1.5/build/flow/f6p6/final.def
+RELEASE_2_0_DEF := $(RELEASE_DIR)/2.0/build/flow/f5p5/final.def
+RELEASE_2_0_VIEW_DIR := $(RELEASE_DIR)/2.0/build/flow/f5p5/views
 RELEASE_MAKE = env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" \
   PYTHON_EXE="$$PYTHON_EXE" make --no-print-directory THREADS=$(THREADS)
 
@@ -79,13 +83,20 @@ $(RELEASE_1_4_DEF): $(RELEASE_1_4_VIEW_DIR)/MANIFEST
 $(RELEASE_1_5_DEF): | $(RELEASE_DIR)/1.5/Makefile
 	$(call release_build,1.5,eco FEATURE_BANKS=6 PSUM_BANKS=6,$@,$(RELEASE_1_5_DEF_SHA256))
 
+# Release 2.0, the 1.0 GHz grade, with its views at both grades.
+$(RELEASE_2_0_VIEW_DIR)/MANIFEST: | $(RELEASE_DIR)/2.0/Makefile
+	$(call release_build,2.0,views,$(RELEASE_2_0_DEF),$(RELEASE_2_0_DEF_SHA256))
+
+$(RELEASE_2_0_DEF): $(RELEASE_2_0_VIEW_DIR)/MANIFEST
+	@test -s $@
+
 # The product's final DEF against release 1.4's.
 .PHONY: check-release-1.4-def
 check-release-1.4-def:
 	@$(MAKE) --no-print-directory check-release-def RELEASE_CHECK_DEF=$(BUILD)/flow/f5p5/final.def \
 	  RELEASE_CHECK_SHA256=$(RELEASE_1_4_DEF_SHA256)
 
-.PHONY: check-release-def release-1.0-def release-1.1-views release-1.2-def release-1.3-views release-1.4-views release-1.5-def
+.PHONY: check-release-def release-1.0-def release-1.1-views release-1.2-def release-1.3-views release-1.4-views release-1.5-def release-2.0-views
 .PHONY: releases port-diff
 release-1.0-def: $(RELEASE_1_0_DEF)
 release-1.1-views: $(RELEASE_1_1_VIEW_DIR)/MANIFEST
@@ -93,7 +104,9 @@ release-1.2-def: $(RELEASE_1_2_DEF)
 release-1.3-views: $(RELEASE_1_3_VIEW_DIR)/MANIFEST
 release-1.4-views: $(RELEASE_1_4_VIEW_DIR)/MANIFEST
 release-1.5-def: $(RELEASE_1_5_DEF)
-releases: release-1.0-def release-1.1-views release-1.2-def release-1.3-views release-1.4-views release-1.5-def
+release-2.0-views: $(RELEASE_2_0_VIEW_DIR)/MANIFEST
+releases: release-1.0-def release-1.1-views release-1.2-def release-1.3-views release-1.4-views release-1.5-def \
+  release-2.0-views
 
 # PORT DIFFERENCES
 # This layout's timing models against release 1.4's, arc by arc at SS and

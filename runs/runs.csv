@@ -107,3 +107,4 @@ record20_sgu_f6p6,6/6,signoff at 900 MHz,87.2,0,4.2,-,0,71981,49.3,1.3,runs/spee
 release_2_0,5/5 and 6/6,release make signoff with the release bars,49.8,0,5.6,-,0,66214,49.3,1.6,runs/reproducible_build.rst,bac4ec8,2026-12-21T22:16:42Z
 release_2_0_r15,6/6,release 1.5 rebuild in the release clone,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,1e4f841 (worktree of bac4ec8),2026-12-21T22:18:20Z
 citest20b,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,a66e799,2026-12-21T23:38:03Z
+rebuild20_r21,5/5,release 2.0 rebuild in a worktree (make release-2.0-views),-,-,-,-,-,-,-,-,runs/power_2_1.rst,bac4ec8 (worktree of c5c55f7 with uncommitted flow/releases.mk),2026-12-22T00:09:29Z
