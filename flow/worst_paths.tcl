@@ -26,3 +26,6 @@ proc worst_setup {args} {
 set stream_inputs [get_ports -filter "direction == input" {edge_* active_* fill_*}]
 puts "worst paths: from the stream inputs [worst_setup -from $stream_inputs] ps"
 puts "worst paths: into the input skid clock gates [worst_setup -to [get_pins {u_stream_in.u_edge.clockgate*/ENA u_stream_in.u_active.clockgate*/ENA u_stream_in.u_fill.clockgate*/ENA}]] ps"
+foreach stream {edge active fill} {
+    puts "worst paths: into the $stream skid clock gates [worst_setup -to [get_pins u_stream_in.u_$stream.clockgate*/ENA]] ps"
+}

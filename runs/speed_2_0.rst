@@ -113,7 +113,10 @@ out for both values of the valid, which selects last. The same proof covers it.
 closes them with no RTL change.
 
 *Fill input into its skid buffer's clock gates* (+5.8 ps on 1.4 at 1.0 GHz, under the +20 ps
-goal). Placement and the repair at 1.0 GHz gave +62.9 ps into the fill counter and +155 ps or more into the skid clock gates of every stream ps.
+goal). Placement and the repair at 1.0 GHz gave +62.9 ps from fill_valid into the fill counter. Into
+the skid buffers' clock gates, the fill input has +69.6 ps and the edge and active inputs +162.5 and
++167.8 ps (``make worst-paths``, the flow's 1.0 GHz constraints on sign-off's SS extraction of the
+2.0 layout, run ``worst20_skid``).
 
 Three more changes came from the flow at 1.0 GHz rather than from the census:
 
@@ -144,6 +147,12 @@ Three more changes came from the flow at 1.0 GHz rather than from the census:
 
 What failed on the way
 ----------------------
+
+The plan and its review rows (83f7a16, 20:16:46) were committed 17 seconds before the RTL
+(4a100df), but the four-stage adder (``bench20_four_stages``, ``place20_four_stages``), the skid
+probe (``probe20_skid``), the sticky fault (``probe20_sticky_fault``) and ``probe20`` had run from
+uncommitted RTL on 088b03c between 18:47 and 18:55, about 90 minutes before either commit. Those
+runs informed the plan rather than following it.
 
 - A four-stage adder, with the bank's pipeline a cycle longer (in-flight window 11 to 16, write in
   16, 18 cycles of latency), cleared the adder easily at placement (``place20_four_stages``,
