@@ -276,6 +276,10 @@ Floorplan
   committed pin-order file.
 - Power: M1 and M2 followpin rails, M5 to M7 straps, and M8 and M9 straps that carry the block's
   supply pins. Signals route on M1 to M7.
+- Outline: we quote the aspect ratio on the die, width over height, and hold it to 2:1 within
+  1%. The product's die is 250.56 x 126.36 um, 1.983:1, around a core of 248.4 x 124.2 um that is
+  exactly 2:1, because the 1.08 um margin is the same on all four sides. The derivative's die,
+  265.68 x 132.84 um, is exactly 2:1, and its core 2.017:1.
 
 The long reaches are the feature requests from dispatch to the west half, the products from the
 lanes to the east half, and the 128-bit fill bus to the feature row. Each has a register where it

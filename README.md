@@ -32,7 +32,7 @@ goals were committed in `signoff/` before the first 2.0 layout (`doc/plan.rst`, 
 | edge to partial-sum write latency | at most 18 cycles | 17 | 17 | 17 |
 | SLVT share | at most 32% of cells | 1.62% | the same layout | 1.26% |
 | approved cell list | no withdrawn master | 0 withdrawn | the same layout | 0 withdrawn |
-| outline and utilization | 2:1 at 50% (49% to 51%) | 1.4's die, 250.56 x 126.36 um, 49.29% | the same layout | 265.68 x 132.84 um, 49.29% |
+| outline and utilization | 2:1 at 50% (49% to 51%); aspect taken on the die, within 1% | 1.4's die, 250.56 x 126.36 um (1.983:1, core 2:1), 49.29% | the same layout | 265.68 x 132.84 um (2.000:1), 49.29% |
 | pins | streams on the south edge in the stream engine's order, AHB and scan on the west | 904 south pins, signal pins and routed pin order as 1.4's (frozen check, `make port-diff`); supply pins gain a third M9 series | the same layout | routed pin order equal to the product's |
 | static IR drop | at most 2% per rail | 1.71% VDD, 1.75% VSS (est.), goal 1.9% | 1.54%, 1.58% (est.), goal 1.8% | 1.58% VDD, 1.34% VSS (est.), goal 1.8% |
 | power on the workload at TT | none | 109.01 mW (est.), goal 109.5 | 98.31 mW (est.), goal 98.4 | 114.31 mW (est.), goal 116.0 |
