@@ -17,7 +17,8 @@ help:
 # TEST
 # The sign-off tool's function checks on the product, the 1.0 GHz grade's
 # lock and design, and the derivative's lock, design and bench, the adder's
-# proof against release 1.4, the unit tests with the latency at six banks,
+# proof against release 1.4, the surviving mutants against their units,
+# the unit tests with the latency at six banks,
 # the range proofs, the reference model's self-test, and the product's flow
 # through global placement with its checks.
 test:
@@ -29,7 +30,8 @@ test:
 	$(MAKE) check-config $(F6P6)
 	$(MAKE) check-config-bad
 	$(MAKE) equiv-arith equiv-arith-bad
-	$(MAKE) unit
+	$(MAKE) equiv-mutants equiv-mutants-bad
+	$(MAKE) unit unit-adder-cancel-bad
 	$(MAKE) unit-latency $(F6P6) UNIT_BUILD=$(BUILD)/unit/f6p6
 	$(MAKE) check-ranges check-ranges-bad
 	$(MAKE) refmodel-check

@@ -3,9 +3,9 @@ UNIT_ARGS ?=
 VERILATOR ?= verilator
 UNIT_XBAR_BANKS := 5 6 7
 
-.PHONY: unit unit-latency unit-folded-row unit-psum-xbar
+.PHONY: unit unit-latency unit-folded-row unit-psum-xbar unit-adder-cancel unit-adder-cancel-bad
 
-unit: unit-latency unit-folded-row unit-psum-xbar
+unit: unit-latency unit-folded-row unit-psum-xbar unit-adder-cancel
 
 # EDGE LATENCY
 unit-latency:
@@ -37,3 +37,23 @@ unit-psum-xbar:
 	  $$dir/obj/Vpsum_xbar_bank_tb | tee $$dir/run.log || exit 1; \
 	  grep -q "^bank numbers past the last bank follow their room bank" $$dir/run.log || exit 1; \
 	done
+
+# ADDER CANCELLATION
+# $(1) folder, $(2) adder source
+adder_cancel = mkdir -p $(1) \
+  && $(VERILATOR) --binary --timing -j 2 -Wall -Wno-fatal --top-module adder_cancel_tb \
+    -Mdir $(1)/obj $(2) tests/unit/adder_cancel_tb.sv > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }; \
+  set -o pipefail && $(1)/obj/Vadder_cancel_tb | tee $(1)/run.log
+
+unit-adder-cancel:
+	$(call adder_cancel,$(UNIT_BUILD)/adder_cancel,rtl/sgu_fp32_add.sv)
+	grep -q "^adder cancellation: [0-9]* sums exact" $(UNIT_BUILD)/adder_cancel/run.log
+
+# The adder with sign-off's surviving mutant of 2.0 must fail.
+unit-adder-cancel-bad:
+	rm -rf $(UNIT_BUILD)/adder_cancel_bad
+	mkdir -p $(UNIT_BUILD)/adder_cancel_bad/source/rtl
+	cp rtl/sgu_fp32_add.sv $(UNIT_BUILD)/adder_cancel_bad/source/rtl/
+	patch -p1 -s -d $(UNIT_BUILD)/adder_cancel_bad/source < tests/cases/mutant_lzc_group.patch
+	$(call adder_cancel,$(UNIT_BUILD)/adder_cancel_bad,$(UNIT_BUILD)/adder_cancel_bad/source/rtl/sgu_fp32_add.sv)
+	grep "^adder cancellation: [0-9]* errors in" $(UNIT_BUILD)/adder_cancel_bad/run.log
