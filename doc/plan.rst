@@ -2102,9 +2102,11 @@ it differs from the plan:
   registers' D pins and 72 on scan hops. The final margin of 7 ps added about 310 to the probe's
   1,481.
 - The spare check's rule of ten complete groups near every cell of the slave and the crossing
-  failed on one buffer of a crossing output, which the layout placed beside its loads at
-  (86.8, 18.9) um and, with a fine spare grid added there, beside the eviction collector. Buffers
-  and inverters now leave that rule, since a fix rewires their net; the fewest is 13 groups.
+  failed on one buffer with the crossing's name at (87.0, 19.0) um. Synthesis made it the core
+  reset's buffer for 30 of the crossing's gates, and the setup repair after spare placement
+  rebuilt the reset tree, so in 2.0 it drives 16 reset pins of dispatch and stands among them.
+  In 2.0 buffers and inverters left the rule; from 2.1 only those that drive no cell of the slave
+  or the crossing leave it (review row P20-3). The fewest is 13 groups.
 - Utilization is 49.29%, 0.29 points above the floor, and the drop 1.71% on VDD and 1.75% on VSS
   at 1.0 GHz.
 - The derivative recovers power only beyond 55 ps, since its goal keeps +40 ps of setup.

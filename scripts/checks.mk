@@ -77,10 +77,9 @@ check-floorplan-final:
 SPARE_RULE ?= release
 SPARE_REGION_CELLS ?= ^u_(ahb_regs|core_cdc)\.
 SPARE_REGION_GROUPS ?= 10
-# Buffers and inverters of the slave and the crossing are left out of the
-# region: the layout puts them beside the loads they drive, in 2.0 a buffer
-# of a crossing output beside the eviction collector, and a fix there
-# rewires the net rather than taking a spare gate.
+# Buffers and inverters that carry the slave's or the crossing's name but
+# drive none of their cells are left out of the region: repair reuses them
+# elsewhere, in 2.0 a core reset buffer that came to drive dispatch's gates.
 SPARE_REGION_SKIP ?= ^(BUF|INV)
 
 check-spares:
@@ -213,6 +212,9 @@ check-bad-inputs: $(CHECK_DIR)/bad/turned_macro.def $(CHECK_DIR)/bad/cut_chain.v
 	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_region_sparse.def \
 	  > $(CHECK_DIR)/bad/spares_region.log 2>&1 \
 	  && grep "SPARE CHECK FAIL: .*1 complete groups within reach of u_ahb_regs._053_, under 10" $(CHECK_DIR)/bad/spares_region.log
+	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_region_groups_removed.def \
+	  > $(CHECK_DIR)/bad/spares_region_removed.log 2>&1 \
+	  && grep "SPARE CHECK FAIL: .*1 complete groups within reach of u_core_cdc._1049_, under 10" $(CHECK_DIR)/bad/spares_region_removed.log
 	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_eco_miswired.def SPARE_RULE=eco \
 	  > $(CHECK_DIR)/bad/spares_eco.log 2>&1 && grep "SPARE CHECK FAIL: 3 used spares miswired" $(CHECK_DIR)/bad/spares_eco.log
 	! $(MAKE) --no-print-directory check-spares SPARE_DEF=tests/cases/spare_eco_pool_empty.def SPARE_RULE=eco \

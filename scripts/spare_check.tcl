@@ -306,13 +306,29 @@ set region_cells 0
 set region_skipped {}
 set region_fewest Inf
 set region_fewest_cell ""
+# A buffer or inverter keeps its unit's name wherever repair moves it, so
+# it counts as region logic only while it drives a cell of the region.
+proc drives_region {inst pattern} {
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$term getNet] getITerms] {
+            if {[$load isInputSignal] && [regexp -- $pattern [[$load getInst] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 if {$region_pattern ne ""} {
     set group_boxes [dict values $boxes]
     foreach inst $cells {
         if {![regexp -- $region_pattern [$inst getName]]} {
             continue
         }
-        if {$region_skip ne "" && [regexp -- $region_skip [[$inst getMaster] getName]]} {
+        if {$region_skip ne "" && [regexp -- $region_skip [[$inst getMaster] getName]] && ![drives_region $inst $region_pattern]} {
             lappend region_skipped [$inst getName]
             continue
         }
@@ -371,7 +387,7 @@ puts [format "cells beyond %.0f um of a complete group: %d of %d" $reach_um $bey
 if {$region_pattern ne ""} {
     puts [format "region cells (%s): %d, fewest complete groups within %.0f um: %s, at %s (at least %d)" \
         $region_pattern $region_cells $reach_um $region_fewest $region_fewest_cell $region_groups_min]
-    puts "region buffers and inverters left out: [llength $region_skipped] [lrange $region_skipped 0 4]"
+    puts "region buffers and inverters that drive no region cell, left out: [llength $region_skipped] [lrange $region_skipped 0 4]"
 }
 puts "worst distance to an unused spare of each kind:"
 foreach kind [dict keys $spare_masters] {
