@@ -109,3 +109,4 @@ release_2_0_r15,6/6,release 1.5 rebuild in the release clone,-,-,-,-,-,-,-,-,run
 citest20b,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,a66e799,2026-12-21T23:38:03Z
 rebuild20_r21,5/5,release 2.0 rebuild in a worktree (make release-2.0-views),-,-,-,-,-,-,-,-,runs/power_2_1.rst,bac4ec8 (worktree of c5c55f7 with uncommitted flow/releases.mk),2026-12-22T00:09:29Z
 worst20_skid,5/5,make worst-paths on the 2.0 layout with sign-off's SS extraction,64.3,-,-,-,-,-,-,-,runs/speed_2_0.rst,532aea7 with uncommitted flow/worst_paths.tcl,2026-12-22T00:13:30Z
+equivmut21,5/5,make equiv-mutants and unit-adder-cancel on the 2.0 RTL,-,-,-,-,-,-,-,-,runs/power_2_1.rst,0798673 with uncommitted tests,2026-12-22T00:16:40Z

@@ -352,7 +352,11 @@ What went unchecked
   run again, since no unit they cover changed.
 - The hold margin of 7 ps rests on one comparison of the flow with sign-off (``so20_g_slack``).
 - The four-stage adder and its model changes were not kept, so their proofs were not finished.
-- A second mutant survives in 2.0: a constant flipped in the leading-zero tree's lowest group,
-  whose inputs are the constant zeros below the 28-bit total, so that mux input is never chosen
-  and no test can see it. Sign-off did not prove it equivalent; we argue it from the RTL. The
-  survivor of 1.4 (the clock inverted in a clock gate's model) remains.
+- A second mutant survives in 2.0. This record first placed it in the leading-zero tree's lowest
+  group and argued it equivalent; that was wrong. Synthesis folds the lowest group before mutants
+  are drawn, and the survivor flips the upper bit of ``count_4[4]``, over the total's bits 15 to
+  12, so a total with 12 or 13 leading zeros reads 14 or 15 when close operands cancel.
+  ``make equiv-mutants`` shows the difference (run ``equivmut21``: 95FFDE21 plus 16000010 gives
+  1087FC00, the mutant 0F9FF000), and ``make unit-adder-cancel``, added in 2.1, kills it with 64
+  errors in 752 sums. The locked bench sends no such cancellation, so sign-off still counts it a
+  survivor. The survivor of 1.4 (the clock inverted in a clock gate's model) remains.

@@ -77,10 +77,11 @@ Open or weak:
   power counts each SRAM twice, which is pessimistic. The GDS holds the SRAMs as empty cells.
 - No scan patterns were generated, no die-level timing was run with either grade's model, and no
   crosstalk analysis was run. The view check compares each model with its own block only.
-- Two mutants survive: 1.4's (a half-cycle early status snapshot, which `tb/README.rst` explains),
-  and in 2.0 a constant flipped in a leading-zero tree's mux whose input is never chosen, since the
-  tree's lowest bits are constant zeros (argued, not proved; `runs/speed_2_0.rst`). Sign-off's RTL
-  check leaves multiplier compare points to random simulation.
+- Two mutants survive sign-off's locked bench: 1.4's (a half-cycle early status snapshot, which
+  `tb/README.rst` explains), and 2.0's in the adder's leading-zero count, which a cancelling sum
+  exposes. `make equiv-mutants` shows that both differ from their units, and the project's
+  `make unit-adder-cancel` kills the adder's (run `equivmut21`). Sign-off's RTL check leaves
+  multiplier compare points to random simulation.
 - The spare pool serves fixes of a few gates; it was not tried on a fix in 1.4, 1.5 or 2.0.
 
 ## Rebuilding
