@@ -31,7 +31,7 @@ test:
 	$(MAKE) check-config-bad
 	$(MAKE) equiv-arith equiv-arith-bad
 	$(MAKE) equiv-mutants equiv-mutants-bad
-	$(MAKE) unit unit-adder-cancel-bad
+	$(MAKE) unit unit-adder-cancel-bad unit-sram-gate-bad unit-fill-after-reset-bad
 	$(MAKE) unit-latency $(F6P6) UNIT_BUILD=$(BUILD)/unit/f6p6
 	$(MAKE) check-ranges check-ranges-bad
 	$(MAKE) refmodel-check

@@ -3,9 +3,10 @@ UNIT_ARGS ?=
 VERILATOR ?= verilator
 UNIT_XBAR_BANKS := 5 6 7
 
-.PHONY: unit unit-latency unit-folded-row unit-psum-xbar unit-adder-cancel unit-adder-cancel-bad
+.PHONY: unit unit-latency unit-folded-row unit-psum-xbar unit-adder-cancel unit-adder-cancel-bad \
+  unit-sram-gate unit-sram-gate-bad unit-fill-after-reset unit-fill-after-reset-bad
 
-unit: unit-latency unit-folded-row unit-psum-xbar unit-adder-cancel
+unit: unit-latency unit-folded-row unit-psum-xbar unit-adder-cancel unit-sram-gate unit-fill-after-reset
 
 # EDGE LATENCY
 unit-latency:
@@ -57,3 +58,83 @@ unit-adder-cancel-bad:
 	patch -p1 -s -d $(UNIT_BUILD)/adder_cancel_bad/source < tests/cases/mutant_lzc_group.patch
 	$(call adder_cancel,$(UNIT_BUILD)/adder_cancel_bad,$(UNIT_BUILD)/adder_cancel_bad/source/rtl/sgu_fp32_add.sv)
 	grep "^adder cancellation: [0-9]* errors in" $(UNIT_BUILD)/adder_cancel_bad/run.log
+
+# SRAM WRAPPERS AGAINST A REFERENCE MEMORY
+# Another wrapper source can be given, e.g. a gated candidate or a bad case.
+FEATURE_RAM_WRAPPER ?= rtl/sgu_feature_ram.sv
+PSUM_RAM_WRAPPER ?= rtl/sgu_psum_ram.sv
+SRAM_GATE_BUILD ?= $(UNIT_BUILD)/sram_gate
+SRAM_GATE_SEEDS := 1 2 3 4 5
+
+# $(1) testbench, $(2) wrapper source, $(3) build folder
+define sram_gate_build
+	mkdir -p $(3)
+	$(VERILATOR) --binary --timing -j 3 -Wall -Wno-fatal --top-module $(1) -Mdir $(3)/obj \
+	  -f rtl/macros.f rtl/sgu_clock_gate.sv $(2) tests/unit/$(1).sv \
+	  > $(3)/build.log 2>&1 || { tail -20 $(3)/build.log; exit 1; }
+endef
+
+# $(1) testbench, $(2) build folder, $(3) pass line
+define sram_gate_seeds
+	set -o pipefail && for seed in $(SRAM_GATE_SEEDS); do \
+	  $(2)/obj/V$(1) +seed=$$seed | tee $(2)/run_$$seed.log || exit 1; \
+	  grep -q "^$(3), seed $$seed:" $(2)/run_$$seed.log || exit 1; \
+	done
+endef
+
+unit-sram-gate:
+	$(call sram_gate_build,feature_ram_gate_tb,$(FEATURE_RAM_WRAPPER),$(SRAM_GATE_BUILD)/feature)
+	$(call sram_gate_seeds,feature_ram_gate_tb,$(SRAM_GATE_BUILD)/feature,feature RAM wrapper matches the reference)
+	$(call sram_gate_build,psum_ram_gate_tb,$(PSUM_RAM_WRAPPER),$(SRAM_GATE_BUILD)/psum)
+	$(call sram_gate_seeds,psum_ram_gate_tb,$(SRAM_GATE_BUILD)/psum,partial-sum RAM wrapper matches the reference)
+
+# Wrappers whose clock gates open one cycle late must fail.
+unit-sram-gate-bad:
+	$(call sram_gate_build,feature_ram_gate_tb,tests/cases/sgu_feature_ram_late_gate.sv,$(SRAM_GATE_BUILD)/feature_bad)
+	! $(SRAM_GATE_BUILD)/feature_bad/obj/Vfeature_ram_gate_tb +seed=1 > $(SRAM_GATE_BUILD)/feature_bad/run.log 2>&1
+	grep -A 4 "^feature RAM wrapper FAILED" $(SRAM_GATE_BUILD)/feature_bad/run.log
+	! grep -q "matches the reference" $(SRAM_GATE_BUILD)/feature_bad/run.log
+	$(call sram_gate_build,psum_ram_gate_tb,tests/cases/sgu_psum_ram_late_gate.sv,$(SRAM_GATE_BUILD)/psum_bad)
+	! $(SRAM_GATE_BUILD)/psum_bad/obj/Vpsum_ram_gate_tb +seed=1 > $(SRAM_GATE_BUILD)/psum_bad/run.log 2>&1
+	grep -A 4 "^partial-sum RAM wrapper FAILED" $(SRAM_GATE_BUILD)/psum_bad/run.log
+	! grep -q "matches the reference" $(SRAM_GATE_BUILD)/psum_bad/run.log
+
+# FILL IN THE FIRST CYCLE AFTER EACH RESET
+# Seven one-tile passes from the reference model with exact values. Passes 0
+# to 3 start at 0x0C00 and passes 4 to 6 at 0, as the testbench writes
+# TILE_BASE.
+FILL_RESET_BUILD ?= $(UNIT_BUILD)/fill_after_reset
+FILL_RESET_BANKS := 5 6
+FILL_RESET_ARGS ?=
+FILL_RESET_RTL = $(filter-out rtl/sgu_feature_ram.sv rtl/sgu_psum_ram.sv,$(shell cat rtl/macros.f rtl/sgu.f)) \
+  $(FEATURE_RAM_WRAPPER) $(PSUM_RAM_WRAPPER)
+
+# $(1) bank count
+define fill_reset_build
+	mkdir -p $(FILL_RESET_BUILD)/banks_$(1)
+	for pass in 0 1 2 3 4 5 6; do \
+	  base=$$( [ $$pass -le 3 ] && echo 0x0C00 || echo 0 ); \
+	  python3 $(REF_MODEL) graph --feature-banks $(1) --psum-banks $(1) --vertices $$((512 * $(1))) --edges 3000 \
+	    --seed $$((pass + 1)) --values exact --tile-base $$base --out $(FILL_RESET_BUILD)/banks_$(1)/pass_$$pass || exit 1; \
+	done
+	$(VERILATOR) --binary --timing -j 3 -Wall -Wno-fatal --top-module fill_after_reset_tb \
+	  -GFEATURE_BANKS=$(1) -GPSUM_BANKS=$(1) -Mdir $(FILL_RESET_BUILD)/banks_$(1)/obj \
+	  $(FILL_RESET_RTL) tb/sgu_tb_pkg.sv tests/unit/fill_after_reset_tb.sv \
+	  > $(FILL_RESET_BUILD)/banks_$(1)/build.log 2>&1 || { tail -20 $(FILL_RESET_BUILD)/banks_$(1)/build.log; exit 1; }
+endef
+
+unit-fill-after-reset: $(FILL_RESET_BANKS:%=unit-fill-after-reset-%)
+
+unit-fill-after-reset-%:
+	$(call fill_reset_build,$*)
+	set -o pipefail && $(FILL_RESET_BUILD)/banks_$*/obj/Vfill_after_reset_tb +passes=$(FILL_RESET_BUILD)/banks_$* $(FILL_RESET_ARGS) \
+	  | tee $(FILL_RESET_BUILD)/banks_$*/run.log
+	grep -q "^fill after reset passes: 5 passes exact at $* feature" $(FILL_RESET_BUILD)/banks_$*/run.log
+
+# One wrong expected sum must fail the run.
+unit-fill-after-reset-bad:
+	$(call fill_reset_build,5)
+	! $(FILL_RESET_BUILD)/banks_5/obj/Vfill_after_reset_tb +passes=$(FILL_RESET_BUILD)/banks_5 \
+	  +sums_patch=tests/cases/fill_after_reset_wrong_sum.txt > $(FILL_RESET_BUILD)/banks_5/bad.log 2>&1
+	grep -E "^ERROR|FAILED" $(FILL_RESET_BUILD)/banks_5/bad.log
+	! grep -q "^fill after reset passes" $(FILL_RESET_BUILD)/banks_5/bad.log
