@@ -191,3 +191,64 @@ clock-report: $(CLOCK_REPORT_LAYOUT)
 	  $(PNR_RUN) flow/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/clock_report.log; exit 1; }
 	@cat $(CLOCK_REPORT)
+
+# CLOCK TREE COMPARISON
+# Release 1.4's clock trees against this layout's, at the clock tree stage
+# and on the final database, each timed at 900 MHz at TT.  TREE_ACTIVITY,
+# the activity of a sign-off run's testbench, prices the clock gates on the
+# workload.  Without it they take the default activity.
+TREE_DIR ?= $(BUILD)/tree_compare
+TREE_BASE_DIR ?= $(BUILD)/releases/1.4/build/flow/f5p5
+TREE_NEW_DIR ?= $(RUN_DIR)
+TREE_BASE_SPEF ?= $(TREE_BASE_DIR)/final.spef
+TREE_NEW_SPEF ?= $(TREE_NEW_DIR)/final.spef
+TREE_BASE_LABEL ?= 1.4
+TREE_NEW_LABEL ?= new
+TREE_SDC ?= $(or $(SDC_900MHZ_FILE),$(SDC_FILE))
+TREE_CLOCKS ?= clk_core hclk
+TREE_ACTIVITY ?= $(wildcard $(BUILD)/signoff/$(SIGNOFF_NAME)/activity/activity.tcl)
+TREE_BAD_LAYOUT ?= $(TREE_BASE_DIR)/place.odb
+TREE_REPORTS := base_cts base_final new_cts new_final
+
+# $(1) report, $(2) database, $(3) SPEF, or nothing for placement estimates
+define tree_report
+	@rm -f $(TREE_DIR)/$(1).txt $(TREE_DIR)/$(1).txt.cells $(TREE_DIR)/$(1).txt.figures
+	@echo "tree: $(2) (log $(TREE_DIR)/$(1).log)"
+	@TREE_LAYOUT=$(2) TREE_SPEF=$(3) TREE_SDC=$(TREE_SDC) TREE_CLOCKS="$(TREE_CLOCKS)" TREE_ACTIVITY=$(TREE_ACTIVITY) \
+	  TREE_REPORT=$(TREE_DIR)/$(1).txt $(PNR_RUN) flow/tree_compare.tcl > $(TREE_DIR)/$(1).log 2>&1 \
+	  || { tail -n 5 $(TREE_DIR)/$(1).log; echo "tree: $(1) failed"; exit 1; }
+
+endef
+
+.PHONY: tree-compare tree-compare-bad
+tree-compare:
+	@mkdir -p $(TREE_DIR)
+	$(call tree_report,base_cts,$(TREE_BASE_DIR)/cts.odb,)
+	$(call tree_report,base_final,$(TREE_BASE_DIR)/final.odb,$(TREE_BASE_SPEF))
+	$(call tree_report,new_cts,$(TREE_NEW_DIR)/cts.odb,)
+	$(call tree_report,new_final,$(TREE_NEW_DIR)/final.odb,$(TREE_NEW_SPEF))
+	@awk -v labels="$(TREE_BASE_LABEL)_cts $(TREE_BASE_LABEL)_final $(TREE_NEW_LABEL)_cts $(TREE_NEW_LABEL)_final" \
+	  'FNR == 1 { column++ } !($$1 in seen) { seen[$$1] = 1; order[++rows] = $$1 } { value[$$1, column] = $$2 } \
+	  END { split(labels, head, " "); printf "%-48s %12s %12s %12s %12s\n", "figure", head[1], head[2], head[3], head[4]; \
+	    for (row = 1; row <= rows; row++) { key = order[row]; printf "%-48s", key; \
+	      for (column = 1; column <= 4; column++) printf " %12s", ((key, column) in value) ? value[key, column] : "-"; printf "\n" } }' \
+	  $(foreach report,$(TREE_REPORTS),$(TREE_DIR)/$(report).txt.figures) > $(TREE_DIR)/figures.txt
+	@grep -E "^(figure|design|clk_core|hclk)\.?[a-z_]* " $(TREE_DIR)/figures.txt
+	@echo "tree: reports in $(TREE_DIR), side by side in $(TREE_DIR)/figures.txt"
+
+# A clock that the constraints lack, and a database without a clock tree
+# (the placed one), must each stop the comparison with its own message.
+tree-compare-bad:
+	@mkdir -p $(TREE_DIR)
+	@! TREE_LAYOUT=$(TREE_NEW_DIR)/cts.odb TREE_SDC=$(TREE_SDC) TREE_CLOCKS="clk_core clk_fast" \
+	  TREE_REPORT=$(TREE_DIR)/bad_clock.txt $(PNR_RUN) flow/tree_compare.tcl > $(TREE_DIR)/bad_clock.log 2>&1
+	@grep "tree: no clock clk_fast" $(TREE_DIR)/bad_clock.log
+	@! TREE_LAYOUT=$(TREE_BAD_LAYOUT) TREE_SDC=$(TREE_SDC) TREE_CLOCKS="$(TREE_CLOCKS)" \
+	  TREE_REPORT=$(TREE_DIR)/bad_layout.txt $(PNR_RUN) flow/tree_compare.tcl > $(TREE_DIR)/bad_layout.log 2>&1
+	@grep "there is no clock tree" $(TREE_DIR)/bad_layout.log
+	@for name in bad_clock bad_layout; do \
+	  for file in $(TREE_DIR)/$$name.txt $(TREE_DIR)/$$name.txt.partial $(TREE_DIR)/$$name.txt.figures; do \
+	    test ! -e $$file || { echo "tree compare: $$file left by a refused run"; exit 1; }; \
+	  done; \
+	done
+	@echo "tree compare: both bad inputs refused"
