@@ -29,3 +29,7 @@ puts "worst paths: into the input skid clock gates [worst_setup -to [get_pins {u
 foreach stream {edge active fill} {
     puts "worst paths: into the $stream skid clock gates [worst_setup -to [get_pins u_stream_in.u_$stream.clockgate*/ENA]] ps"
 }
+foreach {label pattern} {"feature RAM enables" *u_macro/ce_in "register file read enables" *u_regfile/ren_in
+                          "register file write enables" *u_regfile/wen_in} {
+    puts "worst paths: into the $label [worst_setup -to [get_pins -hierarchical $pattern]] ps"
+}
