@@ -302,3 +302,150 @@ census-bad:
 	! python3 scripts/census_table.py tests/cases/census_unparsed.tsv "bad" > /dev/null 2> $(CENSUS_DIR).unparsed.log
 	grep -q "unparsed line" $(CENSUS_DIR).unparsed.log
 	@echo "census: both bad lists refused"
+
+# POWER CENSUS
+# Instance power of a routed layout at TT, by group, by unit and by clock
+# gate, on the sign-off workload activity of each grade and on an idle
+# window of the routed netlist in the simulator.  The layout and sign-off
+# folders default to this checkout's; a release's are given by
+# POWER_LAYOUT_DIR and POWER_SIGNOFF, with the file names inside them.
+POWER_LAYOUT_DIR ?= $(RUN_DIR)
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_ACTIVITY_FILE ?= activity/activity.tcl
+POWER_SPEF_FILE ?= parasitics/TT.spef
+POWER_CENSUS_DIR ?= $(BUILD)/power_census
+IDLE_POWER_DIR ?= $(BUILD)/idle_power
+POWER_RECORD ?= $(POWER_CENSUS_DIR)/power_census.rst
+POWER_RECORD_TITLE ?= Power census of this layout
+POWER_THREADS ?= 1
+IDLE_CYCLES ?= 600
+
+power_signoff_1ghz := sgu_1ghz
+power_signoff_900mhz := sgu
+power_sdc_1ghz := $(SDC_FILE)
+power_sdc_900mhz := $(SDC_900MHZ_FILE)
+
+# The simulated periods are the ones the grade's constraints set.
+sdc_period = $(shell sed -n 's/^set $(1)_period //p' $(power_sdc_$(2)))
+
+# $(1) case prefix, $(2) grade, $(3) layout database if not the given layout's
+power_cells_run = CENSUS_LIBS="$(LIBS_TT) $(MACRO_LIBS)" CENSUS_DB=$(or $(3),$(POWER_LAYOUT_DIR)/final.odb) \
+  CENSUS_SPEF=$(POWER_SIGNOFF)/$(power_signoff_$(2))/$(POWER_SPEF_FILE) CENSUS_SDC=$(power_sdc_$(2)) \
+  CENSUS_ACTIVITY=$(1).activity.tsv CENSUS_OUT=$(1) $(PNR_RUN) scripts/power_census.tcl > $(1).log 2>&1
+power_cells = { $(power_cells_run) || { grep -v STA-1212 $(1).log | tail -n 5; exit 1; }; }
+
+# $(1) case prefix, $(2) grade, $(3) sign-off report or none
+power_case = python3 scripts/power_census.py case $(1) --limits signoff/$(power_signoff_$(2)).limits.toml \
+  $(if $(3),--report $(3))
+
+# $(1) grade
+power_workload = python3 scripts/power_census.py signoff-activity \
+  $(POWER_SIGNOFF)/$(power_signoff_$(1))/$(POWER_ACTIVITY_FILE) $(POWER_CENSUS_DIR)/workload_$(1).activity.tsv \
+  && $(call power_cells,$(POWER_CENSUS_DIR)/workload_$(1),$(1)) \
+  && $(call power_case,$(POWER_CENSUS_DIR)/workload_$(1),$(1),$(POWER_SIGNOFF)/$(power_signoff_$(1))/report.json)
+
+# $(1) grade
+power_idle = $(CHECK_SIM_RUN) --top idle_tb tests/idle/idle_tb.sv $(POWER_LAYOUT_DIR)/final.v $(MACRO_MODELS) \
+  -f $(CHECK_DIR)/cells/models.f +core_period_ps=$(call sdc_period,core,$(1)) +bus_period_ps=$(call sdc_period,bus,$(1)) \
+  +idle_cycles=$(IDLE_CYCLES) +vcd=$(IDLE_POWER_DIR)/idle_$(1).vcd > $(IDLE_POWER_DIR)/idle_$(1).sim.log 2>&1 \
+  || { tail -n 20 $(IDLE_POWER_DIR)/idle_$(1).sim.log; exit 1; }; \
+  grep "IDLE" $(IDLE_POWER_DIR)/idle_$(1).sim.log \
+  && python3 scripts/power_census.py dump-activity $(IDLE_POWER_DIR)/idle_$(1).vcd $(IDLE_POWER_DIR)/idle_$(1).sim.log \
+    $(POWER_LAYOUT_DIR)/final.v $(IDLE_POWER_DIR)/idle_$(1).activity.tsv \
+  && $(call power_cells,$(IDLE_POWER_DIR)/idle_$(1),$(1)) \
+  && $(call power_case,$(IDLE_POWER_DIR)/idle_$(1),$(1))
+
+.PHONY: power-census idle-power power-census-record power-census-bad check-idle-power
+
+# The idle power at 1.0 GHz against the plan's estimate (doc/plan.rst,
+# Power recovery), with the specification's SRAM figures.
+IDLE_POWER_MAX_MW ?= 49.5
+
+check-idle-power: idle-power
+	python3 scripts/power_census.py goal $(IDLE_POWER_DIR)/idle_1ghz --max-mw $(IDLE_POWER_MAX_MW)
+
+power-census idle-power power-census-bad: PLACE_THREADS = $(POWER_THREADS)
+
+power-census:
+	@mkdir -p $(POWER_CENSUS_DIR)
+	$(call power_workload,1ghz)
+	$(call power_workload,900mhz)
+
+idle-power: $(CHECK_DIR)/cells/models.f
+	@mkdir -p $(IDLE_POWER_DIR)
+	@test -f $(POWER_LAYOUT_DIR)/final.v || { echo "POWER CENSUS FAIL: no netlist $(POWER_LAYOUT_DIR)/final.v"; exit 1; }
+	$(call power_idle,1ghz)
+	$(call power_idle,900mhz)
+
+# The record of the four cases, with sign-off's instance tables to compare against.
+power-census-record: power-census idle-power
+	python3 scripts/power_census.py record --def $(POWER_LAYOUT_DIR)/final.def --title "$(POWER_RECORD_TITLE)" \
+	  --workload $(POWER_CENSUS_DIR)/workload_1ghz $(POWER_CENSUS_DIR)/workload_900mhz \
+	  --idle $(IDLE_POWER_DIR)/idle_1ghz $(IDLE_POWER_DIR)/idle_900mhz \
+	  --signoff-instances $(POWER_SIGNOFF)/$(power_signoff_1ghz)/power/instances.tsv $(POWER_SIGNOFF)/$(power_signoff_900mhz)/power/instances.tsv \
+	  $(POWER_RECORD)
+
+# Each census script must stop on its bad input: a missing table, an
+# unparsed line, an instance of no group, a register clocked from logic, a
+# total off sign-off's, activity on too few pins of a dump or of the
+# layout, a missing layout, and for the idle test a run without its clock
+# periods and a block that takes no fill.  The small case of tests/cases
+# must pass first.
+POWER_BAD_DIR = $(POWER_CENSUS_DIR)/bad
+power_case_copy = for part in instances sram sram_clocks coverage activity clock_gates registers; do \
+  cp tests/cases/power_case.$$part.tsv $(POWER_BAD_DIR)/$(1).$$part.tsv; done
+
+power-census-bad:
+	@mkdir -p $(POWER_BAD_DIR)
+	$(call power_case_copy,good)
+	python3 scripts/power_census.py case $(POWER_BAD_DIR)/good --limits signoff/sgu_1ghz.limits.toml \
+	  --report tests/cases/power_case_report.json > $(POWER_BAD_DIR)/good.log
+	$(call power_case_copy,unclassified)
+	sed -i 's/NAND2x1_ASAP7_75t_R\t-\tdispatch/MYSTERY_CELL\t-\tdispatch/' $(POWER_BAD_DIR)/unclassified.instances.tsv
+	! python3 scripts/power_census.py case $(POWER_BAD_DIR)/unclassified --limits signoff/sgu_1ghz.limits.toml \
+	  > $(POWER_BAD_DIR)/unclassified.log 2>&1
+	grep "POWER CENSUS FAIL: unclassified instance u_dispatch._100_: master MYSTERY_CELL" $(POWER_BAD_DIR)/unclassified.log
+	$(call power_case_copy,clocked)
+	sed -i 's/\tport\tclk_core$$/\tlogic\t_0412_/' $(POWER_BAD_DIR)/clocked.registers.tsv
+	! python3 scripts/power_census.py case $(POWER_BAD_DIR)/clocked --limits signoff/sgu_1ghz.limits.toml \
+	  > $(POWER_BAD_DIR)/clocked.log 2>&1
+	grep "POWER CENSUS FAIL: register u_dispatch.valid\$$_SDFF_PP0_ is clocked from logic _0412_" $(POWER_BAD_DIR)/clocked.log
+	$(call power_case_copy,unparsed)
+	echo "u_dispatch._101_ NAND2x1_ASAP7_75t_R" >> $(POWER_BAD_DIR)/unparsed.instances.tsv
+	! python3 scripts/power_census.py case $(POWER_BAD_DIR)/unparsed --limits signoff/sgu_1ghz.limits.toml \
+	  > $(POWER_BAD_DIR)/unparsed.log 2>&1
+	grep "POWER CENSUS FAIL: unparsed line 14 of" $(POWER_BAD_DIR)/unparsed.log
+	$(call power_case_copy,missing)
+	rm $(POWER_BAD_DIR)/missing.registers.tsv
+	! python3 scripts/power_census.py case $(POWER_BAD_DIR)/missing --limits signoff/sgu_1ghz.limits.toml \
+	  > $(POWER_BAD_DIR)/missing.log 2>&1
+	grep "POWER CENSUS FAIL: no file .*missing.registers.tsv" $(POWER_BAD_DIR)/missing.log
+	sed 's/"power_mw": [0-9.]*/"power_mw": 6.5/' tests/cases/power_case_report.json > $(POWER_BAD_DIR)/report_off.json
+	! python3 scripts/power_census.py case $(POWER_BAD_DIR)/good --limits signoff/sgu_1ghz.limits.toml \
+	  --report $(POWER_BAD_DIR)/report_off.json > $(POWER_BAD_DIR)/report_off.log 2>&1
+	grep "POWER CENSUS FAIL: .* against the sign-off's 6.500 mW" $(POWER_BAD_DIR)/report_off.log
+	! python3 scripts/power_census.py goal $(POWER_BAD_DIR)/good --max-mw 0.001 > $(POWER_BAD_DIR)/goal.log 2>&1
+	grep "POWER CENSUS FAIL: .* over the goal of 0.001 mW" $(POWER_BAD_DIR)/goal.log
+	! python3 scripts/power_census.py signoff-activity tests/cases/power_activity_unparsed.tcl $(POWER_BAD_DIR)/unparsed.activity.tsv \
+	  > $(POWER_BAD_DIR)/signoff_activity.log 2>&1
+	grep "POWER CENSUS FAIL: unparsed line 2 of" $(POWER_BAD_DIR)/signoff_activity.log
+	! python3 scripts/power_census.py dump-activity tests/cases/power_idle_sparse.vcd tests/cases/power_idle_sparse.log \
+	  tests/cases/power_idle_sparse.v $(POWER_BAD_DIR)/sparse.activity.tsv > $(POWER_BAD_DIR)/dump.log 2>&1
+	grep "POWER CENSUS FAIL: the dump gives 50.00% of the netlist pins, under 95.0%" $(POWER_BAD_DIR)/dump.log
+	cp tests/cases/power_activity_sparse.tsv $(POWER_BAD_DIR)/layout_sparse.activity.tsv
+	! $(call power_cells_run,$(POWER_BAD_DIR)/layout_sparse,1ghz)
+	grep "POWER CENSUS FAIL: activity covers .* under 95.0%" $(POWER_BAD_DIR)/layout_sparse.log
+	cp tests/cases/power_activity_sparse.tsv $(POWER_BAD_DIR)/layout_unparsed.activity.tsv
+	printf 'u_dispatch._100_/A\tfast\t0.5\n' >> $(POWER_BAD_DIR)/layout_unparsed.activity.tsv
+	! $(call power_cells_run,$(POWER_BAD_DIR)/layout_unparsed,1ghz)
+	grep "POWER CENSUS FAIL: unparsed line 5 of" $(POWER_BAD_DIR)/layout_unparsed.log
+	cp tests/cases/power_activity_sparse.tsv $(POWER_BAD_DIR)/layout_missing.activity.tsv
+	! $(call power_cells_run,$(POWER_BAD_DIR)/layout_missing,1ghz,$(POWER_BAD_DIR)/no_such_layout.odb)
+	grep "POWER CENSUS FAIL: no readable file .*no_such_layout.odb" $(POWER_BAD_DIR)/layout_missing.log
+	! $(CHECK_SIM_RUN) --top idle_tb tests/idle/idle_tb.sv tests/cases/idle_no_fill.sv +bus_period_ps=3333 \
+	  > $(POWER_BAD_DIR)/idle_period.log 2>&1
+	grep "IDLE FAIL: +core_period_ps and +bus_period_ps must give both periods" $(POWER_BAD_DIR)/idle_period.log
+	! $(CHECK_SIM_RUN) --top idle_tb tests/idle/idle_tb.sv tests/cases/idle_no_fill.sv +core_period_ps=1000 +bus_period_ps=3333 \
+	  +idle_cycles=10 +vcd=$(POWER_BAD_DIR)/idle_no_fill.vcd > $(POWER_BAD_DIR)/idle_no_fill.log 2>&1
+	grep "IDLE FAIL: 0 of 320 fill beats accepted" $(POWER_BAD_DIR)/idle_no_fill.log
+	@echo "power census: every script stopped on its bad input"
