@@ -52,7 +52,7 @@ SIGNOFF_OPTIONS ?=
 
 signoff: signoff-sgu signoff-f6p6
 
-# The product's layout to GDS with its hand-off views, and release 1.4's
+# The product's layout to GDS with its hand-off views, and release 2.0's
 # final DEF and views, where the frozen check and the port table start;
 # then the whole sign-off at 1.0 GHz and at 900 MHz, the project's own
 # checks on the same layout, and the proofs of the RTL against releases
@@ -60,7 +60,7 @@ signoff: signoff-sgu signoff-f6p6
 signoff-sgu:
 	$(MAKE) check-config
 	$(MAKE) check-config SIGNOFF_NAME=sgu_1ghz
-	$(MAKE) gds views release-1.4-views
+	$(MAKE) gds views release-2.0-views
 	signoff run signoff/sgu_1ghz.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check-drop SIGNOFF_NAME=sgu_1ghz DROP_MAX_PCT=$(DROP_MAX_PCT_1GHZ)
 	signoff run signoff/sgu.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
@@ -90,3 +90,4 @@ include tools/tools.mk
 -include scripts/view_check.mk
 -include flow/releases.mk
 -include tests/formal/arith.mk
+-include tests/formal/sram_wrappers.mk

@@ -2111,6 +2111,314 @@ it differs from the plan:
   at 1.0 GHz.
 - The derivative recovers power only beyond 55 ps, since its goal keeps +40 ps of setup.
 
+Power recovery (2.1)
+--------------------
+
+Release 2.1 lowers the power of the 1.0 GHz product on 2.0's die, signal pins and supply pins.
+The function, the bench, the limits and every 2.0 target stay. The die tiles 64 of these blocks,
+so each milliwatt saved here is 64 mW of the die's budget.
+
+Census of 2.0
+~~~~~~~~~~~~~
+
+``make power-census`` and ``make idle-power`` take the power of the released 2.0 layout (rebuilt
+from bac4ec8) at TT, by group, by unit and by clock gate (``scripts/power_census.py``; the tables
+are ``runs/power_census_2_0.rst``). The workload is sign-off's own activity at each grade. The idle
+case comes from ``tests/idle/idle_tb.sv`` on the routed netlist: both resets, a tile of fill,
+then 600 ``clk_core`` cycles with no stream traffic and no bus transfer. Every figure rests on
+the SRAMs' typical-only views and is an estimate.
+
+.. list-table:: Power of 2.0 by group (mW, estimates)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - group
+     - workload, 1.0 GHz
+     - workload, 900 MHz
+     - idle, 1.0 GHz
+     - idle, 900 MHz
+   * - SRAM clock pins
+     - 40.35
+     - 36.32
+     - 40.35
+     - 36.32
+   * - SRAM other pins and leakage
+     - 1.43
+     - 1.42
+     - 1.29
+     - 1.29
+   * - registers
+     - 12.35
+     - 11.18
+     - 1.48
+     - 1.33
+   * - clock tree buffers
+     - 6.24
+     - 5.62
+     - 6.22
+     - 5.60
+   * - clock gates
+     - 3.95
+     - 3.57
+     - 1.22
+     - 1.10
+   * - logic, repair, port and hold buffers
+     - 5.74
+     - 5.19
+     - 0.03
+     - 0.03
+   * - cells (Liberty)
+     - 70.06
+     - 63.31
+     - 50.59
+     - 45.66
+   * - specification's SRAM figures
+     - 38.95
+     - 35.00
+     - 38.95
+     - 35.00
+   * - total (sign-off's ``power_mw``)
+     - 109.01
+     - 98.31
+     - 89.54
+     - 80.66
+
+The census and sign-off agree to 1 uW on the workload. Three findings set the plan:
+
+- The ten macros' clock pins take 40.35 mW at 1.0 GHz, 58% of the cells' power, on the workload and
+  idle alike. The typical views charge 1.345 pJ on each clock edge whatever the enables do, and
+  the wrappers clock every macro on every cycle. On the workload the feature RAMs are enabled in
+  16.8% of the cycles and the register files' read and write ports in 72% to 74%. Idle, none is
+  enabled.
+- Registers already sit behind clock gates: 2,683 gates serve 18,486 of the 19,557 registers, with
+  enables high 7% to 63% of the time on the workload by unit and closed idle. The 1,071 registers
+  without a gate (414 in the slave, crossing and control, 258 in the partial-sum crossbar) take
+  1.56 mW on the workload and 1.34 mW idle.
+- The clock tree runs whatever the traffic: 6.24 mW on the workload and 6.22 mW idle at 1.0 GHz.
+
+Clock tree growth
+~~~~~~~~~~~~~~~~~
+
+``make tree-compare`` walks both clocks in 1.4's and 2.0's databases (``flow/tree_compare.tcl``).
+The sinks are the same, 19,681 registers and 2,683 clock gates, and so are the tree script, the
+macro buffers and the port leaves. The tree builder made 422 buffers at 1.0 GHz against 324 in 1.4.
+Replays of each release's clock tree stage from its own placement (run ``tree21``) gave 426 from
+1.4's placement at 1.0 GHz and 333 from 2.0's at 900 MHz, so the period is the cause and the
+netlist and placement account for under ten buffers. At 1.0 GHz the builder, which spends skew on
+timing, hangs 653 of the registers that the tree clocks directly on 104 BUFx4 leaves, about six
+each, and moves the clock gates onto BUFx12 leaves (2,036 against 852). The extra 71 leaf and 22
+trunk buffers cost 0.39 mW at 900 MHz (9.20 against 8.81 mW). Our ``CTS_MAX_SKEW`` of 40 ps is
+set but never reaches the builder. In replays of 2.0's back end, the builder without timing
+(``-no_timing``) made 270 buffers, an estimated 8.78 mW at 900 MHz, and took 1,826 hold buffers;
+a bound on skew made 315 but upsized 570 clock gates and took 2,156 hold buffers; leaves of BUFx8
+and BUFx12 only took over 2,100.
+
+Recovery by group
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Expected gain at 1.0 GHz (mW, estimates)
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - group and change
+     - workload
+     - idle
+     - bound
+   * - SRAM clocks gated when a macro neither reads nor writes
+     - 18.4
+     - 40.3
+     - the enables' duties
+   * - the tree built without timing, if hold and skew allow
+     - 0.4
+     - 0.4
+     - hold buffers, port skew
+   * - further register gating, operand isolation, Vt and size recovery, hold buffers
+     - none planned
+     - none planned
+     - below
+
+SRAM clock gating
+^^^^^^^^^^^^^^^^^
+
+Each SRAM wrapper gets the clock-gate wrapper in front of each clock pin, enabled exactly by the
+macro's own enable: ``chip_enable`` in ``sgu_feature_ram``, and ``read_enable`` and
+``write_enable`` for the register file's read and write clocks in ``sgu_psum_ram``. The
+wrappers' ports do not change. A macro behind a closed gate sees no edge, and one with its enable
+low at an edge does nothing in its model and its datasheet behaviour (the feature RAM and the
+register file's read port keep their output, and no write takes place), so the gated wrapper does
+at its ports what 2.0's does. On the workload the feature RAMs keep 16.8% of their clock energy
+and the register files 73%: 11.2 mW and 7.3 mW less at 1.0 GHz, 10.1 and 6.5 mW at 900 MHz.
+The 15 gates and their nets add about 0.05 mW.
+
+- Gate timing. The enable reaches the gate from the same registers as the macro's enable pin did.
+  On 2.0 at SS the worst such path has +247 ps into ``ce_in``, +367 ps into ``wen_in`` and +495 ps
+  into ``ren_in`` (run ``macroslack21``). The gate is clocked about one gate delay, some 20 to
+  30 ps, ahead of the macro's pin, and checks its enable with its latch's setup, so at least
+  +180 ps is left.
+- Clock, skew and hold at the macros. The flow takes each gate's clock pin off the tree in place of
+  the macro's, and hangs it on the macro clock buffer, which feeds the gates of one macro and is
+  fed from the tree net that lands the macro's pin nearest the mean arrival of the registers
+  launching into it (``flow/cts.tcl``). The gate's own delay enters that choice, so the macros'
+  clock arrivals, and with them the hold padding at their inputs (126 buffers in 2.0) and the
+  setup of their outputs, stay where 2.0 put them, within the tree's step of about 30 ps.
+- Fill writes. A fill beat writes four feature words in four banks, with ``chip_enable`` and the
+  write enable high, so the gate opens for that edge. A fill write and a lane read never meet on a
+  bank (the write takes the port, as in 2.0).
+- First read after the gate opens. The gate's latch is open while the clock is low, so an enable
+  that rises in cycle n passes the edge that ends cycle n, the same edge at which the ungated
+  macro would have read. No cycle is lost, and the latency stays at 17 cycles.
+- Scan shift and test mode. The gates' test enable is tied low in the RTL, like the gates that
+  synthesis infers, and the scan stage joins every gate's test enable to ``scan_en``, so in shift
+  the macros are clocked on every edge as in 2.0. The macros hold no scan state, and their contents
+  after shift are unknown in 2.0 as well. In capture the gate follows the enable, which scan
+  flops drive. Sign-off's shift mode holds ``scan_en`` high, so the gates pass the clock there.
+- Resets. The enables come from registers that reset, so each gate is closed by the third
+  ``clk_core`` edge of a core reset. The register files are cleared after reset by writes, which
+  open the write gate. A bus reset alone leaves the core's gates to the core's enables.
+
+Register clock gating
+^^^^^^^^^^^^^^^^^^^^^
+
+Synthesis already gates every register with an enable (``set_clock_gating``, at least 4 bits),
+and the gates close idle, so the registers take 1.48 mW idle against 12.35 mW on the workload. On
+the workload most register power is in enabled cycles, which carry data. The 1,071 ungated
+registers are synchronizers, counters, valid and pointer bits that load every cycle; gating all of
+them would save at most 1.56 mW on the workload and 1.34 mW idle, at the cost of new enables on
+the control paths of the queues and the crossing. We leave them as they are in 2.1. The gates
+themselves take 3.95 mW on the workload and 1.22 mW idle, since each gate's clock pin toggles on
+every edge; a second level of gating by unit would save a part of that idle, and needs new enables
+in every unit, so it waits for a later release.
+
+The tree
+^^^^^^^^
+
+The tree's growth is the builder's answer to the shorter period, not a fault of the flow. A probe
+builds the 2.1 tree without timing (``-no_timing``, through the ``cts_options`` hook) and keeps it
+only if hold stays within 1,800 buffers and the port skew within 40 ps at sign-off. Otherwise the
+2.1 tree is built as in 2.0, and the clock network's 0.39 mW above 1.4 at 900 MHz stands with the
+trace above as its cause. The gated macros take their clock pins' switching off the tree on
+closed cycles, which the clock network's figure also shows.
+
+Operand isolation, Vt and size, hold buffers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Sign-off's power counts no glitches, and the logic of every unit together takes 4.3 mW on the
+  workload and 0.03 mW idle, so operand isolation has little to give and is not planned.
+- Leakage of the standard cells is 0.08 mW at TT (SLVT 0.01 mW), so a Vt swap gains nothing worth
+  its setup slack. The routing stage keeps its power recovery beyond 25 ps of setup slack, which
+  held setup at SS at +49.8 ps in 2.0, above the +20 ps goal; recovery does not reach into the
+  goal, the port budgets or hold.
+- Hold buffers take 0.20 mW; nothing is planned there beyond keeping their count.
+
+Estimates
+~~~~~~~~~
+
+.. list-table:: Power of 2.1 (mW, estimates on typical-only SRAM views)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - workload, 1.0 GHz
+     - workload, 900 MHz
+     - idle, 1.0 GHz
+     - idle, 900 MHz
+   * - 2.0
+     - 109.01
+     - 98.31
+     - 89.54
+     - 80.66
+   * - SRAM clock gating
+     - -18.4
+     - -16.6
+     - -40.3
+     - -36.3
+   * - 15 gates
+     - +0.05
+     - +0.05
+     - +0.05
+     - +0.05
+   * - 2.1, estimate
+     - 90.7
+     - 81.8
+     - 49.3
+     - 44.4
+
+The estimates leave out the tree's 0.4 mW. The goals add half a percent for the difference
+between layouts and round up to the half milliwatt: ``power_mw`` at most 91.5 mW at 1.0 GHz and
+82.5 mW at 900 MHz, below the release's ceilings of 105.5 and 95.2 mW, and idle power at 1.0 GHz
+at most 49.5 mW by ``make idle-power``, against 2.0's 89.54 mW.
+
+The static drop follows the current. The worst VDD point lies among the register files, whose
+Liberty power falls by a quarter, so we expect about 1.6% at 1.0 GHz and 1.4% at 900 MHz, against
+goals of 1.9% and 1.8%; sign-off measures it at each grade (``make check-drop``).
+
+Equivalence with 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Only the two SRAM wrappers change, and their ports stay. ``make equiv-sram-wrappers`` proves each
+gated wrapper equal to its 2.0 version with the macro's simulation model in place of the macro,
+over any sequence of inputs from equal memory contents: the read data at every edge and the
+contents after it. This covers the hold of a closed gate, where the 2.0 macro saw an edge with its
+enable low and did nothing. ``make equiv-1.3`` proves the rest of the RTL against release 1.3's
+patched RTL with both wrappers as boxes on either side, so the proof against 1.3 still holds
+outside the wrappers and, through the wrapper proof, for the whole RTL. The bench runs at 5/5 and
+6/6 on the gated RTL and the gate-level netlist, and ``make unit-sram-gate`` and
+``make unit-fill-after-reset`` check the read in the first cycle after a gate opens, a write and
+read back across a closed gate, and a fill in the first cycle after each reset.
+
+Targets of 2.1
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - goal
+     - checked by
+   * - power on the workload at TT
+     - at most 91.5 mW at 1.0 GHz and 82.5 mW at 900 MHz (estimates)
+     - sign-off goal ``power_mw``
+   * - idle power at TT, 1.0 GHz
+     - at most 49.5 mW (estimate), against 2.0's 89.54 mW
+     - ``make idle-power``
+   * - clock network at 900 MHz
+     - at most 8.81 mW, or the tree's trace as the cause
+     - ``make tree-compare``
+   * - setup slack, func at SS
+     - at least +20 ps at 1.0 GHz; at least +55 ps at 900 MHz
+     - sign-off goal ``setup_slack_func_SS_ns``
+   * - port skew
+     - at most 40 ps
+     - sign-off goal ``port_skew_ns``
+   * - static drop on each rail
+     - at most 1.9% at 1.0 GHz, 1.8% at 900 MHz (estimates)
+     - sign-off goal ``ir_drop_pct`` and the drop check
+   * - hold buffers, all and on scan hops
+     - at most 1,800 and 300
+     - cell cost check (``HOLD_BUFFERS_MAX``)
+   * - sustained rate
+     - at least 3.652 edges per cycle
+     - sign-off goal ``bench_edges_per_cycle``
+   * - SLVT share
+     - at most 32% of the cells
+     - SLVT share check
+   * - die, signal pins, supply pins and routed pin order
+     - 2.0's
+     - sign-off's frozen check from the rebuilt 2.0 DEF, ``make port-diff``
+   * - spares
+     - every cell within 30 um of a complete group, ten near the slave and the crossing
+     - ``scripts/spare_check.tcl``
+   * - every mission target and locked limit
+     - as for 2.0, at 1.0 GHz and at 900 MHz
+     - ``signoff/sgu_1ghz.toml``, ``signoff/sgu.toml`` and the project's checks
+
+The derivative keeps every 1.5 goal in ``signoff/sgu_f6p6.toml`` but power. On 2.0's derivative
+sign-off read 114.31 mW at 900 MHz, and its twelve macros' clock pins took 43.6 mW with the feature
+RAMs enabled 14.4% of the time and the register files' ports 63% to 64% (sign-off's activity of
+run ``record20_sgu_f6p6``). Gating saves 23.0 mW of that, so the estimate is 91.3 mW and the goal
+92.0 mW, in place of 116.0 mW.
+
 Verification
 ------------
 

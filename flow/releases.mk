@@ -90,12 +90,6 @@ $(RELEASE_2_0_VIEW_DIR)/MANIFEST: | $(RELEASE_DIR)/2.0/Makefile
 $(RELEASE_2_0_DEF): $(RELEASE_2_0_VIEW_DIR)/MANIFEST
 	@test -s $@
 
-# The product's final DEF against release 1.4's.
-.PHONY: check-release-1.4-def
-check-release-1.4-def:
-	@$(MAKE) --no-print-directory check-release-def RELEASE_CHECK_DEF=$(BUILD)/flow/f5p5/final.def \
-	  RELEASE_CHECK_SHA256=$(RELEASE_1_4_DEF_SHA256)
-
 .PHONY: check-release-def release-1.0-def release-1.1-views release-1.2-def release-1.3-views release-1.4-views release-1.5-def release-2.0-views
 .PHONY: releases port-diff
 release-1.0-def: $(RELEASE_1_0_DEF)
@@ -109,34 +103,27 @@ releases: release-1.0-def release-1.1-views release-1.2-def release-1.3-views re
   release-2.0-views
 
 # PORT DIFFERENCES
-# This layout's timing models against release 1.4's, arc by arc at SS and
-# FF, and its abstract and routed pin order against 1.4's.
+# This layout's timing models against release 2.0's, arc by arc at SS and
+# FF, and its abstract, supply pins included, and routed pin order against
+# 2.0's, which must be the same.
 PORT_DIFF_DIR := $(BUILD)/port_diff
-# The supply pins VDD and VSS are left out of the LEF comparison: release
-# 2.0 adds a third M9 strap series to them, which the integration notes state.
-SIGNAL_LEF_SED := -e '/^  PIN VDD$$/,/^  END VDD$$/d' -e '/^  PIN VSS$$/,/^  END VSS$$/d'
 
-port-diff: views release-1.4-views
+port-diff: views release-2.0-views
 	@mkdir -p $(PORT_DIFF_DIR)
 	@for corner in ss ff; do \
-	  python3 scripts/lib_compare.py $(RELEASE_1_4_VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib $(VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib 0.5 \
+	  python3 scripts/lib_compare.py $(RELEASE_2_0_VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib $(VIEW_DIR)/$(SYNTH_TOP)_$$corner.lib 0.5 \
 	    > $(PORT_DIFF_DIR)/$$corner.txt || exit 1; \
 	  head -n 1 $(PORT_DIFF_DIR)/$$corner.txt; \
 	done
-	@for lef in $(RELEASE_1_4_VIEW_DIR)/$(SYNTH_TOP).lef $(VIEW_DIR)/$(SYNTH_TOP).lef; do \
+	@for lef in $(RELEASE_2_0_VIEW_DIR)/$(SYNTH_TOP).lef $(VIEW_DIR)/$(SYNTH_TOP).lef; do \
 	  test -s $$lef || { echo "LEF: no $$lef"; exit 1; }; \
 	done
-	@sed $(SIGNAL_LEF_SED) $(RELEASE_1_4_VIEW_DIR)/$(SYNTH_TOP).lef > $(PORT_DIFF_DIR)/release_1_4_signal.lef
-	@sed $(SIGNAL_LEF_SED) $(VIEW_DIR)/$(SYNTH_TOP).lef > $(PORT_DIFF_DIR)/signal.lef
-	@cmp $(PORT_DIFF_DIR)/release_1_4_signal.lef $(PORT_DIFF_DIR)/signal.lef \
-	  || { echo "LEF: differs from 1.4 outside the supply pins"; exit 1; }
-	@echo "LEF: the same as 1.4 outside the supply pins"
-	@diff $(RELEASE_1_4_VIEW_DIR)/$(SYNTH_TOP).lef $(VIEW_DIR)/$(SYNTH_TOP).lef > $(PORT_DIFF_DIR)/supply_pins.diff \
-	  && echo "LEF supply pins: the same as 1.4" \
-	  || echo "LEF supply pins: $$(grep -c '^>.*RECT' $(PORT_DIFF_DIR)/supply_pins.diff) shapes in 2.0 against $$(grep -c '^<.*RECT' $(PORT_DIFF_DIR)/supply_pins.diff) in 1.4 that differ"
-	@cmp $(RELEASE_1_4_VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins $(VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins \
-	  || { echo "pin order: differs from 1.4"; exit 1; }
-	@echo "pin order: the same as 1.4"
+	@diff $(RELEASE_2_0_VIEW_DIR)/$(SYNTH_TOP).lef $(VIEW_DIR)/$(SYNTH_TOP).lef > $(PORT_DIFF_DIR)/lef.diff \
+	  || { echo "LEF: differs from 2.0 in $$(grep -c '^[<>]' $(PORT_DIFF_DIR)/lef.diff) lines ($(PORT_DIFF_DIR)/lef.diff)"; exit 1; }
+	@echo "LEF: the same as 2.0, supply pins included"
+	@cmp $(RELEASE_2_0_VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins $(VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins \
+	  || { echo "pin order: differs from 2.0"; exit 1; }
+	@echo "pin order: the same as 2.0"
 
 # EQUIVALENCE WITH RELEASE 1.3
 # Release 1.3's RTL is commit 150a621's rtl/ with that commit's own
@@ -147,6 +134,11 @@ EQUIV_1_3_DIR := $(RUN_DIR)/equiv_1_3
 EQUIV_1_3_SRC := $(EQUIV_1_3_DIR)/release_1_3
 EQUIV_1_3_FILELIST := $(EQUIV_1_3_SRC)/sgu.f
 EQUIV_1_3_UNITS := sgu_ahb_regs:hclk:hresetn sgu_psum_xbar:clk:rst_n sgu_evict:clk:rst_n
+# The SRAM wrappers are boxes on both sides of the top jobs and are not
+# proved against 1.3 here, because their gated macro clocks differ from
+# 1.3's.  equiv-sram-wrappers proves them against release 2.0's wrappers,
+# which are 1.3's.
+EQUIV_1_3_WRAPPERS := sgu_feature_ram sgu_psum_ram
 EQUIV_1_3_BUDGET_S ?= 1800
 
 $(EQUIV_1_3_FILELIST):
@@ -157,7 +149,7 @@ $(EQUIV_1_3_FILELIST):
 	sed 's|^rtl/|$(EQUIV_1_3_SRC)/rtl/|' $(EQUIV_1_3_SRC)/rtl/sgu.f > $@
 
 # $(1) work folder, $(2) RTL file list, $(3) synthesis folder of the design
-equiv_1_3_run = EQUIV_WORK=$(1) EQUIV_UNITS="$(EQUIV_1_3_UNITS)" REFERENCE_FILELIST=$(EQUIV_1_3_FILELIST) \
+equiv_1_3_run = EQUIV_WORK=$(1) EQUIV_UNITS="$(EQUIV_1_3_UNITS)" EQUIV_WRAPPERS="$(EQUIV_1_3_WRAPPERS)" REFERENCE_FILELIST=$(EQUIV_1_3_FILELIST) \
   RTL_FILELIST=$(2) SYNTH_DIR=$(3) EQUIV_BUDGET_S=$(EQUIV_1_3_BUDGET_S) $(EQUIV_RELEASE_RUN) > $(1).log 2>&1
 
 .PHONY: equiv-1.3 equiv-1.3-bad

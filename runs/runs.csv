@@ -110,3 +110,7 @@ citest20b,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,a66e799,
 rebuild20_r21,5/5,release 2.0 rebuild in a worktree (make release-2.0-views),-,-,-,-,-,-,-,-,runs/power_2_1.rst,bac4ec8 (worktree of c5c55f7 with uncommitted flow/releases.mk),2026-12-22T00:09:29Z
 worst20_skid,5/5,make worst-paths on the 2.0 layout with sign-off's SS extraction,64.3,-,-,-,-,-,-,-,runs/speed_2_0.rst,532aea7 with uncommitted flow/worst_paths.tcl,2026-12-22T00:13:30Z
 equivmut21,5/5,make equiv-mutants and unit-adder-cancel on the 2.0 RTL,-,-,-,-,-,-,-,-,runs/power_2_1.rst,0798673 with uncommitted tests,2026-12-22T00:16:40Z
+unitsram21,5/5 and 6/6,make unit-sram-gate unit-fill-after-reset and their bad inputs on the 2.0 RTL,-,-,-,-,-,-,-,-,runs/power_2_1.rst,eccf53d with the tests uncommitted,2026-12-22T00:25:30Z
+tree21,5/5,make tree-compare of 1.4 against 2.0 and clock tree replays of both releases,-,-,-,-,-,-,-,-,runs/power_2_1.rst,7b7f876 with uncommitted flow/tree_compare.tcl,2026-12-22T00:20:00Z
+macroslack21,5/5,make worst-paths on the 2.0 layout: setup into the SRAM enables,246.9,-,-,-,-,-,-,-,runs/power_2_1.rst,64a178b with uncommitted flow/worst_paths.tcl,2026-12-22T01:05:00Z
+census21,5/5,make power-census-record on the 2.0 layout with the sign-off folders of record20_sgu_1ghz and record20_sgu,-,-,-,-,-,66214,-,-,runs/power_census_2_0.rst,64a178b with uncommitted scripts,2026-12-22T01:03:00Z

@@ -10,17 +10,19 @@ def = "build/flow/$run/final.def"
 gds = "build/flow/$run/sgu.gds"
 
 # FROZEN ABSTRACT
-# The 2.0 layout replaces release 1.4 in the die, on its outline and
-# signal pins: the 1.4 final DEF, rebuilt from commit f9f614d by make
-# release-1.4-views, is where the comparison starts.
+# Release 2.1 replaces 2.0 in the die on its outline, signal pins and pin
+# order: the 2.0 final DEF, rebuilt from commit bac4ec8 by make
+# release-2.0-views, is where the comparison starts.  make port-diff
+# compares the supply pins.
 [frozen]
-start = "build/releases/1.4/build/flow/f5p5/final.def"
+start = "build/releases/2.0/build/flow/f5p5/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# GOALS OF RELEASE 2.0 AT 900 MHZ
-# The 2.0 layout at the 900 MHz grade keeps release 1.4's goals, with the
-# die, the rate of the reference model at 5/5 less 2%, and power and drop
-# at 900 MHz (estimates).
+# GOALS AT 900 MHZ
+# The product's layout at the 900 MHz grade keeps release 1.4's goals, with
+# the die, the rate of the reference model at 5/5 less 2%, and the drop at
+# 900 MHz (an estimate); power from the 2.1 plan (Power recovery), its
+# estimate with half a percent for the layout, rounded up.
 [[goal]]
 figure = "die_area_um2"
 min = 31660
@@ -36,7 +38,7 @@ max = 0.040
 
 [[goal]]
 figure = "power_mw"
-max = 98.4
+max = 82.5
 
 [[goal]]
 figure = "ir_drop_pct"

@@ -10,18 +10,20 @@ def = "build/flow/$run/final.def"
 gds = "build/flow/$run/sgu.gds"
 
 # FROZEN ABSTRACT
-# The 2.0 layout replaces release 1.4 in the die, on its outline and
-# signal pins: the 1.4 final DEF, rebuilt from commit f9f614d by make
-# release-1.4-views, is where the comparison starts.
+# Release 2.1 replaces 2.0 in the die on its outline, signal pins and pin
+# order: the 2.0 final DEF, rebuilt from commit bac4ec8 by make
+# release-2.0-views, is where the comparison starts.  make port-diff
+# compares the supply pins.
 [frozen]
-start = "build/releases/1.4/build/flow/f5p5/final.def"
+start = "build/releases/2.0/build/flow/f5p5/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# GOALS OF RELEASE 2.0 AT 1.0 GHZ
-# From the plan (doc/plan.rst, 1.0 GHz grade), set before the first 2.0
-# layout: the product's die and utilization, setup slack and port skew, the
-# drop and power at 1.0 GHz (estimates), and the rate of the reference model
-# at 5/5, 3.727, less 2%.
+# GOALS AT 1.0 GHZ
+# Set before the first layout of each release: the product's die and
+# utilization, setup slack and port skew, the drop at 1.0 GHz and the rate
+# of the reference model at 5/5, 3.727, less 2%, from the 2.0 plan
+# (doc/plan.rst, 1.0 GHz grade); power from the 2.1 plan (Power recovery),
+# its estimate with half a percent for the layout, rounded up.
 [[goal]]
 figure = "die_area_um2"
 min = 31660
@@ -46,7 +48,7 @@ max = 1.9
 
 [[goal]]
 figure = "power_mw"
-max = 109.5
+max = 91.5
 
 [[goal]]
 figure = "bench_edges_per_cycle"

@@ -13,7 +13,8 @@ gds = "build/flow/$run/sgu.gds"
 # From the plan (doc/plan.rst, Six-bank derivative), set before its first
 # layout.  The die is the 2:1 outline that holds the 6/6 cells and macros
 # at 49% to 51% utilization; the rate is the reference model's 6/6 figure
-# on the bench workload, 3.850, less 2%; power is the plan's estimate.
+# on the bench workload, 3.850, less 2%; power is the 2.1 plan's estimate
+# (doc/plan.rst, Power recovery) with half a percent, rounded up.
 [[goal]]
 figure = "die_area_um2"
 min = 34700
@@ -29,7 +30,7 @@ max = 0.040
 
 [[goal]]
 figure = "power_mw"
-max = 116.0
+max = 92.0
 
 [[goal]]
 figure = "ir_drop_pct"
