@@ -1,7 +1,7 @@
 package require json
 
 # SETTINGS
-foreach name {EQUIV_WORK EQUIV_UNITS REFERENCE_FILELIST RTL_FILELIST SYNTH_DIR SYNTH_TOP SYNTH_PARAMETERS
+foreach name {EQUIV_WORK EQUIV_UNITS EQUIV_WRAPPERS REFERENCE_FILELIST RTL_FILELIST SYNTH_DIR SYNTH_TOP SYNTH_PARAMETERS
               LIBS_SS MACRO_LIBS MACROS CLOCK_GATE_MAP THREADS EQUIV_BUDGET_S} {
     if {![info exists ::env($name)]} {
         puts stderr "release equivalence: $name is not set"
@@ -26,7 +26,20 @@ foreach entry $::env(EQUIV_UNITS) {
     }
     dict set units $module [list $clock $reset]
 }
-set boxes [dict keys $units]
+set proved [dict keys $units]
+
+# Wrappers boxed at the top on both sides and proved elsewhere.
+set wrappers $::env(EQUIV_WRAPPERS)
+foreach module $wrappers {
+    if {$module in $proved} {
+        puts stderr "release equivalence: $module is both a unit and a wrapper"
+        exit 2
+    }
+}
+set boxes [concat $proved $wrappers]
+if {[llength $wrappers]} {
+    puts "release equivalence: boxed at the top and proved elsewhere: [join $wrappers ", "]"
+}
 
 proc read_file {path} {
     set channel [open $path]
@@ -154,7 +167,7 @@ foreach module $boxes {
 }
 
 set unit_reads 0
-foreach module $boxes {
+foreach module $proved {
     set parameters [dict get $unit_parameters $module]
     incr unit_reads [write_reference ${module}_release $::env(REFERENCE_FILELIST) $module $parameters]
     write_reference ${module}_rtl $::env(RTL_FILELIST) $module $parameters
@@ -209,7 +222,7 @@ proc take_netlist {name folder {scan {}}} {
 take_netlist design $::env(SYNTH_DIR) scan
 take_netlist top [synthesize top $top $::env(SYNTH_PARAMETERS) $boxes] scan
 write_file [file join $work synth unit.sdc] ""
-foreach module $boxes {
+foreach module $proved {
     take_netlist $module [synthesize $module $module [dict get $unit_parameters $module] {} [file join $work synth unit.sdc]]
 }
 
@@ -260,7 +273,7 @@ set top_resets {rst_core_n hresetn}
 write_job design rtl design $top free $top_clocks $top_resets 8
 write_job top_release top_release top $top free $top_clocks $top_resets 8
 write_job top_rtl top_rtl top $top free $top_clocks $top_resets 8
-foreach module $boxes {
+foreach module $proved {
     lassign [dict get $units $module] clock reset
     write_job ${module}_release ${module}_release $module $module dont_care $clock $reset 1
     write_job ${module}_rtl ${module}_rtl $module $module free $clock $reset 1
