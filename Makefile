@@ -18,7 +18,7 @@ help:
 # The sign-off tool's function checks on the product, the 1.0 GHz grade's
 # lock and design, and the derivative's lock, design and bench, the adder's
 # proof against release 1.4, the surviving mutants against their units,
-# the SRAM wrappers against release 2.0's,
+# the SRAM wrappers against release 2.0's and the rest of the RTL to 2.0's,
 # the unit tests with the latency at six banks,
 # the range proofs, the reference model's self-test, and the product's flow
 # through global placement with its checks.
@@ -32,7 +32,7 @@ test:
 	$(MAKE) check-config-bad
 	$(MAKE) equiv-arith equiv-arith-bad
 	$(MAKE) equiv-mutants equiv-mutants-bad
-	$(MAKE) equiv-sram-wrappers equiv-sram-wrappers-bad
+	$(MAKE) equiv-sram-wrappers equiv-sram-wrappers-bad check-rtl-2.0 check-rtl-2.0-bad
 	$(MAKE) unit unit-adder-cancel-bad unit-sram-gate-bad unit-fill-after-reset-bad
 	$(MAKE) unit-latency $(F6P6) UNIT_BUILD=$(BUILD)/unit/f6p6
 	$(MAKE) check-ranges check-ranges-bad
@@ -67,8 +67,8 @@ signoff-sgu:
 	$(MAKE) check-drop SIGNOFF_NAME=sgu_1ghz DROP_MAX_PCT=$(DROP_MAX_PCT_1GHZ)
 	signoff run signoff/sgu.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x \
-	  check-array-reads equiv-1.3 equiv-arith equiv-sram-wrappers check-ranges port-diff clock-report check-bad-inputs check-views-bad \
-	  check-idle-power power-census-bad
+	  check-array-reads equiv-1.3 equiv-arith equiv-sram-wrappers check-rtl-2.0 check-ranges port-diff clock-report \
+	  macro-clocks check-bad-inputs check-views-bad macro-clocks-bad check-idle-power power-census-bad
 
 # The derivative's layout to GDS with its views in its own run folder, its
 # whole sign-off, the project's checks on that layout, and its ports against

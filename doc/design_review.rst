@@ -681,3 +681,193 @@ landed.
      - Rows added to the targets; ``interface.rst`` gives 4 - d stalls at distance d of 1 to 3;
        the plan states the in-flight window 11 to 15 with the write in 15.
      - ``make unit-latency``, the locked bench
+
+Release 2.0 findings settled in 2.1
+-----------------------------------
+
+Six findings on release 2.0 were settled in release 2.1. The last column names the commit or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P20-1
+     - A sentence of ``runs/speed_2_0.rst`` on the fill input into its skid clock gates ended in a
+       stray unit and did not parse.
+     - low
+     - The sentence gives the slack into each stream's skid clock gates, which ``make
+       worst-paths`` now prints per stream: fill +69.6 ps, edge +162.5 ps, active +167.8 ps.
+     - run ``worst20_skid``
+   * - P20-2
+     - The 2.0 plan and review rows were committed 17 seconds before the RTL, while the four-stage
+       adder, the skid probe, the sticky fault and ``probe20`` had run from uncommitted RTL about
+       90 minutes earlier.
+     - medium
+     - The 2.0 record says so. In 2.1 the census (93ba09e) and the plan with its goals (692411f)
+       were committed before the RTL change and before the first 2.1 layout, and these review rows
+       before the RTL change.
+     - ``runs/speed_2_0.rst``, ``runs/runs.csv``
+   * - P20-3
+     - The spare check's rule of ten groups near every cell of the slave and the crossing was
+       narrowed after it failed on 2.0, with 4 complete groups within 30 um of
+       ``u_core_cdc._1318_`` at (87.0, 19.0) um, and no bad input showed that the narrowed rule
+       still fails when the groups near the two units are missing.
+     - medium
+     - The cell is not logic of the crossing. Synthesis made it the core reset's buffer for 30 of
+       the crossing's gates at (38.9, 45.2) um. The setup repair, which runs after the spares are
+       placed, rebuilt the reset tree, so in 2.0 it drives the reset pins of 16 gates of dispatch
+       and stands among them, while the crossing's gates take the reset from other buffers (a
+       replay of 2.0's placement stage from its scan database reproduced each step). The first
+       rule selected cells by name, so it measured the spares beside dispatch. A fix there is a
+       fix of dispatch, which the 30 um rule covers (nearest group 19.1 um). The rule now leaves
+       out only the buffers and inverters of the two units that drive none of their cells: 2
+       cells on 2.0 instead of 26, with 13 groups at the fewest. Holding the two units' buffers
+       away from repair met the first rule at placement, but it froze part of the core reset
+       tree for no fix that the spares serve.
+     - ``make check-spares`` on each layout; ``make check-bad-inputs`` with
+       ``tests/cases/spare_region_groups_removed.def`` (2.0's cells with 38 of the 42 fine-grid
+       groups over the two units removed: 1 group in reach of ``u_core_cdc._1049_``)
+   * - P20-4
+     - The final hold margin of 7 ps rests on one comparison of the flow's hold slack with
+       sign-off's (``so20_g_slack``).
+     - medium
+     - On the 2.1 layout the flow's and sign-off's hold slack at FF are compared on every end
+       within 20 ps, and the margin is set from the largest difference.
+     - the 2.1 comparison in ``runs/power_2_1.rst``
+   * - P20-5
+     - The second surviving mutant was argued equivalent (a flip in the leading-zero tree's
+       lowest group), not proved.
+     - medium
+     - The argument was about the wrong mux: synthesis folds the lowest group before mutants are
+       drawn, and the survivor flips the upper bit of ``count_4[4]``. ``make equiv-mutants``
+       shows it differs (95FFDE21 plus 16000010 gives 1087FC00, the mutant 0F9FF000), and
+       ``make unit-adder-cancel`` kills it with 64 errors in 752 sums. The locked bench sends no
+       cancelling sum, so sign-off still counts it a survivor. The 1.4 survivor also differs, by
+       the early status copy that ``tb/README.rst`` explains.
+     - run ``equivmut21``; ``make equiv-mutants``, ``equiv-mutants-bad``, ``unit-adder-cancel``,
+       ``unit-adder-cancel-bad`` in ``make test``
+   * - P20-6
+     - The product's die is 1.983:1 around a 2:1 core, and the derivative's die 2.000:1, with no
+       stated convention.
+     - low
+     - The aspect is taken on the die and held to 2:1 within 1% (``plan.rst``, Floorplan, and the
+       README's outline row).
+     - ``make check-floorplan``
+
+Power recovery review (2.1)
+---------------------------
+
+The plan's Power recovery (2.1) section was reviewed before the RTL change landed and before the
+first 2.1 layout, by reading only the requirements, ``interface.rst``, the 2.0 power census and
+that section, with no part in the plan. The reviewer worked a read in the first cycle after a
+gate opens, a fill write against a lane read, scan shift and capture through a gated wrapper, a
+reset of each domain alone, a repeat of an in-flight key at a register file whose gate was closed
+the cycle before, the budgets and the drop, and the equivalence argument, and found the gating
+logic right in each case, the census sums and the workload goals consistent. The eleven findings
+below were settled before the RTL change landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R21-1
+     - The plan lets a macro's clock arrival land within the tree's step of about 30 ps of 2.0's.
+       Were a path through the macro near the setup goal, a late read clock would take it under
+       +20 ps, and a late arrival takes hold margin from about 600 macro inputs, which 2.0
+       padded with 126 buffers. Only setup into the enables was measured.
+     - high
+     - ``make macro-clocks`` reports each macro's clock arrival at SS and FF against its
+       launching registers, setup into and out of it at SS and hold into it at FF. On 2.0
+       (``macroclock20``) setup is at least +191.8 ps in and +216.7 ps out, so a step of the
+       tree cannot reach the setup goal. Hold is the exposure: each 2.1 layout's arrivals and
+       SRAM-input hold buffers are compared with 2.0's.
+     - ``make macro-clocks`` on each layout and in ``make signoff-sgu``; sign-off setup and hold
+   * - R21-2
+     - The hold goal of 1,800 leaves 10 buffers over 2.0's 1,790, on a layout that adds gates at
+       the macros, with no budget by place and no next step; the tree without timing took 1,826
+       in the replay.
+     - medium
+     - 2.0's counts by place are the budget (126 at SRAM inputs, 818 at skid D pins, 72 on scan
+       hops, 774 elsewhere). Over 1,800, the macros' feeds go back to 2.0's arrivals first, then
+       the tree is built as in 2.0; the final margin is not cut. The tree without timing is tried
+       only with 26 buffers of room.
+     - the cell cost check (``HOLD_BUFFERS_MAX``) and its counts by place on each layout
+   * - R21-3
+     - The drop estimate took the register files' Liberty power to fall by a quarter, but the drop
+       check adds the specification's figures to each macro, which do not fall, and the plan gave
+       no 2.0 drop to start from.
+     - medium
+     - The plan gives 2.0's 1.71% and 1.75% at 1.0 GHz and 1.54% and 1.58% at 900 MHz, the
+       current per macro with the specification's figures (register file 9.98 to about 8.5 mW,
+       feature RAM 6.16 to about 3.9 mW), and expects no rail above 2.0's.
+     - sign-off ``ir_drop_pct`` at both grades, ``make check-drop``
+   * - R21-4
+     - A register file's read and write clocks come through two gates where 2.0 had one net, so a
+       read and a write of one index in one edge depend on the order of the two edges.
+     - medium
+     - Both gates hang on the one macro clock buffer, and ``make macro-clocks`` prints the two
+       pins' skew. The bank uses register-file read data only when no update in cycles 11 to 15
+       holds the index (``FROM_RAM``); a write in the same edge comes from cycle 15, whose match
+       sends the update to the forwarded entry, so such read data is never used, whichever edge
+       comes first. 2.0's model returns unknown data in that case, so a use of it would reach a sum
+       as an unknown in the bench.
+     - ``make macro-clocks``; the locked bench's ``psum_cases`` and ``conflict`` at 5/5 and 6/6,
+       gate-level simulation
+   * - R21-5
+     - The proofs join 2.1 to 1.3 and the wrappers to 2.0, but nothing ties 2.1 to release 2.0
+       outside the wrappers.
+     - low
+     - ``make check-rtl-2.0`` fails unless every RTL file outside the two wrappers is 2.0's, so
+       2.0's proofs carry over; against 1.5's commit it fails.
+     - ``make check-rtl-2.0``, ``check-rtl-2.0-bad``
+   * - R21-6
+     - The wrapper proof's treatment of the model's unknown read data was not stated, nor what
+       it leaves out.
+     - low
+     - The plan states that unknown read data of 2.0's model is not compared, and lists what is
+       left to sign-off's timing, the scan shift check and the models.
+     - ``make equiv-sram-wrappers``, ``make unit-sram-gate``
+   * - R21-7
+     - The idle goal follows only from the unrounded 49.24 mW, and the 900 MHz saving used the
+       1.0 GHz duties.
+     - low
+     - The estimates are given to two decimals with the allowance (49.49 mW idle), and each
+       grade's saving uses its own duties (16.50 mW at 900 MHz).
+     - ``make check-idle-power``
+   * - R21-8
+     - The tree probe's hold test already fails on 2.0's replay, and ``CTS_MAX_SKEW`` is set but
+       unused.
+     - low
+     - The tree without timing is tried only with room under 1,800; ``CTS_MAX_SKEW`` is removed.
+       The clock network's goal stays as the release sets it, 1.4's figure or the traced cause.
+     - ``make tree-compare``
+   * - R21-9
+     - The whole saving comes from the SRAM model's fixed energy per edge, so it is a figure of
+       the model.
+     - low
+     - The plan and the README say so.
+     - none (documentation)
+   * - R21-10
+     - A fill cannot be taken in the first cycle after a reset, since ``fill_ready`` stays low
+       through the clear, and no test resets the core with a gate open.
+     - low
+     - The test offers the fill from the first cycle and checks it is taken in the first cycle
+       that ``fill_ready`` is high; its core reset comes in the middle of a pass, with the gates
+       open.
+     - ``make unit-fill-after-reset``
+   * - R21-11
+     - The derivative has 18 gates, not 15, and the plan gave none of its other goals.
+     - low
+     - The derivative's estimate counts 18 gates (91.34 mW, goal 92.0 mW), and the plan lists its
+       hold, drop, die and pin-order goals.
+     - ``signoff/sgu_f6p6.toml``, ``make port-diff-f6p6``

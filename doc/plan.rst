@@ -2116,7 +2116,9 @@ Power recovery (2.1)
 
 Release 2.1 lowers the power of the 1.0 GHz product on 2.0's die, signal pins and supply pins.
 The function, the bench, the limits and every 2.0 target stay. The die tiles 64 of these blocks,
-so each milliwatt saved here is 64 mW of the die's budget.
+so each milliwatt saved here is 64 mW of the die's budget. Most of the saving below comes from the
+SRAMs' typical views, which charge a fixed energy on every clock edge, so it is a figure of those
+models and of sign-off's power, not a measured one.
 
 Census of 2.0
 ~~~~~~~~~~~~~
@@ -2225,8 +2227,8 @@ Recovery by group
      - idle
      - bound
    * - SRAM clocks gated when a macro neither reads nor writes
-     - 18.4
-     - 40.3
+     - 18.45
+     - 40.35
      - the enables' duties
    * - the tree built without timing, if hold and skew allow
      - 0.4
@@ -2247,20 +2249,33 @@ wrappers' ports do not change. A macro behind a closed gate sees no edge, and on
 low at an edge does nothing in its model and its datasheet behaviour (the feature RAM and the
 register file's read port keep their output, and no write takes place), so the gated wrapper does
 at its ports what 2.0's does. On the workload the feature RAMs keep 16.8% of their clock energy
-and the register files 73%: 11.2 mW and 7.3 mW less at 1.0 GHz, 10.1 and 6.5 mW at 900 MHz.
-The 15 gates and their nets add about 0.05 mW.
+and the register files 73%: with each grade's own duties, 18.45 mW less at 1.0 GHz and 16.50 mW
+at 900 MHz. The 15 gates and their nets add about 0.05 mW.
 
 - Gate timing. The enable reaches the gate from the same registers as the macro's enable pin did.
-  On 2.0 at SS the worst such path has +247 ps into ``ce_in``, +367 ps into ``wen_in`` and +495 ps
-  into ``ren_in`` (run ``macroslack21``). The gate is clocked about one gate delay, some 20 to
+  On 2.0 at SS the worst such path has +246.9 ps into ``ce_in``, +366.9 ps into ``wen_in`` and
+  +495.6 ps into ``ren_in`` (``make worst-paths``, run ``macroslack21``). The gate is clocked about one gate delay, some 20 to
   30 ps, ahead of the macro's pin, and checks its enable with its latch's setup, so at least
   +180 ps is left.
 - Clock, skew and hold at the macros. The flow takes each gate's clock pin off the tree in place of
   the macro's, and hangs it on the macro clock buffer, which feeds the gates of one macro and is
   fed from the tree net that lands the macro's pin nearest the mean arrival of the registers
   launching into it (``flow/cts.tcl``). The gate's own delay enters that choice, so the macros'
-  clock arrivals, and with them the hold padding at their inputs (126 buffers in 2.0) and the
-  setup of their outputs, stay where 2.0 put them, within the tree's step of about 30 ps.
+  clock arrivals stay near 2.0's, within the tree's step of about 30 ps. ``make macro-clocks``
+  reports each macro's clock arrival at SS and FF against its launching registers, with setup
+  through it at SS and hold into it at FF. On 2.0 (run ``macroclock20``) the arrivals lie between 2 ps after
+  and 17 ps before the launch mean at SS, setup into the macros is at least +191.8 ps and out of them
+  +216.7 ps, so a step of the tree cannot reach the setup goal; hold into them at FF is +3.4 to
+  +32.5 ps after 126 hold buffers. An arrival that moves later costs hold buffers there, so each
+  layout's report is compared with 2.0's, and the hold buffers by place (below) with 2.0's.
+- Read and write clocks of a register file. In 2.0 both pins shared one net. In 2.1 each has its
+  gate, and both gates hang on the same macro clock buffer, so the two pins stay within a few
+  picoseconds; ``make macro-clocks`` prints the skew. A read of an index that the same edge writes
+  is undefined in the macro, and the model returns unknown data. The bank reads the register file
+  for every update but uses the read data only when no update in cycles 11 to 15 holds the same
+  index (``source_11`` is then ``FROM_RAM``). A write in that edge comes from cycle 15, whose index
+  match sends the update to the forwarded entry, so the read data of such an edge is never used,
+  whatever the order of the two edges.
 - Fill writes. A fill beat writes four feature words in four banks, with ``chip_enable`` and the
   write enable high, so the gate opens for that edge. A fill write and a lane read never meet on a
   bank (the write takes the port, as in 2.0).
@@ -2275,6 +2290,10 @@ The 15 gates and their nets add about 0.05 mW.
 - Resets. The enables come from registers that reset, so each gate is closed by the third
   ``clk_core`` edge of a core reset. The register files are cleared after reset by writes, which
   open the write gate. A bus reset alone leaves the core's gates to the core's enables.
+  ``make unit-fill-after-reset`` resets the core alone in the middle of a pass, with gates open,
+  the bus alone and both, offers the next fill from the first cycle after each reset, and checks
+  that the fill is taken in the first cycle that ``fill_ready`` is high and that every sum is
+  exact.
 
 Register clock gating
 ^^^^^^^^^^^^^^^^^^^^^
@@ -2292,12 +2311,14 @@ in every unit, so it waits for a later release.
 The tree
 ^^^^^^^^
 
-The tree's growth is the builder's answer to the shorter period, not a fault of the flow. A probe
-builds the 2.1 tree without timing (``-no_timing``, through the ``cts_options`` hook) and keeps it
-only if hold stays within 1,800 buffers and the port skew within 40 ps at sign-off. Otherwise the
-2.1 tree is built as in 2.0, and the clock network's 0.39 mW above 1.4 at 900 MHz stands with the
-trace above as its cause. The gated macros take their clock pins' switching off the tree on
-closed cycles, which the clock network's figure also shows.
+The tree's growth is the builder's answer to the shorter period, not a fault of the flow. A tree
+built without timing (``-no_timing``, through the ``cts_options`` hook) took 1,826 hold buffers in
+the replay of 2.0, 26 over the goal, so it is tried only on a 2.1 layout whose hold count leaves
+that room, and kept only if hold stays within 1,800 buffers and the port skew within 40 ps at
+sign-off. Otherwise the 2.1 tree is built as in 2.0, and the clock network's 0.39 mW above 1.4 at
+900 MHz stands with the trace above as its cause; ``make tree-compare`` gives the 2.1 figure. The
+15 gates join the clock network. ``CTS_MAX_SKEW``, which never reached the builder, is removed
+from the settings.
 
 Operand isolation, Vt and size, hold buffers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2308,7 +2329,11 @@ Operand isolation, Vt and size, hold buffers
   its setup slack. The routing stage keeps its power recovery beyond 25 ps of setup slack, which
   held setup at SS at +49.8 ps in 2.0, above the +20 ps goal; recovery does not reach into the
   goal, the port budgets or hold.
-- Hold buffers take 0.20 mW; nothing is planned there beyond keeping their count.
+- Hold buffers take 0.20 mW; nothing is planned there beyond keeping their count. The goal of
+  1,800 leaves 10 over 2.0's 1,790, so each layout's count is compared by place with 2.0's: 126
+  at SRAM inputs, 818 at the skid registers' D pins, 72 on scan hops and 774 elsewhere. Should
+  the count pass 1,800, we first move the macros' feeds back to 2.0's arrivals, then build the
+  tree as in 2.0; the final hold margin is set by the comparison with sign-off and is not cut.
 
 Estimates
 ~~~~~~~~~
@@ -2328,38 +2353,48 @@ Estimates
      - 89.54
      - 80.66
    * - SRAM clock gating
-     - -18.4
-     - -16.6
-     - -40.3
-     - -36.3
+     - -18.45
+     - -16.50
+     - -40.35
+     - -36.32
    * - 15 gates
      - +0.05
      - +0.05
      - +0.05
      - +0.05
    * - 2.1, estimate
-     - 90.7
-     - 81.8
-     - 49.3
-     - 44.4
+     - 90.61
+     - 81.86
+     - 49.24
+     - 44.39
 
 The estimates leave out the tree's 0.4 mW. The goals add half a percent for the difference
-between layouts and round up to the half milliwatt: ``power_mw`` at most 91.5 mW at 1.0 GHz and
-82.5 mW at 900 MHz, below the release's ceilings of 105.5 and 95.2 mW, and idle power at 1.0 GHz
-at most 49.5 mW by ``make idle-power``, against 2.0's 89.54 mW.
+between layouts and round up to the half milliwatt: ``power_mw`` at most 91.5 mW at 1.0 GHz
+(91.06) and 82.5 mW at 900 MHz (82.27), below the release's ceilings of 105.5 and 95.2 mW, and
+idle power at 1.0 GHz at most 49.5 mW (49.49) by ``make check-idle-power``, against 2.0's
+89.54 mW.
 
-The static drop follows the current. The worst VDD point lies among the register files, whose
-Liberty power falls by a quarter, so we expect about 1.6% at 1.0 GHz and 1.4% at 900 MHz, against
-goals of 1.9% and 1.8%; sign-off measures it at each grade (``make check-drop``).
+The static drop follows the current. Sign-off's drop check loads each macro with its Liberty power
+plus the specification's figure, so at 1.0 GHz a register file falls from 9.98 to about 8.5 mW
+(15%) and a feature RAM from 6.16 to about 3.9 mW (36%), while the logic's current stays. 2.0
+read 1.71% on VDD and 1.75% on VSS at 1.0 GHz and 1.54% and 1.58% at 900 MHz, with the worst VDD
+point among the register files. We expect no rail above 2.0's figures and about 1.6% at
+1.0 GHz, against goals of 1.9% and 1.8%; sign-off measures it at each grade (``make check-drop``).
 
 Equivalence with 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
-Only the two SRAM wrappers change, and their ports stay. ``make equiv-sram-wrappers`` proves each
+Only the two SRAM wrappers change, and their ports stay. ``make check-rtl-2.0`` checks that every
+other RTL file is release 2.0's. ``make equiv-sram-wrappers`` proves each
 gated wrapper equal to its 2.0 version with the macro's simulation model in place of the macro,
 over any sequence of inputs from equal memory contents: the read data at every edge and the
-contents after it. This covers the hold of a closed gate, where the 2.0 macro saw an edge with its
-enable low and did nothing. ``make equiv-1.3`` proves the rest of the RTL against release 1.3's
+contents after it, with the gate's latch modelled in the clock's phases. This covers the hold of a
+closed gate, where the 2.0 macro saw an edge with its enable low and did nothing. Where 2.0's model
+returns unknown read data (a read during a write of the feature RAM, a read and a write of one
+index of the register file in one edge) the proof does not compare it; the bench and the RTL
+above show that such data is never used. The proof does not cover the kit's gate cell against the
+RTL latch (taken as equal in every netlist proof), the gates' timing (sign-off's timing), the scan
+stage's join of the test enables (the scan shift check) or the real macros against their models. ``make equiv-1.3`` proves the rest of the RTL against release 1.3's
 patched RTL with both wrappers as boxes on either side, so the proof against 1.3 still holds
 outside the wrappers and, through the wrapper proof, for the whole RTL. The bench runs at 5/5 and
 6/6 on the gated RTL and the gate-level netlist, and ``make unit-sram-gate`` and
@@ -2416,8 +2451,10 @@ Targets of 2.1
 The derivative keeps every 1.5 goal in ``signoff/sgu_f6p6.toml`` but power. On 2.0's derivative
 sign-off read 114.31 mW at 900 MHz, and its twelve macros' clock pins took 43.6 mW with the feature
 RAMs enabled 14.4% of the time and the register files' ports 63% to 64% (sign-off's activity of
-run ``record20_sgu_f6p6``). Gating saves 23.0 mW of that, so the estimate is 91.3 mW and the goal
-92.0 mW, in place of 116.0 mW.
+run ``record20_sgu_f6p6``). Gating saves 23.03 mW of that, and its 18 gates add about 0.06 mW, so
+the estimate is 91.34 mW and the goal 92.0 mW (91.80 with the allowance), in place of 116.0 mW.
+Its other goals stay: hold buffers at most 3,300 with 300 on scan hops, drop at most 1.8%, its 1.5
+die and its pin order equal to the product's (``make port-diff-f6p6``).
 
 Verification
 ------------

@@ -18,7 +18,7 @@ VIEW_DIR := $(RUN_DIR)/views
 BACKEND_COMMON := $(LAYOUT_COMMON) flow/backend.tcl
 
 # CLOCK TREE
-$(eval $(call content_stamp,cts,$(BACKEND_COMMON) flow/cts.tcl flow/chains.tcl $(RUN_DIR)/place.odb,$(LAYOUT_SETTINGS) MACRO_CLOCK_PINS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SCAN_ENABLE SCAN_ENABLE_FANOUT SCAN_CORE_CHAINS SCAN_MAX_FLOPS PORT_REGISTERS PORT_CLOCK_BUFFER PORT_CLOCK_FANOUT PORT_CLOCK_LEAD SETUP_SLACK_MARGIN))
+$(eval $(call content_stamp,cts,$(BACKEND_COMMON) flow/cts.tcl flow/chains.tcl $(RUN_DIR)/place.odb,$(LAYOUT_SETTINGS) MACRO_CLOCK_PINS CTS_BUFFERS CTS_ROOT_BUFFER SCAN_ENABLE SCAN_ENABLE_FANOUT SCAN_CORE_CHAINS SCAN_MAX_FLOPS PORT_REGISTERS PORT_CLOCK_BUFFER PORT_CLOCK_FANOUT PORT_CLOCK_LEAD SETUP_SLACK_MARGIN))
 $(RUN_DIR)/cts.odb: $(STAMP_DIR)/cts.hash
 	$(call run_layout,cts)
 
@@ -252,3 +252,33 @@ tree-compare-bad:
 	  done; \
 	done
 	@echo "tree compare: both bad inputs refused"
+
+# SRAM CLOCKS
+# Each macro's clock arrival at SS and FF against its launching registers,
+# with setup through it at SS and hold into it at FF, on sign-off's
+# extraction of the given layout.
+MACRO_REPORT_LAYOUT ?= $(RUN_DIR)/final.odb
+MACRO_REPORT_SS_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
+MACRO_REPORT_FF_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/FF.spef
+MACRO_REPORT ?= $(REPORT_DIR)/macro_clocks.txt
+
+.PHONY: macro-clocks
+macro-clocks:
+	@mkdir -p $(dir $(MACRO_REPORT))
+	@MACRO_REPORT_LAYOUT=$(MACRO_REPORT_LAYOUT) MACRO_REPORT_SS_SPEF=$(MACRO_REPORT_SS_SPEF) \
+	  MACRO_REPORT_FF_SPEF=$(MACRO_REPORT_FF_SPEF) MACRO_REPORT=$(MACRO_REPORT) \
+	  $(PNR_RUN) flow/macro_clocks.tcl > $(dir $(MACRO_REPORT))/macro_clocks.log 2>&1 \
+	  || { tail -n 5 $(dir $(MACRO_REPORT))/macro_clocks.log; exit 1; }
+	@cat $(MACRO_REPORT)
+
+# Without a clock in the constraints no macro pin has an arrival, and the
+# report must stop.
+.PHONY: macro-clocks-bad
+macro-clocks-bad:
+	@mkdir -p $(dir $(MACRO_REPORT))
+	@! MACRO_REPORT_LAYOUT=$(MACRO_REPORT_LAYOUT) MACRO_REPORT_SS_SPEF=$(MACRO_REPORT_SS_SPEF) \
+	  MACRO_REPORT_FF_SPEF=$(MACRO_REPORT_FF_SPEF) MACRO_REPORT=$(MACRO_REPORT).bad SDC_FILE=tests/cases/macro_clocks_no_clock.sdc \
+	  $(PNR_RUN) flow/macro_clocks.tcl > $(dir $(MACRO_REPORT))/macro_clocks_bad.log 2>&1
+	@grep "no rising arrival" $(dir $(MACRO_REPORT))/macro_clocks_bad.log
+	@test ! -e $(MACRO_REPORT).bad || { echo "macro clocks: a report was written without clocks"; exit 1; }
+	@echo "macro clocks: the constraints without a clock are refused"

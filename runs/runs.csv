@@ -114,3 +114,4 @@ unitsram21,5/5 and 6/6,make unit-sram-gate unit-fill-after-reset and their bad i
 tree21,5/5,make tree-compare of 1.4 against 2.0 and clock tree replays of both releases,-,-,-,-,-,-,-,-,runs/power_2_1.rst,7b7f876 with uncommitted flow/tree_compare.tcl,2026-12-22T00:20:00Z
 macroslack21,5/5,make worst-paths on the 2.0 layout: setup into the SRAM enables,246.9,-,-,-,-,-,-,-,runs/power_2_1.rst,64a178b with uncommitted flow/worst_paths.tcl,2026-12-22T01:05:00Z
 census21,5/5,make power-census-record on the 2.0 layout with the sign-off folders of record20_sgu_1ghz and record20_sgu,-,-,-,-,-,66214,-,-,runs/power_census_2_0.rst,64a178b with uncommitted scripts,2026-12-22T01:03:00Z
+macroclock20,5/5,make macro-clocks on the 2.0 layout with sign-off's SS and FF extraction,191.8,-,3.4,-,-,-,-,-,runs/power_2_1.rst,61fcee9 with uncommitted flow/macro_clocks.tcl,2026-12-22T01:38:00Z

@@ -449,3 +449,22 @@ power-census-bad:
 	  +idle_cycles=10 +vcd=$(POWER_BAD_DIR)/idle_no_fill.vcd > $(POWER_BAD_DIR)/idle_no_fill.log 2>&1
 	grep "IDLE FAIL: 0 of 320 fill beats accepted" $(POWER_BAD_DIR)/idle_no_fill.log
 	@echo "power census: every script stopped on its bad input"
+
+# RTL AGAINST RELEASE 2.0
+# Outside the two SRAM wrappers, which equiv-sram-wrappers proves, every
+# RTL file must be release 2.0's, so that the proofs of 2.0 carry over.
+RTL_BASE_COMMIT ?= $(RELEASE_2_0_COMMIT)
+RTL_CHANGED_FROM_BASE ?= rtl/sgu_feature_ram.sv rtl/sgu_psum_ram.sv
+
+.PHONY: check-rtl-2.0 check-rtl-2.0-bad
+check-rtl-2.0:
+	@git diff --quiet $(RTL_BASE_COMMIT) -- rtl $(addprefix :!,$(RTL_CHANGED_FROM_BASE)) \
+	  || { git diff --stat $(RTL_BASE_COMMIT) -- rtl $(addprefix :!,$(RTL_CHANGED_FROM_BASE)); \
+	       echo "RTL: differs from $(RTL_BASE_COMMIT) outside $(RTL_CHANGED_FROM_BASE)"; exit 1; }
+	@echo "RTL: the same as $(RTL_BASE_COMMIT) outside $(RTL_CHANGED_FROM_BASE)"
+
+# Release 1.5's RTL has the adder before 2.0's rebuild, so it must differ.
+check-rtl-2.0-bad:
+	@mkdir -p $(CHECK_DIR)
+	! $(MAKE) --no-print-directory check-rtl-2.0 RTL_BASE_COMMIT=$(RELEASE_1_5_COMMIT) > $(CHECK_DIR)/rtl_base_bad.log 2>&1
+	grep "RTL: differs from $(RELEASE_1_5_COMMIT)" $(CHECK_DIR)/rtl_base_bad.log
