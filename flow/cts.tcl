@@ -30,7 +30,8 @@ if {[llength [$scan_net getITerms]] > [setting SCAN_ENABLE_FANOUT]} {
 # ahead of the flops, which costs hold buffers on every macro input.  Their
 # clock pins (MACRO_CLOCK_PINS, the register file's write clock among them)
 # come off before the tree and are hung on the register tree of the same
-# clock net after it.
+# clock net after it.  Where a clock gate of its own drives the pin, the
+# gate's clock pin comes off instead and the gate stays on the macro.
 set macro_clocks {}
 set macro_terms {}
 foreach inst [$block getInsts] {
@@ -43,18 +44,44 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+set feed_terms {}
 foreach term $macro_terms {
-    set net [$term getNet]
+    set feed $term
+    set gate_output [driver_of [$term getNet]]
+    if {$gate_output ne "" && [string match ICG* [[[$gate_output getInst] getMaster] getName]]} {
+        foreach load [[$term getNet] getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                error "cts: the clock gate of [[$term getInst] getName] drives more than the macro"
+            }
+        }
+        set feed [[$gate_output getInst] findITerm CLK]
+    }
+    dict set feed_terms $term $feed
+}
+
+set feeds [dict values $feed_terms]
+foreach term $macro_terms {
+    set feed [dict get $feed_terms $term]
+    set net [$feed getNet]
     set siblings {}
     foreach other [$net getITerms] {
-        if {$other ne $term && [$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+        if {$other ni $feeds && [$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
             lappend siblings $other
         }
     }
-    lappend macro_clocks [list $term $net $siblings]
-    $term disconnect
+    lappend macro_clocks [list $term $feed $net $siblings]
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+foreach feed [lsort -unique $feeds] {
+    $feed disconnect
+}
+set gated 0
+dict for {term feed} $feed_terms {
+    if {$term ne $feed} {
+        incr gated
+    }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree, $gated of them behind clock gates"
 
 # CLOCK TREE
 # Root, trunk and leaves use the flops' Vt, and the clock wires are
@@ -90,20 +117,24 @@ foreach clock [all_clocks] {
 # MACRO CLOCK BUFFERS
 # Each macro takes a buffer of the root's size, since one clock pin loads
 # as much as fifty flops.  The buffer stands beside the leaf buffer of the
-# nearest register and is first fed from the same net.
+# nearest register and is first fed from the same net.  A gated macro's
+# gates hang on the buffer, and each gate drives its own pin.
 set dbu [$block getDbUnitsPerMicron]
 set groups {}
-set group_terms {}
+set group_feeds {}
 foreach entry $macro_clocks {
-    lassign $entry term net siblings
+    lassign $entry term feed net siblings
     dict set groups [list [$term getInst] $net] siblings $siblings
-    dict lappend group_terms [list [$term getInst] $net] $term
+    dict set groups [list [$term getInst] $net] term $term
+    if {![dict exists $group_feeds [list [$term getInst] $net]] || $feed ni [dict get $group_feeds [list [$term getInst] $net]]} {
+        dict lappend group_feeds [list [$term getInst] $net] $feed
+    }
 }
 set buffered {}
 dict for {key group} $groups {
     lassign $key inst net
-    set terms [dict get $group_terms $key]
-    lassign [[lindex $terms 0] getAvgXY] found pin_x pin_y
+    set feeds [dict get $group_feeds $key]
+    lassign [[dict get $group term] getAvgXY] found pin_x pin_y
     set nearest ""
     set nearest_distance Inf
     foreach other [dict get $group siblings] {
@@ -114,53 +145,57 @@ dict for {key group} $groups {
             set nearest_distance $distance
         }
     }
-    set feed $net
+    set feed_net $net
     set leaf_driver ""
     if {$nearest ne ""} {
-        set feed [$nearest getNet]
-        set leaf_driver [driver_of $feed]
+        set feed_net [$nearest getNet]
+        set leaf_driver [driver_of $feed_net]
     }
     if {$leaf_driver ne "" && [is_clock_buffer [$leaf_driver getInst]]} {
-        set feed [[buffer_input [$leaf_driver getInst]] getNet]
-        foreach term $terms {
-            $term connect $feed
+        set feed_net [[buffer_input [$leaf_driver getInst]] getNet]
+        foreach feed $feeds {
+            $feed connect $feed_net
         }
         lassign [[$leaf_driver getInst] getLocation] x y
-        insert_buffer -buffer_cell [setting CTS_ROOT_BUFFER] -load_pins [sta::db_to_sta_pin [lindex $terms 0]] \
+        insert_buffer -buffer_cell [setting CTS_ROOT_BUFFER] -load_pins [sta::db_to_sta_pin [lindex $feeds 0]] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name macro_clock -net_name macro_clock
-        # The buffer takes one pin; a register file's second clock pin
-        # joins it on the buffer's net.
-        foreach term [lrange $terms 1 end] {
-            $term disconnect
-            $term connect [[lindex $terms 0] getNet]
+        # The buffer takes one pin; a register file's second clock pin, or
+        # its second gate, joins it on the buffer's net.
+        foreach feed [lrange $feeds 1 end] {
+            $feed disconnect
+            $feed connect [[lindex $feeds 0] getNet]
         }
-        lappend buffered [lindex $terms 0] [dict get $group siblings]
+        lappend buffered [list [lindex $feeds 0] $inst] [dict get $group siblings]
     } else {
-        foreach term $terms {
-            $term connect $feed
+        foreach feed $feeds {
+            $feed connect $feed_net
         }
-        puts "cts: [$inst getName] clocked from [$feed getName]"
+        puts "cts: [$inst getName] clocked from [$feed_net getName]"
     }
 }
 
-foreach term $macro_terms {
-    if {[$term getNet] eq "NULL" || [driver_of [$term getNet]] eq ""} {
-        error "cts: [[$term getInst] getName]/[[$term getMTerm] getName] is left without a clock"
+foreach entry $macro_clocks {
+    lassign $entry term feed
+    foreach pin [list $term $feed] {
+        if {[$pin getNet] eq "NULL" || [driver_of [$pin getNet]] eq ""} {
+            error "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] is left without a clock"
+        }
     }
 }
 
 # The wire up the macro's pin edge can land it well after the registers.
 # Each buffer's feed then moves up the tree, to the net whose arrival plus
-# the buffer's own delay comes nearest the mean arrival at SS of the
-# registers that launch into the macro's inputs, or of every register of
-# the same clock net where none does.  The SRAM's 50 ps hold time is
-# then padded against launches of its own clock arrival.
+# the buffer's own delay, and the gate's, comes nearest the mean arrival at
+# SS of the registers that launch into the macro's inputs, or of every
+# register of the same clock net where none does.  The SRAM's 50 ps hold
+# time is then padded against launches of its own clock arrival.
 estimate_parasitics -placement
 set means {}
-foreach {term siblings} $buffered {
+foreach {entry siblings} $buffered {
+    lassign $entry feed inst
     set launches {}
-    foreach input [[$term getInst] getITerms] {
+    foreach input [$inst getITerms] {
         if {[$input isInputSignal] && [[$input getMTerm] getName] ni [setting MACRO_CLOCK_PINS] && [$input getNet] ne "NULL"} {
             foreach source [source_flops $input] {
                 dict set launches [$source findITerm CLK] 1
@@ -179,9 +214,16 @@ foreach {term siblings} $buffered {
         }
         set mean [dict get $means $siblings]
     }
-    set buffer [[driver_of [$term getNet]] getInst]
+    set buffer [[driver_of [$feed getNet]] getInst]
     set input [buffer_input $buffer]
-    set stage [expr {[rise_arrival $term] - [rise_arrival [driver_of [$input getNet]]]}]
+    set clock_pins {}
+    foreach term $macro_terms {
+        if {[$term getInst] eq $inst && [[dict get $feed_terms $term] getNet] eq [$feed getNet]} {
+            lappend clock_pins $term
+        }
+    }
+    set arrival [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins { rise_arrival $pin }]] / double([llength $clock_pins])}]
+    set stage [expr {$arrival - [rise_arrival [driver_of [$input getNet]]]}]
     set best [$input getNet]
     set best_gap Inf
     set net $best
@@ -201,7 +243,7 @@ foreach {term siblings} $buffered {
         $input disconnect
         $input connect $best
     }
-    puts "cts: [[$term getInst] getName] clocked through [$buffer getName] from [$best getName]"
+    puts "cts: [$inst getName] clocked through [$buffer getName] from [$best getName]"
 }
 
 # INPUT PORT REGISTERS

@@ -43,8 +43,9 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATE TEST ENABLES
-# Gates that synthesis inferred come with SE tied low; in shift every
-# gate must pass the clock, so all of them take the scan enable.
+# Gates that synthesis inferred, and the SRAM gates whose test enable the
+# RTL ties low, come with SE tied low; in shift every gate must pass the
+# clock, so all of them take the scan enable.
 set gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
