@@ -468,3 +468,35 @@ check-rtl-2.0-bad:
 	@mkdir -p $(CHECK_DIR)
 	! $(MAKE) --no-print-directory check-rtl-2.0 RTL_BASE_COMMIT=$(RELEASE_1_5_COMMIT) > $(CHECK_DIR)/rtl_base_bad.log 2>&1
 	grep "RTL: differs from $(RELEASE_1_5_COMMIT)" $(CHECK_DIR)/rtl_base_bad.log
+
+# HOLD AT FF, THE FLOW AGAINST SIGN-OFF
+# The flow's hold slack at FF on its own extraction against sign-off's at
+# every end within HOLD_COMPARE_WITHIN ps, which sets the final stage's
+# hold margin (FINAL_HOLD_MARGIN).
+HOLD_COMPARE_LAYOUT ?= $(RUN_DIR)/final.odb
+HOLD_COMPARE_SPEF ?= $(RUN_DIR)/final.spef
+HOLD_COMPARE_SIGNOFF ?= $(BUILD)/signoff/$(HOLD_COMPARE_NAME)/timing/func/FF/sta.tsv
+HOLD_COMPARE_NAME ?= sgu_1ghz
+HOLD_COMPARE_WITHIN ?= 20
+HOLD_COMPARE_REPORT ?= $(CHECK_DIR)/hold_compare.txt
+
+.PHONY: hold-compare hold-compare-bad
+hold-compare:
+	@mkdir -p $(dir $(HOLD_COMPARE_REPORT))
+	@test -s $(HOLD_COMPARE_SIGNOFF) || { echo "hold compare: no sign-off table $(HOLD_COMPARE_SIGNOFF)"; exit 1; }
+	HOLD_COMPARE_LAYOUT=$(HOLD_COMPARE_LAYOUT) HOLD_COMPARE_SPEF=$(HOLD_COMPARE_SPEF) HOLD_COMPARE_SIGNOFF=$(HOLD_COMPARE_SIGNOFF) \
+	  HOLD_COMPARE_WITHIN=$(HOLD_COMPARE_WITHIN) HOLD_COMPARE_REPORT=$(HOLD_COMPARE_REPORT) \
+	  $(PNR_RUN) scripts/hold_compare.tcl > $(dir $(HOLD_COMPARE_REPORT))/hold_compare.log 2>&1 \
+	  || { tail -n 5 $(dir $(HOLD_COMPARE_REPORT))/hold_compare.log; exit 1; }
+	@cat $(HOLD_COMPARE_REPORT)
+
+# A sign-off table with a hold line that does not parse, and one that names
+# an end the layout lacks, must each stop the comparison.
+hold-compare-bad:
+	@mkdir -p $(CHECK_DIR)
+	! $(MAKE) --no-print-directory hold-compare HOLD_COMPARE_SIGNOFF=tests/cases/hold_compare_unparsed.tsv \
+	  HOLD_COMPARE_REPORT=$(CHECK_DIR)/hold_compare_unparsed.txt > $(CHECK_DIR)/hold_compare_unparsed.log 2>&1
+	grep "hold compare: unparsed line 2 of" $(CHECK_DIR)/hold_compare_unparsed.log
+	! $(MAKE) --no-print-directory hold-compare HOLD_COMPARE_SIGNOFF=tests/cases/hold_compare_unknown_end.tsv \
+	  HOLD_COMPARE_REPORT=$(CHECK_DIR)/hold_compare_unknown.txt > $(CHECK_DIR)/hold_compare_unknown.log 2>&1
+	grep "hold compare: sign-off's end u_nowhere.flop/D is not in the layout" $(CHECK_DIR)/hold_compare_unknown.log
