@@ -117,27 +117,16 @@ foreach clock [all_clocks] {
 # MACRO CLOCK BUFFERS
 # Each macro takes a buffer of the root's size, since one clock pin loads
 # as much as fifty flops.  The buffer stands beside the leaf buffer of the
-# nearest register and is first fed from the same net.  A gated macro's
-# gates hang on the buffer, and each gate drives its own pin.
+# nearest register and is first fed from the same net.  A gated macro pin
+# takes a buffer of its own behind its gate, and the gate moves beside the
+# buffer: the one-bit gate alone took 150 ps to drive the macro's pin.
 set dbu [$block getDbUnitsPerMicron]
-set groups {}
-set group_feeds {}
-foreach entry $macro_clocks {
-    lassign $entry term feed net siblings
-    dict set groups [list [$term getInst] $net] siblings $siblings
-    dict set groups [list [$term getInst] $net] term $term
-    if {![dict exists $group_feeds [list [$term getInst] $net]] || $feed ni [dict get $group_feeds [list [$term getInst] $net]]} {
-        dict lappend group_feeds [list [$term getInst] $net] $feed
-    }
-}
-set buffered {}
-dict for {key group} $groups {
-    lassign $key inst net
-    set feeds [dict get $group_feeds $key]
-    lassign [[dict get $group term] getAvgXY] found pin_x pin_y
+
+proc nearest_leaf_input {pin siblings net} {
+    lassign [$pin getAvgXY] found pin_x pin_y
     set nearest ""
     set nearest_distance Inf
-    foreach other [dict get $group siblings] {
+    foreach other $siblings {
         lassign [[$other getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $nearest_distance} {
@@ -145,34 +134,69 @@ dict for {key group} $groups {
             set nearest_distance $distance
         }
     }
-    set feed_net $net
-    set leaf_driver ""
     if {$nearest ne ""} {
-        set feed_net [$nearest getNet]
-        set leaf_driver [driver_of $feed_net]
+        set leaf_driver [driver_of [$nearest getNet]]
+        if {$leaf_driver ne "" && [is_clock_buffer [$leaf_driver getInst]]} {
+            return [list [[buffer_input [$leaf_driver getInst]] getNet] [$leaf_driver getInst]]
+        }
     }
-    if {$leaf_driver ne "" && [is_clock_buffer [$leaf_driver getInst]]} {
-        set feed_net [[buffer_input [$leaf_driver getInst]] getNet]
-        foreach feed $feeds {
-            $feed connect $feed_net
+    return [list $net ""]
+}
+
+proc place_beside {inst leaf} {
+    lassign [$leaf getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return [list [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}] \
+        [expr {$y / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
+# Each entry of buffered: the pin whose net moves up the tree, the macro,
+# its clock pins behind that pin, and the registers on the first feed.
+set buffered {}
+set groups {}
+set group_siblings {}
+foreach entry $macro_clocks {
+    lassign $entry term feed net siblings
+    if {$term ne $feed} {
+        lassign [nearest_leaf_input $term $siblings $net] feed_net leaf
+        $feed connect $feed_net
+        if {$leaf eq ""} {
+            puts "cts: [[$feed getInst] getName] clocked from [$feed_net getName]"
+            continue
         }
-        lassign [[$leaf_driver getInst] getLocation] x y
-        insert_buffer -buffer_cell [setting CTS_ROOT_BUFFER] -load_pins [sta::db_to_sta_pin [lindex $feeds 0]] \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name macro_clock -net_name macro_clock
-        # The buffer takes one pin; a register file's second clock pin, or
-        # its second gate, joins it on the buffer's net.
-        foreach feed [lrange $feeds 1 end] {
-            $feed disconnect
-            $feed connect [[lindex $feeds 0] getNet]
-        }
-        lappend buffered [list [lindex $feeds 0] $inst] [dict get $group siblings]
+        set location [place_beside [$feed getInst] $leaf]
+        insert_buffer -buffer_cell [setting CTS_ROOT_BUFFER] -load_pins [sta::db_to_sta_pin $term] \
+            -location $location -buffer_name macro_clock -net_name macro_clock
+        lappend buffered [list $feed [$term getInst] [list $term]] $siblings
     } else {
-        foreach feed $feeds {
-            $feed connect $feed_net
-        }
-        puts "cts: [$inst getName] clocked from [$feed_net getName]"
+        dict set group_siblings [list [$term getInst] $net] $siblings
+        dict lappend groups [list [$term getInst] $net] $term
     }
+}
+
+dict for {key terms} $groups {
+    lassign $key inst net
+    set siblings [dict get $group_siblings $key]
+    lassign [nearest_leaf_input [lindex $terms 0] $siblings $net] feed_net leaf
+    foreach term $terms {
+        $term connect $feed_net
+    }
+    if {$leaf eq ""} {
+        puts "cts: [$inst getName] clocked from [$feed_net getName]"
+        continue
+    }
+    lassign [$leaf getLocation] x y
+    insert_buffer -buffer_cell [setting CTS_ROOT_BUFFER] -load_pins [sta::db_to_sta_pin [lindex $terms 0]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name macro_clock -net_name macro_clock
+    # The buffer takes one pin; a register file's second clock pin joins
+    # it on the buffer's net.
+    foreach term [lrange $terms 1 end] {
+        $term disconnect
+        $term connect [[lindex $terms 0] getNet]
+    }
+    lappend buffered [list [buffer_input [[driver_of [[lindex $terms 0] getNet]] getInst]] $inst $terms] $siblings
 }
 
 foreach entry $macro_clocks {
@@ -185,19 +209,19 @@ foreach entry $macro_clocks {
 }
 
 # The wire up the macro's pin edge can land it well after the registers.
-# Each buffer's feed then moves up the tree, to the net whose arrival plus
-# the buffer's own delay, and the gate's, comes nearest the mean arrival at
-# SS of the registers that launch into the macro's inputs, or of every
-# register of the same clock net where none does.  The SRAM's 50 ps hold
-# time is then padded against launches of its own clock arrival.
+# Each feed then moves up the tree, to the net whose arrival plus the delay
+# of the buffer, and of the gate, comes nearest the mean arrival at SS of
+# the registers that launch into the macro's inputs, or of every register
+# of the same clock net where none does.  The SRAM's 50 ps hold time is
+# then padded against launches of its own clock arrival.
 estimate_parasitics -placement
 set means {}
 foreach {entry siblings} $buffered {
-    lassign $entry feed inst
+    lassign $entry input inst clock_pins
     set launches {}
-    foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [[$input getMTerm] getName] ni [setting MACRO_CLOCK_PINS] && [$input getNet] ne "NULL"} {
-            foreach source [source_flops $input] {
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [[$pin getMTerm] getName] ni [setting MACRO_CLOCK_PINS] && [$pin getNet] ne "NULL"} {
+            foreach source [source_flops $pin] {
                 dict set launches [$source findITerm CLK] 1
             }
         }
@@ -213,14 +237,6 @@ foreach {entry siblings} $buffered {
             dict set means $siblings [expr {$total / [llength $siblings]}]
         }
         set mean [dict get $means $siblings]
-    }
-    set buffer [[driver_of [$feed getNet]] getInst]
-    set input [buffer_input $buffer]
-    set clock_pins {}
-    foreach term $macro_terms {
-        if {[$term getInst] eq $inst && [[dict get $feed_terms $term] getNet] eq [$feed getNet]} {
-            lappend clock_pins $term
-        }
     }
     set arrival [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins { rise_arrival $pin }]] / double([llength $clock_pins])}]
     set stage [expr {$arrival - [rise_arrival [driver_of [$input getNet]]]}]
@@ -243,7 +259,8 @@ foreach {entry siblings} $buffered {
         $input disconnect
         $input connect $best
     }
-    puts "cts: [$inst getName] clocked through [$buffer getName] from [$best getName]"
+    puts [format "cts: %s clocked through %s from %s, %.1f ps through the feed, launch mean %.1f ps" \
+        [$inst getName] [[$input getInst] getName] [$best getName] $stage $mean]
 }
 
 # INPUT PORT REGISTERS
