@@ -83,19 +83,22 @@ CLOCK_WIRE_LAYER := M5
 # Repair margins in ps.  The worst paths are logic chains in the adders and
 # multipliers, which repair leaves at zero slack unless asked for more.  A
 # hold margin of 15 ps took 6,600 more buffers and 52% utilization.  The
-# final stage repairs hold on its own extraction, so the earlier stages
-# keep only a small hold margin.  Since the hold repair pads only the ends
-# under its margin, many ends sit just above it, and on one 1.0 GHz layout
-# sign-off read 3 ps less hold at FF than the flow (+1.0 against +4.0 ps,
-# into a feature RAM's data), so the final stage repairs to 7 ps.
+# final stage repairs hold on its own extraction, so the routing stage
+# repairs only the ends that miss on the global routes: at 3 ps there, the
+# first 2.1 layout padded 1,229 ends, read 15 to 30 ps at the skid inputs
+# after routing, and took 1,925 buffers; at 0 ps, 1,663.  Since the hold
+# repair pads only the ends under its margin, many ends sit just above it.
+# On that layout the flow read at most 3.78 ps more hold at FF than
+# sign-off over the 19,605 ends within 20 ps (make hold-compare), so the
+# final stage repairs to 5 ps.
 SETUP_SLACK_MARGIN := 25
 # The routing stage gives setup slack beyond the repair's margin to power,
 # on every path with slack.  At 40 ps it saved 0.01 mW; at 25 ps the 900 MHz
 # power fell from 98.42 to 98.31 mW and SLVT from 4.4% to 1.6% of the cells.
 RECOVER_POWER_PERCENT := 100
 RECOVER_POWER_MARGIN := 25
-HOLD_SLACK_MARGIN := 3
-FINAL_HOLD_MARGIN := 7
+HOLD_SLACK_MARGIN := 0
+FINAL_HOLD_MARGIN := 5
 # Spare groups for metal-only fixes sit on a grid of this pitch in um over
 # the core.  A second grid offset by half a pitch doubles them inside each
 # dense region, given as boxes x0 y0 x1 y1 in um: the register slave,
