@@ -203,7 +203,9 @@ check-bad-inputs: $(CHECK_DIR)/bad/turned_macro.def $(CHECK_DIR)/bad/cut_chain.v
 	! $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(CHECK_DIR)/bad/cut_chain.v > $(CHECK_DIR)/bad/scan.log 2>&1 \
 	  && grep "SCAN SHIFT FAIL" $(CHECK_DIR)/bad/scan.log
 	! $(MAKE) --no-print-directory check-reset-x-netlist RESET_X_NETLIST=tests/cases/sgu_ready_without_reset.sv \
-	  > $(CHECK_DIR)/bad/reset_x.log 2>&1 && grep "RESET X FAIL" $(CHECK_DIR)/bad/reset_x.log
+	  > $(CHECK_DIR)/bad/reset_x.log 2>&1 && grep "RESET X FAIL: .* unknown control output" $(CHECK_DIR)/bad/reset_x.log
+	! $(MAKE) --no-print-directory check-reset-x-netlist RESET_X_NETLIST=tests/cases/sgu_gate_enable_without_reset.sv \
+	  > $(CHECK_DIR)/bad/reset_x_gate.log 2>&1 && grep "RESET X FAIL: .* unknown SRAM gate enable" $(CHECK_DIR)/bad/reset_x_gate.log
 	! $(MAKE) --no-print-directory check-cell-cost COST_DEF=tests/cases/cell_cost_unknown_origin.def \
 	  COST_NETLIST=tests/cases/cell_cost_unknown_origin.v COST_REPORT=$(CHECK_DIR)/bad/cell_cost.txt > $(CHECK_DIR)/bad/cell_cost.log 2>&1 \
 	  && grep "CELL COST FAIL" $(CHECK_DIR)/bad/cell_cost.log

@@ -17,6 +17,9 @@ module reset_x_tb;
   logic        checking = 1'b0;
   int          failures = 0;
   int          samples = 0;
+  int          gate_probes = 0;
+  int          gate_failures = 0;
+  int          gate_samples = 0;
 
   logic        edge_ready;
   logic        active_ready;
@@ -80,6 +83,12 @@ module reset_x_tb;
   always @(negedge clk_core) check("clk_core");
   always @(negedge hclk) check("hclk");
 
+  // SRAM CLOCK GATES
+  // Each macro's enables are its clock gates' enables; its clock pins while
+  // clk_core is high show each gate's latched enable.
+  bind fakeram7_256x32 reset_x_gate_probe u_reset_x_probe (.macro_clocks({clk, clk}), .enables({ce_in, ce_in}));
+  bind fakeregfile_64x64 reset_x_gate_probe u_reset_x_probe (.macro_clocks({rclk, wclk}), .enables({ren_in, wen_in}));
+
   initial begin
     // RESET
     repeat (SETTLE_CYCLES) @(posedge clk_core);
@@ -97,10 +106,45 @@ module reset_x_tb;
 
     if (failures != 0) begin
       $error("RESET X FAIL: %0d of %0d samples with an unknown control output", failures, samples);
+    end else if (gate_probes == 0) begin
+      $error("RESET X FAIL: no SRAM macro, so no SRAM clock gate was checked");
+    end else if (gate_failures != 0) begin
+      $error("RESET X FAIL: %0d of %0d samples with an unknown SRAM gate enable or gated clock", gate_failures, gate_samples);
     end else begin
-      $display("RESET X PASS: %0d samples known, from reset through %0d core cycles after release", samples, RUN_CYCLES);
+      $display("RESET X PASS: %0d samples known, and %0d of the clock gate enables and gated clocks of %0d SRAMs, from reset through %0d core cycles after release",
+               samples, gate_samples, gate_probes, RUN_CYCLES);
     end
     $finish;
+  end
+
+endmodule
+
+// Samples the enables and gated clock pins of one SRAM macro for reset_x_tb.
+module reset_x_gate_probe (
+  input logic [1:0] macro_clocks,
+  input logic [1:0] enables
+);
+
+  initial reset_x_tb.gate_probes++;
+
+  always @(negedge reset_x_tb.clk_core) begin
+    reset_x_tb.gate_samples += reset_x_tb.checking;
+    if (reset_x_tb.checking && $isunknown(enables)) begin
+      if (reset_x_tb.gate_failures < 10) begin
+        $display("%t %m: enables %b", $time, enables);
+      end
+      reset_x_tb.gate_failures++;
+    end
+  end
+
+  always @(posedge reset_x_tb.clk_core) begin
+    #1;
+    if (reset_x_tb.checking && $isunknown(macro_clocks)) begin
+      if (reset_x_tb.gate_failures < 10) begin
+        $display("%t %m: gated clocks %b", $time, macro_clocks);
+      end
+      reset_x_tb.gate_failures++;
+    end
   end
 
 endmodule
