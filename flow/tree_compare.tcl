@@ -37,7 +37,7 @@ proc buffer_kind {name} {
         return port
     }
     if {[regexp {^port_clock_leaf_[0-9]+_delay$} $name]} {
-        return "port delay"
+        return port_delay
     }
     return other
 }
