@@ -68,7 +68,7 @@ signoff-sgu:
 	signoff run signoff/sgu.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x \
 	  check-array-reads equiv-1.3 equiv-arith equiv-sram-wrappers check-rtl-2.0 check-ranges port-diff clock-report \
-	  macro-clocks check-bad-inputs check-views-bad macro-clocks-bad check-idle-power power-census-bad
+	  macro-clocks hold-compare check-bad-inputs check-views-bad macro-clocks-bad hold-compare-bad check-idle-power power-census-bad
 
 # The derivative's layout to GDS with its views in its own run folder, its
 # whole sign-off, the project's checks on that layout, and its ports against

@@ -736,9 +736,13 @@ Six findings on release 2.0 were settled in release 2.1. The last column names t
      - The final hold margin of 7 ps rests on one comparison of the flow's hold slack with
        sign-off's (``so20_g_slack``).
      - medium
-     - On the 2.1 layout the flow's and sign-off's hold slack at FF are compared on every end
-       within 20 ps, and the margin is set from the largest difference.
-     - the 2.1 comparison in ``runs/power_2_1.rst``
+     - ``make hold-compare`` compares the flow's hold slack at FF with sign-off's on every end
+       within 20 ps. On the first 2.1 layout the flow read at most 3.78 ps more than sign-off
+       over 19,605 ends, so the final stage repairs to 5 ps; on the adopted layout the largest
+       difference was 3.50 ps over 19,908 ends, and sign-off read +3.4 ps where the flow read
+       +5.1 ps.
+     - ``make hold-compare``, runs ``hc21_b`` and ``hc21_c`` (``runs/power_2_1.rst``);
+       ``hold-compare-bad``
    * - P20-5
      - The second surviving mutant was argued equivalent (a flip in the leading-zero tree's
        lowest group), not proved.

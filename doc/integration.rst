@@ -803,6 +803,92 @@ The six-bank derivative is laid out again from the 2.0 RTL at 900 MHz, on its 1.
 the same south pin order as the product (``make port-diff-f6p6``). Its supply pins gain the same
 third M9 series. Its ID, function and latency are 1.5's.
 
+Power recovery (release 2.1)
+----------------------------
+
+Release 2.1 replaces 2.0 in the die at both grades. It has the same function, registers and ID
+(0x5347_5503), die, signal pins, supply pins and routed pin order: ``make port-diff`` finds the
+LEF, supply pins included, and the routed pin order byte for byte 2.0's, and sign-off's frozen
+check passes against the 2.0 final DEF rebuilt from bac4ec8. Each SRAM macro is now clocked only
+in the cycles that read or write it, through a clock gate in its wrapper. Figures in this section
+come from layout ``impl21_c`` with the sign-off runs ``record21_sgu_1ghz`` and ``record21_sgu``
+(``runs/power_2_1.rst``). Power, drop and SRAM paths are estimates on the typical-only SRAM views,
+and the SRAM saving is a figure of those views, which charge a fixed energy on every clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - 2.0
+     - 2.1
+   * - power on the workload at TT, 1.0 GHz (sign-off, SRAMs counted twice)
+     - 109.01 mW
+     - 90.21 mW
+   * - power on the workload at TT, 900 MHz
+     - 98.31 mW
+     - 81.49 mW
+   * - idle power at TT, 1.0 GHz (``make idle-power``), clocks running, no traffic
+     - 89.54 mW
+     - 48.62 mW
+   * - idle power at TT, 900 MHz
+     - 80.66 mW
+     - 43.82 mW
+   * - static drop, VDD and VSS, 1.0 GHz
+     - 1.71% and 1.75%
+     - 1.47% and 1.50%
+   * - static drop, VDD and VSS, 900 MHz
+     - 1.54% and 1.58%
+     - 1.33% and 1.36%
+   * - latency, ports, registers, scan chain lengths
+     - 17 cycles; 17 chains of 1,200 or 1,201 flops on ``clk_core``, 351 on ``hclk``
+     - the same; the chains' order changed, so patterns must be generated again
+
+The idle figures are the block with both clocks running, after reset and a tile of fill, with no
+stream traffic and no bus transfer. About 39 mW of each workload and idle figure at 1.0 GHz (35 mW
+at 900 MHz) is the specification's SRAM power that sign-off adds to each macro whatever it does;
+a die budget that takes the macros' own figures instead should subtract it.
+
+Nothing changes in the port budgets or their constraints, and sign-off meets every budget at both
+grades. The layout is new, so the timing models' arcs move as they did for 2.0: against 2.0's,
+about 3,950 arcs at SS and at FF moved by 0.5 ps or more (``make port-diff``). By interface at SS,
+in ps (a negative setup or hold change asks less of the die):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - interface
+     - setup
+     - hold
+     - clock to output
+   * - edge stream inputs, edge_ready
+     - -30.9 to +65.9
+     - -41.1 to +68.5
+     - +42.7
+   * - active stream inputs, active_ready
+     - -32.5 to +70.2
+     - -43.4 to +25.8
+     - +1.6 to +12.2
+   * - fill stream inputs, fill_ready
+     - -8.8 to +49.3
+     - -47.2 to +38.6
+     - +75.2
+   * - partial-sum stream
+     - psum_ready +14.9 to +28.3
+     - psum_ready -18.4 to +15.1
+     - -43.1 to +53.3
+   * - AHB
+     - -36.1 to +49.8
+     - -6.3 to +22.0
+     - -21.7 to +109.0
+
+A few dozen output arcs, most on ``psum_data`` and ``scan_out``, change their table's form
+between the two models and are listed in ``build/port_diff/`` without a figure. The die must
+time its neighbours against the 2.1 models at each grade, which was not run here. The
+six-bank derivative takes the same RTL change on its 1.5 outline, with its pin order equal to the
+product's (``make port-diff-f6p6``).
+
 Software
 --------
 

@@ -2456,6 +2456,22 @@ the estimate is 91.34 mW and the goal 92.0 mW (91.80 with the allowance), in pla
 Its other goals stay: hold buffers at most 3,300 with 300 on scan hops, drop at most 1.8%, its 1.5
 die and its pin order equal to the product's (``make port-diff-f6p6``).
 
+As built (2.1)
+~~~~~~~~~~~~~~
+
+Layout ``impl21_c`` met every goal at 1.0 GHz (run ``record21_sgu_1ghz``: 90.21 mW against the
+estimate of 90.61 mW, setup +47.2 ps at SS, port skew 31.9 ps, drop 1.47% on VDD and 1.50% on VSS)
+and at 900 MHz (``record21_sgu``: 81.49 mW against 81.86 mW). Points where it differs from the
+plan:
+
+- The gate first stood beside the macro and drove its clock pin, which took 145 to 160 ps at SS;
+  each gate now stands beside the leaf buffer and drives a buffer of the root's size.
+- The routing stage repairs hold to 0 ps on the global routes and the final stage to 5 ps, set by
+  ``make hold-compare`` (largest difference 3.78 and 3.50 ps on two layouts); 1,558 hold buffers,
+  28 of them at SRAM inputs.
+- The tree built without timing took 1,875 hold buffers and was not kept, so the clock network
+  stays at 8.86 mW at 900 MHz, with the trace above as its cause.
+
 Verification
 ------------
 

@@ -114,4 +114,23 @@ unitsram21,5/5 and 6/6,make unit-sram-gate unit-fill-after-reset and their bad i
 tree21,5/5,make tree-compare of 1.4 against 2.0 and clock tree replays of both releases,-,-,-,-,-,-,-,-,runs/power_2_1.rst,7b7f876 with uncommitted flow/tree_compare.tcl,2026-12-22T00:20:00Z
 macroslack21,5/5,make worst-paths on the 2.0 layout: setup into the SRAM enables,246.9,-,-,-,-,-,-,-,runs/power_2_1.rst,64a178b with uncommitted flow/worst_paths.tcl,2026-12-22T01:05:00Z
 census21,5/5,make power-census-record on the 2.0 layout with the sign-off folders of record20_sgu_1ghz and record20_sgu,-,-,-,-,-,66214,-,-,runs/power_census_2_0.rst,64a178b with uncommitted scripts,2026-12-22T01:03:00Z
-macroclock20,5/5,make macro-clocks on the 2.0 layout with sign-off's SS and FF extraction,191.8,-,3.4,-,-,-,-,-,runs/power_2_1.rst,61fcee9 with uncommitted flow/macro_clocks.tcl,2026-12-22T01:38:00Z
+macroclock20,5/5,make macro-clocks on the 2.0 layout with sign-off's SS and FF extraction,191.8,-,3.4,-,-,-,-,-,runs/power_2_1.rst,61fcee9 with uncommitted flow/macro_clocks.tcl,2026-12-22T01:34:30Z
+function21,5/5,signoff --only lock design bench coverage mutants on the gated RTL,-,-,-,-,-,-,-,-,runs/power_2_1.rst,61fcee9 with uncommitted rtl/sgu_feature_ram.sv and rtl/sgu_psum_ram.sv,2026-12-22T01:29:37Z
+impl21_a,5/5,route-final,25.5,0,7.1,-,-,67332,-,1.6,runs/power_2_1.rst,8165093,2026-12-22T01:36:34Z
+impl21_f6_a,6/6,route-final,69.6,0,7.0,-,-,73480,-,4.6,runs/power_2_1.rst,8165093,2026-12-22T01:37:19Z
+impl21_b,5/5,route-final,34.1,0,7.1,-,-,65641,49.32,1.8,runs/power_2_1.rst,8165093 with uncommitted flow/cts.tcl (dd70215),2026-12-22T01:43:18Z
+so21_b,5/5,signoff at 1.0 GHz of impl21_b (SIGNOFF FAIL on the record check only; 90.25 mW),44.2,0,5.0,-,0,65641,49.32,1.8,runs/power_2_1.rst,8165093 with uncommitted flow/cts.tcl (dd70215),2026-12-22T01:52:58Z
+probe21_c,5/5,route-final with HOLD_SLACK_MARGIN=0 in a build folder of its own,37.4,0,7.1,-,-,65379,49.25,1.8,runs/power_2_1.rst,8165093 with uncommitted flow/cts.tcl (dd70215),2026-12-22T01:53:20Z
+impl21_f6_b,6/6,route-final with HOLD_SLACK_MARGIN=0,67.5,0,7.1,-,-,71920,-,1.1,runs/power_2_1.rst,8165093 with uncommitted flow/cts.tcl (dd70215),2026-12-22T02:03:49Z
+hc21_b,5/5,make hold-compare on impl21_b against so21_b (largest flow less sign-off 3.78 ps),-,-,-,-,-,-,-,-,runs/power_2_1.rst,dd70215 with uncommitted scripts/hold_compare.tcl,2026-12-22T02:08:00Z
+impl21_c,5/5,route-final,37.4,0,5.1,-,-,65274,49.23,1.8,runs/power_2_1.rst,dd70215 with uncommitted flow/settings.mk (4cb5a6c),2026-12-22T02:11:57Z
+impl21_f6_c,6/6,route-final,67.5,0,5.0,-,-,71786,49.41,1.1,runs/power_2_1.rst,dd70215 with uncommitted flow/settings.mk (4cb5a6c),2026-12-22T02:12:37Z
+probe21_d,5/5,route-final with the tree built without timing (rejected: 1875 hold buffers),30.3,0,4.8,-,-,65563,49.34,1.8,runs/power_2_1.rst,4cb5a6c,2026-12-22T02:14:05Z
+so21_c,5/5,signoff at 1.0 GHz of impl21_c (SIGNOFF FAIL on the record check only; 90.21 mW),47.2,0,3.4,-,0,66126,49.23,1.75,runs/power_2_1.rst,4cb5a6c,2026-12-22T02:14:37Z
+hc21_c,5/5,make hold-compare on impl21_c against so21_c (largest flow less sign-off 3.50 ps),-,-,-,-,-,-,-,-,runs/power_2_1.rst,4cb5a6c,2026-12-22T02:35:00Z
+macroclock21,5/5,make macro-clocks on impl21_c with record21_sgu_1ghz's SS and FF extraction,174.4,-,2.6,-,-,-,-,-,runs/power_2_1.rst,285200a,2026-12-22T02:55:00Z
+record21_sgu_1ghz,5/5,signoff at 1.0 GHz --record (SIGNOFF PASS),47.2,0,3.4,-,0,66126,49.23,1.75,runs/power_2_1.rst,4cb5a6c,2026-12-22T02:34:29Z
+record21_sgu,5/5,signoff at 900 MHz --record (SIGNOFF PASS),158.2,0,3.4,-,0,66126,49.23,1.75,runs/power_2_1.rst,285200a,2026-12-22T02:55:03Z
+census21_after,5/5,make power-census-record on impl21_c,-,-,-,-,-,66126,-,-,runs/power_census_2_1.rst,285200a,2026-12-22T03:13:06Z
+tree21_after,5/5,make tree-compare of 1.4 and of 2.0 against impl21_c at 900 MHz,-,-,-,-,-,-,-,-,runs/power_2_1.rst,285200a with uncommitted flow/tree_compare.tcl,2026-12-22T03:17:00Z
+record21_sgu_f6p6,6/6,signoff at 900 MHz --record (SIGNOFF PASS),77.0,0,3.5,-,0,72778,49.41,1.11,runs/power_2_1.rst,285200a (layout impl21_f6_c),2026-12-22T03:13:00Z

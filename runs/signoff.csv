@@ -1,43 +1,43 @@
 name,figure,value
 sgu,bench_edges_per_cycle,3.74
-sgu,cell_area_um2,12143.1
+sgu,cell_area_um2,12125.7
 sgu,core_area_um2,30851.3
 sgu,die_area_um2,31660.8
 sgu,excepted_endpoints,3926
 sgu,exceptions,10
-sgu,hold_slack_ns,0.005565
+sgu,hold_slack_ns,0.003394
 sgu,max_delays_ns,1
 sgu,period_ns,1.111
-sgu,power_mw,98.3054
-sgu,setup_slack_ns,0.16078
-sgu,synth_cells,56486
-sgu,timed_endpoints,84723
-sgu,wire_length_um,449195
+sgu,power_mw,81.4854
+sgu,setup_slack_ns,0.158165
+sgu,synth_cells,56714
+sgu,timed_endpoints,84753
+sgu,wire_length_um,457700
 sgu_1ghz,bench_edges_per_cycle,3.73
-sgu_1ghz,cell_area_um2,12143.1
+sgu_1ghz,cell_area_um2,12125.7
 sgu_1ghz,core_area_um2,30851.3
 sgu_1ghz,die_area_um2,31660.8
 sgu_1ghz,excepted_endpoints,3926
 sgu_1ghz,exceptions,10
-sgu_1ghz,hold_slack_ns,0.005565
+sgu_1ghz,hold_slack_ns,0.003394
 sgu_1ghz,max_delays_ns,1
 sgu_1ghz,period_ns,1
-sgu_1ghz,power_mw,109.015
-sgu_1ghz,setup_slack_ns,0.04978
-sgu_1ghz,synth_cells,56486
-sgu_1ghz,timed_endpoints,84723
-sgu_1ghz,wire_length_um,449195
+sgu_1ghz,power_mw,90.2103
+sgu_1ghz,setup_slack_ns,0.047165
+sgu_1ghz,synth_cells,56714
+sgu_1ghz,timed_endpoints,84753
+sgu_1ghz,wire_length_um,457700
 sgu_f6p6,bench_edges_per_cycle,3.89
-sgu_f6p6,cell_area_um2,13299.7
+sgu_f6p6,cell_area_um2,13339.9
 sgu_f6p6,core_area_um2,34436.8
 sgu_f6p6,die_area_um2,35292.9
 sgu_f6p6,excepted_endpoints,4086
 sgu_f6p6,exceptions,10
-sgu_f6p6,hold_slack_ns,0.004213
+sgu_f6p6,hold_slack_ns,0.003458
 sgu_f6p6,max_delays_ns,1
 sgu_f6p6,period_ns,1.111
-sgu_f6p6,power_mw,114.312
-sgu_f6p6,setup_slack_ns,0.087214
-sgu_f6p6,synth_cells,62340
-sgu_f6p6,timed_endpoints,93097
-sgu_f6p6,wire_length_um,514820
+sgu_f6p6,power_mw,91.2919
+sgu_f6p6,setup_slack_ns,0.077014
+sgu_f6p6,synth_cells,62064
+sgu_f6p6,timed_endpoints,93133
+sgu_f6p6,wire_length_um,505376
