@@ -1,10 +1,10 @@
 Release history
 ===============
 
-Backsaw-SGU has had six releases. Each release is a tagged commit that we built from a clean
+Backsaw-SGU has had eight releases. Each release is a tagged commit that we built from a clean
 checkout and signed off in a release run, and each run has its own record in ``runs/``. Releases
 1.0 to 1.4 are the five-bank product. Release 1.5 keeps the 1.4 product and adds a six-bank
-derivative.
+derivative. Release 2.0 is the product's 1.0 GHz grade, and 2.1 its power recovery.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -61,6 +61,13 @@ derivative.
      - ``runs/speed_2_0.rst``, ``runs/reproducible_build.rst``
      - the product's 1.0 GHz grade on a new layout of the 1.4 function, signed off at 1.0 GHz and
        900 MHz; the derivative laid out again from the same RTL
+   * - 2.1
+     - dcb547a
+     - v2.1
+     - ``release_2_1``
+     - ``runs/power_2_1.rst``, ``runs/reproducible_build.rst``
+     - the 2.0 function with each SRAM clocked only when it reads or writes, on 2.0's die and
+       pins: 90.21 mW at 1.0 GHz against 109.01 mW; the derivative laid out again
 
 Releases 1.0 to 1.2
 -------------------

@@ -189,3 +189,44 @@ final DEFs are the same bytes.
 
 After the release, ``.ci/run`` passed on a clean clone of ``a66e799`` with an empty ``HOME``
 (run ``citest20b``, 11 minutes).
+
+Release 2.1
+-----------
+
+Release 2.1 is commit ``dcb547a``: the 2.0 product with each SRAM macro clocked only when it reads
+or writes, signed off at 1.0 GHz and at 900 MHz on one layout, and the six-bank derivative laid out
+again from the same RTL. In a fresh clone with an empty build folder at ``THREADS=12`` (run
+``release_2_1``, started 2026-12-22 03:41 UTC), ``make signoff SIGNOFF_OPTIONS=--release`` ran
+``signoff-sgu`` and then ``signoff-f6p6``, so each configuration's sign-off inside it was the
+``--release`` run (79 minutes):
+
+- ``signoff-sgu`` rebuilt the product's layout, whose final DEF
+  ``38061d0154d1302e31e7b57102a5df428d7f0207f8da330da6dc81277ec67a09`` is the same bytes as the
+  working build's (``impl21_c``). It rebuilt release 2.0 from ``bac4ec8`` in its worktree, whose
+  final DEF ``000472283d0e24b2...`` is the released one, and gave ``SIGNOFF PASS sgu_1ghz: 29
+  passed`` and ``SIGNOFF PASS sgu: 29 passed``. The lock check has nothing to compare in a clone
+  outside the project's own folder and reads not applicable there; ``signoff lock`` passed in the
+  working checkout (run ``lock21``). Every project check passed: configuration at both grades,
+  drop at 1.0 GHz (within 1.9%) and at 900 MHz (within 1.8%), cell audit, SLVT share (1.75%),
+  utilization (49.23%), floorplan on the placed and routed layout, spares, cell cost (1,558 hold
+  buffers, 60 on scan hops), view check, scan shift through 17 chains, four-state reset on the RTL
+  and the netlist with every SRAM gate, reads past an end, ``equiv-1.3``, ``equiv-arith``,
+  ``equiv-sram-wrappers``, ``check-rtl-2.0``, the 67 range proofs, ``port-diff`` (LEF, supply pins
+  included, and routed pin order the same as 2.0's), the clock report, the SRAM clocks, the hold
+  comparison, the idle power (48.616 mW against the goal of 49.5 mW), and every check on its bad
+  input.
+- ``signoff-f6p6`` built the derivative's layout, whose final DEF
+  ``6e74fd3fe93a9b3e6b2ec5f3a7d368759f6f847c6df121d7a67d4a5e860d31fa`` is the same bytes as the
+  working build's (``impl21_f6_c``), and gave ``SIGNOFF PASS sgu_f6p6: 28 passed``. Every project check passed on it:
+  configuration, cell audit, SLVT share (1.11%), utilization (49.41%), floorplan, spares, cell
+  cost (2,318 hold buffers, 41 on scan hops), drop, view check, scan shift, four-state reset with
+  every SRAM gate, reads past an end, the clock report, the SRAM hold trace and
+  ``port-diff-f6p6`` (routed pin order the same as the product's).
+- ``make releases`` in the same clone (``THREADS=3``, 16 minutes, beside the sign-off) rebuilt
+  releases 1.0, 1.1, 1.2, 1.3 (with its own 1.2), 1.4 and 1.5 in their worktrees, and each final
+  DEF was the released one; 2.0's had been rebuilt by ``signoff-sgu``.
+
+Nothing stood in ``signoff/pending`` or ``tb/pending``. Each run's record check found its figures
+within 2% of those recorded from the working build. ``.ci/run`` passed on a clean clone of
+``dcb547a`` with an empty ``HOME`` in 13 minutes, held to four cores beside the release run (run
+``citest21``).

@@ -134,3 +134,8 @@ record21_sgu,5/5,signoff at 900 MHz --record (SIGNOFF PASS),158.2,0,3.4,-,0,6612
 census21_after,5/5,make power-census-record on impl21_c,-,-,-,-,-,66126,-,-,runs/power_census_2_1.rst,285200a,2026-12-22T03:13:06Z
 tree21_after,5/5,make tree-compare of 1.4 and of 2.0 against impl21_c at 900 MHz,-,-,-,-,-,-,-,-,runs/power_2_1.rst,285200a with uncommitted flow/tree_compare.tcl,2026-12-22T03:17:00Z
 record21_sgu_f6p6,6/6,signoff at 900 MHz --record (SIGNOFF PASS),77.0,0,3.5,-,0,72778,49.41,1.11,runs/power_2_1.rst,285200a (layout impl21_f6_c),2026-12-22T03:13:00Z
+rebuild20_r21b,5/5,release 2.0 rebuilt in its worktree of the release clone,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,bac4ec8 (worktree of dcb547a),2026-12-22T03:41:30Z
+lock21,-,signoff lock and --only lock in the working checkout,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,dcb547a,2026-12-22T04:03:00Z
+release_2_1,5/5 and 6/6,release make signoff with the release bars,47.2,0,3.4,-,0,66126,49.23,1.75,runs/reproducible_build.rst,dcb547a,2026-12-22T03:39:59Z
+release_2_1_releases,all,make releases in the release clone (1.0 to 1.5 rebuilt; 2.0 by make signoff),-,-,-,-,-,-,-,-,runs/reproducible_build.rst,dcb547a,2026-12-22T03:46:02Z
+citest21,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,dcb547a,2026-12-22T04:13:21Z

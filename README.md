@@ -17,7 +17,8 @@ or write it: one layout on 2.0's die, signal pins, supply pins and pin order, si
 and at 900 MHz, with the six-bank derivative laid out from the same RTL. The figures come from the
 working build of commit 285200a, whose flow and RTL are 4cb5a6c's (layouts `impl21_c` and `impl21_f6_c`, sign-off runs
 `record21_sgu_1ghz`, `record21_sgu` and `record21_sgu_f6p6`, `runs/power_2_1.rst`) and are
-repeated by the clean-clone run `release_2_1` (`runs/reproducible_build.rst`). Figures marked
+repeated by the clean-clone run `release_2_1` of commit dcb547a, tag v2.1
+(`runs/reproducible_build.rst`). Figures marked
 (est.) rest on the typical-only SRAM views; the power saving is a figure of those views, which
 charge a fixed energy on every clock edge. The goals were committed in `signoff/` before the first
 2.1 layout (`doc/plan.rst`, Power recovery (2.1)).
@@ -60,7 +61,10 @@ timing in both modes at every corner, electrical limits, clocks, placement, rout
 as far as the kit allows, power and drop, the goals, the frozen check against release 2.0's DEF,
 and the project's own checks, among them the idle power, the four-state reset with every SRAM
 gate's enable, the scan shift through the gated wrappers and the new unit tests. Release 2.1 is
-the commit tagged v2.1; the clean-clone run `release_2_1` is recorded in `runs/reproducible_build.rst`.
+commit dcb547a (tag v2.1): in the clean-clone run `release_2_1`, `make signoff` with the release
+bars gave SIGNOFF PASS on all three configurations and passed every project check, with final DEFs
+the same bytes as the working build's, and `make releases` rebuilt releases 1.0 to 2.0 byte for
+byte (`runs/reproducible_build.rst`).
 
 Open or weak:
 
