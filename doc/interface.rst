@@ -71,7 +71,8 @@ All stream ports are on ``clk_core``. All AHB ports are on ``hclk``.
    * - ``hresetn``
      - in
      - 1
-     - register reset, active low, released by the bus on an ``hclk`` edge
+     - register reset, active low, driven by the bus after an ``hclk`` edge and held low for at
+       least one ``hclk`` edge; also enters ``clk_core`` through a two-flop synchronizer
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
      - in
      - 1, 12, 2, 1, 3, 32, 1
@@ -241,9 +242,8 @@ releases 1.0 to 1.2 a word write to a read-only register was ignored with an OKA
      - ID
      - RO
      - 0x5347_0000 + ``FEATURE_BANKS`` x 0x1000 + ``PSUM_BANKS`` x 0x100 + release code
-       (0x5347_5503 at five banks, 0x5347_6603 at six). The release code is 0x03 in releases 1.3,
-       1.4 and 1.5, 0x02 in
-       releases 1.1 and 1.2, and 0x01 in 1.0.
+       (0x5347_5504 at five banks, 0x5347_6604 at six). The release code is 0x04 in release 2.2,
+       0x03 in releases 1.3 to 2.1, 0x02 in releases 1.1 and 1.2, and 0x01 in 1.0.
    * - 0x004
      - CTRL
      - RW
@@ -345,6 +345,12 @@ The release history of the register map:
    * - 2.0
      - the product at 1.0 GHz as well as 900 MHz, on a new layout; no change at the ports or
        registers, release code 0x03; the derivative laid out again at 900 MHz
+   * - 2.1
+     - power recovery on new layouts of both blocks; no change at the ports or registers,
+       release code 0x03
+   * - 2.2
+     - ``hresetn`` alone clears ENABLE in the core and stops the fill (see Resets); release code
+       0x04; both blocks changed in metal only
 
 Resets
 ------
@@ -377,11 +383,85 @@ and TILE_BASE read 0, BUS_ERROR is cleared, and the counter and STATUS copies re
 ``clk_core`` cycles of the rise. The status copy keeps running through the bus reset, so a read of
 STATUS in the first cycle after the reset returns BUS_ERROR and bits 31:7 clear, and bits 5:0
 either as 0x08 or as the core's, where a copy landed on the edge of the rise. An ERROR response
-cut short by the reset leaves BUS_ERROR clear. The counters themselves live in the core and keep counting through the bus reset. A
-COUNTER_CLEAR or STATUS clear whose write came before the reset may be applied or dropped, and the
-bus reset never clears a counter or a flag by itself. A running tile finishes, because the core
-holds its own base. ENABLE then reads 0 in the core, so
-the block waits in LOAD with ``fill_ready`` low until ENABLE is set again.
+cut short by the reset leaves BUS_ERROR clear. The counters themselves live in the core and keep
+counting through the bus reset. A COUNTER_CLEAR or STATUS clear whose write came before the reset
+may be applied or dropped, and the bus reset never clears a counter or a flag by itself.
+
+From release 2.2 the bus reset also reaches the core. ``hresetn`` enters ``clk_core`` through a
+two-flop synchronizer, and while its output is low the core's copy of ENABLE is held at 0. Let H
+be the ``hclk`` edge at which ``hresetn`` is first sampled low, and count ``clk_core`` edges from
+the first one after H. The table gives the latest edge for each step. Since the bus drove the pin
+low one ``hclk`` cycle before H, ENABLE reads 0 in the core within one ``hclk`` cycle plus four
+``clk_core`` cycles of that launch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - latest ``clk_core`` edge after H
+   * - the synchronizer's output is low
+     - third
+   * - ENABLE reads 0 in the core
+     - fourth
+   * - last fill beat taken (``fill_valid`` and ``fill_ready`` high at the edge)
+     - fifth
+   * - ``fill_ready`` low, and stays low while ``hresetn`` is low
+     - from the fifth on
+
+A beat taken up to that edge is written to its bank as usual. The bound holds because the pin
+must reach the synchronizer within one ``hclk`` period of the edge that launched it, a timing
+check of the block's view (``doc/integration.rst``).
+
+ENABLE stays 0 in the core after ``hresetn`` rises, until software writes CTRL with ENABLE set.
+Every copy sent after the rise carries the registers' values, so ENABLE is 0 in them until that
+write. A copy of CTRL that was in flight when ``hresetn`` fell either lands before the synchronizer's
+output falls, and ENABLE is then cleared with the rest, or never lands, because the reset clears
+the word in flight. It cannot set ENABLE again, even when the reset is released before it would
+have landed. A CTRL write in the first cycle after the rise is
+taken, and its copy reaches the core within 16 ``hclk`` cycles plus 16 ``clk_core`` cycles, as
+any write's does.
+
+The bus reset leaves the core's tile state, its queues, its partial sums and the base of the
+pass in progress alone. What it does to a tile depends on where the tile is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - tile at H
+     - outcome
+   * - loaded, waiting for RUN or in RUN
+     - runs to its end, because ENABLE gates only the fill
+   * - draining (after a beat with bit 295)
+     - drains, evicts every valid sum and sends the end marker; a fill of the next pass that had
+       started during the drain stops as a half-filled tile does
+   * - half filled
+     - the fill stops within the bound; the beats taken stay written. Once ENABLE is set again,
+       ``fill_ready`` rises and the tile takes its remaining beats, so the stream engine must
+       offer the rest of that tile, not a new one
+   * - fill held off (``fill_valid`` low, or no tile in LOAD)
+     - nothing is taken during the reset, and ``fill_ready`` stays low after it until ENABLE is
+       set
+
+The core's base of the pass in progress, taken from the copy of TILE_BASE at the pass's first
+fill beat, is not changed by the reset. A pass that was cut by it resumes once ENABLE is set
+again, with its own base, and TILE_BASE written after the reset takes effect at the first fill
+beat of the next pass. The core's copy of TILE_BASE reads 0 from the first copy after the reset
+until software writes it. To abandon a cut pass instead, software also pulses ``rst_core_n``,
+writes TILE_BASE and CTRL, and the stream engine restarts the pass with its first fill beat.
+
+Releases 1.0 to 2.1 kept the core's copies of CTRL and TILE_BASE while ``hresetn`` was low, so
+``fill_ready`` stayed high and fill beats were taken through the bus reset.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset acts as it does alone, in any order and overlap. The core reset clears the tile state,
+the queues and the partial sums, and ENABLE is 0 in the core while either reset holds it. Once
+both have ended, ENABLE reaches the core only from a CTRL write made after ``hresetn`` rose, and
+the stream engine restarts the pass with its first fill beat. TILE_BASE must be written before
+that beat, because the bus reset cleared it.
 
 Where requests meet
 -------------------
@@ -433,3 +513,18 @@ Where requests meet
      - the slave answers as usual and sets BUS_ERROR; the core reset does not touch it
    * - back-to-back AHB transfers
      - each completes in order with no wait state; a read after a write to the same register returns the new value
+   * - fill beats offered every cycle while ``hresetn`` falls (new in release 2.2)
+     - beats up to the fifth ``clk_core`` edge after H are taken and written; none after it while
+       ``hresetn`` is low
+   * - a CTRL write with ENABLE set whose copy is in flight when ``hresetn`` falls (new in
+       release 2.2)
+     - ENABLE reads 0 in the core from the fourth edge after H at the latest and stays 0 after
+       the reset until CTRL is written again
+   * - a fill beat offered in the first ``clk_core`` cycle after ``hresetn`` rises (new in release
+       2.2)
+     - not taken; ``fill_ready`` rises only after a CTRL write with ENABLE set has reached the core
+   * - a CTRL write in the first cycle after ``hresetn`` rises (new in release 2.2)
+     - taken; its copy reaches the core within 16 ``hclk`` plus 16 ``clk_core`` cycles and the
+       fill resumes
+   * - ``hresetn`` while a tile runs or drains (new in release 2.2)
+     - the tile finishes, drains and sends the end marker; only the fill stops
