@@ -72,7 +72,7 @@ All stream ports are on ``clk_core``. All AHB ports are on ``hclk``.
      - in
      - 1
      - register reset, active low, driven by the bus after an ``hclk`` edge and held low for at
-       least one ``hclk`` edge; also enters ``clk_core`` through a two-flop synchronizer
+       least one ``hclk`` edge
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
      - in
      - 1, 12, 2, 1, 3, 32, 1
@@ -387,12 +387,13 @@ cut short by the reset leaves BUS_ERROR clear. The counters themselves live in t
 counting through the bus reset. A COUNTER_CLEAR or STATUS clear whose write came before the reset
 may be applied or dropped, and the bus reset never clears a counter or a flag by itself.
 
-From release 2.2 the bus reset also reaches the core. ``hresetn`` enters ``clk_core`` through a
-two-flop synchronizer, and while its output is low the core's copy of ENABLE is held at 0. Let H
-be the ``hclk`` edge at which ``hresetn`` is first sampled low, and count ``clk_core`` edges from
-the first one after H. The table gives the latest edge for each step. Since the bus drove the pin
-low one ``hclk`` cycle before H, ENABLE reads 0 in the core within one ``hclk`` cycle plus four
-``clk_core`` cycles of that launch.
+From release 2.2 the bus reset also reaches the core. A register samples ``hresetn`` on every
+``hclk`` edge, its output enters ``clk_core`` through a two-flop synchronizer, and while the
+synchronizer's output is low the core's copy of ENABLE is held at 0. Let H be the ``hclk`` edge at
+which ``hresetn`` is first sampled low, and count ``clk_core`` edges from the first one after H.
+The table gives the latest edge for each step. Since the bus drove the pin low one ``hclk`` cycle
+before H, ENABLE reads 0 in the core within one ``hclk`` cycle plus four ``clk_core`` cycles of
+that launch.
 
 .. list-table::
    :header-rows: 1
@@ -409,9 +410,10 @@ low one ``hclk`` cycle before H, ENABLE reads 0 in the core within one ``hclk`` 
    * - ``fill_ready`` low, and stays low while ``hresetn`` is low
      - from the fifth on
 
-A beat taken up to that edge is written to its bank as usual. The bound holds because the pin
-must reach the synchronizer within one ``hclk`` period of the edge that launched it, a timing
-check of the block's view (``doc/integration.rst``).
+A beat taken up to that edge is written to its bank as usual. The register changes at H, and
+the path from it to the synchronizer is bounded to one ``clk_core`` cycle like every crossing of
+the block, so the synchronizer's first flop holds the low value from the second edge on.
+``hresetn`` itself is timed against ``hclk`` alone, as before.
 
 ENABLE stays 0 in the core after ``hresetn`` rises, until software writes CTRL with ENABLE set.
 Every copy sent after the rise carries the registers' values, so ENABLE is 0 in them until that

@@ -13,16 +13,23 @@ diff -ru a/rtl/sgu_ahb_regs.sv b/rtl/sgu_ahb_regs.sv
 diff -ru a/rtl/sgu_core_cdc.sv b/rtl/sgu_core_cdc.sv
 --- a/rtl/sgu_core_cdc.sv
 +++ b/rtl/sgu_core_cdc.sv
-@@ -83,7 +83,17 @@
+@@ -83,7 +83,24 @@
  
    assign control_capture = control_req_synced != control_ack_toggle;
  
-+  // BUS RESET (clk_core)
++  // BUS RESET (hclk to clk_core)
++  // The bus reset crosses from a register, because hresetn's own input budget leaves no room
++  // for the crossing's bound.
++  logic bus_reset_n_held;
 +  logic bus_reset_n_synced;
++
++  always_ff @(posedge hclk) begin
++    bus_reset_n_held <= hresetn;
++  end
 +
 +  sgu_sync u_bus_reset_sync (
 +    .clk      (clk),
-+    .data_in  (hresetn),
++    .data_in  (bus_reset_n_held),
 +    .data_out (bus_reset_n_synced)
 +  );
 +
@@ -31,7 +38,7 @@ diff -ru a/rtl/sgu_core_cdc.sv b/rtl/sgu_core_cdc.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        core_enable <= 1'b0;
-@@ -92,8 +102,12 @@
+@@ -92,8 +109,12 @@
        core_range_clear <= 1'b0;
        core_order_clear <= 1'b0;
      end else begin
