@@ -2472,6 +2472,350 @@ plan:
 - The tree built without timing took 1,875 hold buffers and was not kept, so the clock network
   stays at 8.86 mW at 900 MHz, with the trace above as its cause.
 
+Release 2.2 ECO
+---------------
+
+Release 2.2 makes ``hresetn`` alone clear ENABLE in the core, so the fill stops while the register
+slave is in reset, and raises the release code to 0x04 (``interface.rst``, Resets). Release 2.1's
+base layers are final on both dies, so the change is made in metal only with the spare cells that
+2.1 placed, on the 2.1 final databases that make rebuilds from this checkout. Make checks their
+final DEFs against the released bytes before any ECO stage runs. ``rtl/``, ``tb/``, the flow and
+the 2.1 configurations stay as they are; the RTL, testbench, model and design-file changes are
+patches in ``eco/`` applied to a copy, and the ECO is the stages of ``flow/eco/``, which run the
+same scripts on the product and on the derivative. It is the block's second metal-only ECO. The
+first, 1.3, missed sign-off's equivalence on reads that its RTL left undefined, which 1.4 removed.
+The read multiplexer now defines every index, so the new synthesis and the kept gates agree on
+every read.
+
+Logic of the patch
+~~~~~~~~~~~~~~~~~~
+
+In the RTL the patch adds a register in ``sgu_core_cdc`` that samples ``hresetn`` on every
+``hclk`` edge, a ``sgu_sync`` instance that brings its output into ``clk_core``, and a term that
+holds ``core_enable`` at 0 while the synchronizer's output is low; it also changes the ID
+constant's low byte. ``hresetn`` itself cannot feed the synchronizer. Its input budget is
+1,670 ps of the 3,333 ps ``hclk`` period, while every crossing of the block, and the locked limit
+on ``set_max_delay``, is 1.0 ns, so the crossing starts at a register, as the block's other
+crossings do. The ECO uses the 2.1 constraints unchanged.
+
+In the layout the patch is 18 spare cells a die:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - gate
+     - master
+     - function
+   * - bus_reset_in
+     - BUFx2
+     - buffers the ``hresetn`` port's net, so that every load of the port stays a buffer
+   * - bus_reset_held_n
+     - SDFHx1
+     - the ``hclk`` register, D from bus_reset_in
+   * - bus_reset_held
+     - INVx1
+     - its QN back to true polarity, into the first stage's D
+   * - bus_reset_stage0_n, bus_reset_stage1_n
+     - SDFHx1
+     - the synchronizer's two flops on one ``clk_core`` leaf
+   * - bus_reset_stage0
+     - INVx1
+     - stage 0's QN to stage 1's D, as synthesis maps ``sgu_sync``
+   * - bus_reset_synced
+     - INVx1
+     - stage 1's QN back to true polarity
+   * - enable_next
+     - AO22x1
+     - ``core_enable``'s 2.1 next state AND bus_reset_synced, moved onto the register's D pin;
+       B1 and B2 stay on the group's tie-low net
+   * - index_low_n, index_high_n
+     - NAND2x1
+     - NAND of the QN outputs of ``access_index`` bits 1:0 and 3:2
+   * - index_id
+     - NOR2x1
+     - ``access_index`` is 0 (ID)
+   * - write_phase
+     - INVx1
+     - ``access_write`` from its QN
+   * - read_phase
+     - NOR2x1
+     - ``access_valid`` and not ``access_write``
+   * - id_read_n, id_read
+     - NAND2x1, INVx1
+     - a read of ID in its data phase, in both polarities
+   * - read_bit0
+     - AO22x1
+     - the net ahead of ``hrdata[0]``'s output buffer AND id_read_n, so the bit reads 0 on ID
+   * - read_bit1_clear
+     - AO22x1
+     - the B input of the gate that drives ``hrdata[1]``'s output buffer, OR id_read, moved onto
+       that pin; the gate is a NOR2 on the product and an AOI21 on the derivative, whose B input
+       forces the output to 0, so the bit reads 0 on ID
+   * - read_bit2
+     - AO22x1
+     - the net ahead of ``hrdata[2]``'s output buffer OR id_read, so the bit reads 1 on ID
+
+Bit 1 is cleared one gate earlier than bits 0 and 2 because the net ahead of its output buffer
+has wires on M5 on the product and on M5 and M6 on the derivative, which the held masks forbid
+touching. The bind stage checks from the Liberty function that the moved pin forces the output
+low and that the net it drives has one load.
+
+Each spare group holds one NAND2x1, NOR2x1, INVx1, BUFx2, AO22x1, XOR2x1 and SDFHx1, with a TIELO
+and a TIEHI. No TIEHI is used: sign-off counts an open start cell that gains a pin as an added
+cell (1.3's first layout), so an OR takes each AO22 input pair on one net. The bind stage refuses
+a tie-high. The address registers' D pins take the true next state on both dies (read from the
+2.1 netlists), so their QN outputs are the inverted bits and the decode reads them directly.
+
+Binding to spares
+~~~~~~~~~~~~~~~~~
+
+``flow/eco/bind.tcl`` reads ``eco/spare_gates.list`` and finds every 2.1 object by query: a
+register by its name up to the suffix that synthesis appends, a port's net, the net ahead of an
+output port's buffer, the driver of a queried net. A query that matches other than one object
+stops the stage. The synchronizer's pair binds first, to the two free spare flops nearest
+``core_enable``, the ``hclk`` register next, to the free spare flop nearest the first stage, then
+each gate in the list's order to the free spare of its master with the least summed Manhattan
+distance to its inputs' drivers, to gates already bound and to the loads it takes over. Every
+input a gate uses leaves its group's tie-low net, and each moved pin leaves its 2.1 net.
+
+A dry run of the stage makes every choice and times it without writing a database (run
+``dryrun22_b``, on commit b43d4af's patch):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - gate
+     - product: spare (x, y um)
+     - derivative: spare (x, y um)
+   * - bus_reset_in
+     - ``spare_82_buf`` (6.40, 19.30)
+     - ``spare_92_buf`` (2.94, 22.55)
+   * - bus_reset_held_n
+     - ``spare_110_flop`` (33.83, 19.30)
+     - ``spare_124_flop`` (30.27, 22.55)
+   * - bus_reset_held
+     - ``spare_111_inv`` (31.45, 25.52)
+     - ``spare_124_inv`` (27.95, 22.55)
+   * - bus_reset_stage0_n
+     - ``spare_111_flop`` (33.83, 25.52)
+     - ``spare_125_flop`` (30.32, 28.75)
+   * - bus_reset_stage0
+     - ``spare_112_inv`` (31.13, 31.45)
+     - ``spare_126_inv`` (27.95, 34.97)
+   * - bus_reset_stage1_n
+     - ``spare_112_flop`` (33.72, 31.73)
+     - ``spare_126_flop`` (29.62, 34.97)
+   * - bus_reset_synced
+     - ``spare_119_inv`` (37.66, 31.73)
+     - ``spare_134_inv`` (34.26, 34.97)
+   * - enable_next
+     - ``spare_112_ao22`` (32.16, 31.73)
+     - ``spare_134_ao22`` (35.02, 34.97)
+   * - index_low_n
+     - ``spare_92_nand`` (11.93, 38.20)
+     - ``spare_111_nand`` (14.80, 41.45)
+   * - index_high_n
+     - ``spare_99_nand`` (18.20, 37.94)
+     - ``spare_110_nand`` (14.80, 35.23)
+   * - index_id
+     - ``spare_92_nor`` (12.26, 38.20)
+     - ``spare_111_nor`` (15.12, 41.45)
+   * - write_phase
+     - ``spare_92_inv`` (12.50, 38.20)
+     - ``spare_110_inv`` (15.36, 34.97)
+   * - read_phase
+     - ``spare_99_nor`` (18.52, 37.94)
+     - ``spare_110_nor`` (15.12, 34.97)
+   * - id_read_n
+     - ``spare_106_nand`` (24.52, 38.20)
+     - ``spare_118_nand`` (20.90, 34.97)
+   * - id_read
+     - ``spare_106_inv`` (25.08, 38.20)
+     - ``spare_118_inv`` (21.14, 34.97)
+   * - read_bit0
+     - ``spare_85_ao22`` (6.94, 38.20)
+     - ``spare_94_ao22`` (3.48, 35.23)
+   * - read_bit1_clear
+     - ``spare_106_ao22`` (25.79, 37.94), into ``_12061_`` (NOR2x1) pin B
+     - ``spare_118_ao22`` (22.87, 35.23), into ``_13310_`` (AOI21x1) pin B
+   * - read_bit2
+     - ``spare_92_ao22`` (13.26, 38.20)
+     - ``spare_95_ao22`` (3.48, 41.72)
+
+The patch takes spares from nine groups on the product (82, 85, 92, 99, 106, 110, 111, 112 and 119)
+and ten on the derivative (92, 94, 95, 110, 111, 118, 124, 125, 126 and 134). At most five
+spares of one kind are used, so every kind keeps free spares on each die; ``make eco-checks``
+reports the pool that is left.
+
+Synchronizer flops
+~~~~~~~~~~~~~~~~~~
+
+- Groups and distances: the two stages are ``spare_111_flop`` and ``spare_112_flop`` on the
+  product, 6.32 um apart and 5.56 and 4.10 um from ``core_enable``; ``spare_125_flop`` and
+  ``spare_126_flop`` on the derivative, 6.91 um apart, 5.99 and 5.89 um from it. The ``hclk``
+  register stands 6.21 um (product) and 6.26 um (derivative) from the first stage.
+- Clock: both stages leave their tie for the ungated ``clk_core`` leaf whose buffer is nearest and
+  whose wiring stays off the held layers: ``clknet_leaf_238_clk_core`` (BUFx4, 2.00 and 6.70 um
+  away) on the product, ``clknet_leaf_264_clk_core`` (BUFx4, 2.43 and 7.94 um) on the derivative.
+  One leaf for both keeps the skew between the stages at the leaf's own spread. The ``hclk``
+  register takes ``clknet_leaf_3_hclk`` (BUFx12, 17.74 um) and ``clknet_leaf_5_hclk`` (BUFx4,
+  11.39 um). No clock cell is added, moved or resized, so sign-off's clock-tree comparison needs
+  an exception for these three sinks and no other.
+- Reset: none. A spare flop has no reset pin, and ``sgu_sync`` has none by design, so a reset of
+  either side never forms a false edge. Each flop follows its input: the ``hclk`` register after
+  one ``hclk`` edge and the stages after two ``clk_core`` edges, so all three are known within a
+  few cycles of power-up whenever ``hresetn`` is known, and the four-state check holds them known
+  after each reset. ``core_enable`` is held at 0 by the core reset meanwhile (enable_next's A1 is
+  already 0), so an unknown stage never reaches it.
+- Scan: the pair joins a ``clk_core`` chain by metal at the hop that it lengthens least, among
+  hops whose nets stay off the held layers, with no hold buffer between their flops and no clock
+  gate ahead of the second (the first dry run found 3.4 ps of hold missing on such a hop of the
+  derivative). On the product that is chain 2 between ``u_ctrl.counter[2][2]`` and
+  ``u_ctrl.counter[2][0]`` (1,200 to 1,202 flops, 10.15 um of detour); on the derivative chain 2
+  between ``u_ctrl.range_error_flag`` and ``u_ctrl.counter[1][3]`` (1,320 to 1,322, 11.12 um).
+  Stage 0's QN feeds stage 1's SI, as in every synchronizer of the block, and stage 1's QN the next
+  flop's SI. The ``hclk`` register joins chain 16 (351 to 352 flops) the same way, after
+  ``u_core_cdc.event_pending[2]`` on the product (39.10 um) and ``event_pending[0]`` on the
+  derivative (32.18 um). Each takes the scan enable of the flop before it. The new flops are then
+  as testable as every other register, for three rerouted hop nets and two scan-enable nets.
+  Test patterns must be generated again for chains 2 and 16, and the chain lists change.
+
+Timing at 1.0 GHz
+~~~~~~~~~~~~~~~~~
+
+The 2.1 layouts' slack on the paths that change, in the flow's extracted view at 1.0 GHz on the
+product and 900 MHz on the derivative (run ``plan22_sta``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - end
+     - product setup SS / hold FF (ps)
+     - derivative setup SS / hold FF (ps)
+   * - ``hrdata[0]``, ``[1]``, ``[2]``
+     - +962, +952, +891 / +100, +92, +93
+     - +978, +995, +892 / +95, +85, +95
+   * - ``core_enable`` D
+     - +530 / +52
+     - +569 / +50
+   * - paths through the six address registers' QN
+     - at least +843 / at least +18
+     - at least +833 / at least +16
+   * - ``hresetn`` (one load, its input buffer)
+     - +986 / as the AHB inputs
+     - +700 / as the AHB inputs
+
+- The read data gains the decode (at most four gates) and one AO22 ahead of each output buffer,
+  under 200 ps against at least 891 ps; it only adds delay, so the ports' hold improves. The dry
+  run reads +843 to +1,182 ps of setup and +81 to +110 ps of hold through these gates.
+- ``core_enable``'s D gains one AO22 and its wire: the dry run reads +414 ps (product) and +542 ps
+  (derivative) of setup through enable_next, and +38 ps of hold.
+- ``hresetn`` gains a second buffer; the path to the ``hclk`` register has +1,432 ps of setup, and
+  hold of +17.6 ps (product) and +10.8 ps (derivative) at FF, because the register's leaf is a
+  little later than the mean arrival that the input delay counts from.
+- The crossing from the ``hclk`` register to the first stage is 103 ps (product) and 108 ps
+  (derivative) at SS against the 1.0 ns bound: 82 ps from clock to QN and 21 ps in the inverter.
+- Between the stages, on one leaf, hold is +18.9 ps (product) and +19.4 ps (derivative); into the
+  first stage's SI +15.5 and +15.7 ps. The smallest new margin is the ``hclk`` register's scan
+  hop on the derivative, +7.0 ps at FF on estimated wires.
+- New loads on 2.1 nets: one pin each on the six address registers' QN nets, the two read-data
+  nets and ``_08270_`` (derivative ``_09456_``), ``core_enable``'s D net, the ``hresetn`` port net,
+  the two clock leaves and two scan-enable nets. The clock leaves gain two and one sinks and are
+  routed again, which moves the capture clock of every flop on them by about a picosecond.
+- Whole design on the dry run: setup +37.4 ps at SS and hold +5.1 ps at FF on the product, +67.5
+  and +5.1 ps on the derivative, as in 2.1.
+
+Both the bind stage, on the placement's wire estimates, and the final stage, on the extracted
+wires, time every path through a used spare at both corners in both modes, and the final stage
+the whole design. A negative slack stops either stage. A hold miss can be mended only with spare
+BUFx2 cells (or inverter pairs) in the D or SI path, the only delay cells a metal-only change has;
+each costs its output net and, in a group not yet used, that group's tie-low net. Sign-off times
+every path again, in both modes and at every corner.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The nets whose pins change are routed again, and no other net is touched. As in 1.3, the route
+stage works on a scratch copy of the design read from DEF, in which every other net is a fixed
+special net with its 2.1 wires as obstacles; the changed nets are routed on M2 to M4 with their
+pins on M1, and their wiring is copied into the bound database. Fill cells and the grid stay. The
+wires, vias and fill of M5 to M9 and the vias from V4 up stay 2.1's, and the bind stage refuses
+any net with wiring there, so only the masks of M1 to M4 and V1 to V3 can change; the record lists
+those that do from a per-layer comparison of each 2.2 GDS with 2.1's (``make eco-masks``).
+
+The dry run touches 44 nets on the product (18 new gate outputs and 26 2.1 nets: the six address
+registers' QN nets, ``_08270_``, the read-data nets of bits 0 and 2, ``core_enable``'s D net,
+``hresetn``, the two chain hops, two scan-enable nets, two clock leaves and nine tie-low nets)
+and 45 on the derivative. The goal is 60 on each die, which leaves room for four hold buffers in
+groups not yet used.
+
+Targets of 2.2
+~~~~~~~~~~~~~~
+
+``signoff/sgu_1ghz_eco.toml`` and ``signoff/sgu_eco.toml`` hold the product's ECO layout at
+1.0 GHz and at 900 MHz, and ``signoff/sgu_f6p6_eco.toml`` the derivative's. Each includes its base
+configuration's locked limits and keeps every 2.1 goal:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - goal
+     - checked by
+   * - cells added, removed, moved and resized
+     - 0 on each die
+     - sign-off's frozen check from the 2.1 final DEF
+   * - nets rerouted
+     - at most 60 on each die
+     - sign-off figure ``nets_rerouted``
+   * - base layers, ports, pins, pin order, outline, clock tree
+     - 2.1's; the clock tree with an exception for the three used spare flops alone
+     - ``[frozen]`` keep and except
+   * - wires, vias and fill on M5 to M9 and V4 to V8
+     - 2.1's
+     - ``[frozen]`` layers, and ``make eco-masks`` on each GDS
+   * - equivalence, RTL check, bench with coverage and mutants, gate-level simulation
+     - pass against the patched RTL and bench
+     - sign-off, on each ECO configuration
+   * - scan shift through every chain, four-state reset with the new flops known
+     - pass on each ECO netlist
+     - ``make eco-checks``
+   * - LEF and routed pin order
+     - 2.1's byte for byte
+     - ``make eco-port-diff``
+   * - setup slack, func at SS
+     - at least +20 ps at 1.0 GHz, +55 ps at 900 MHz, +40 ps on the derivative
+     - sign-off goal ``setup_slack_func_SS_ns``
+   * - setup and hold at SS, TT and FF in both modes
+     - at least 0
+     - sign-off
+   * - port skew
+     - at most 40 ps
+     - sign-off goal ``port_skew_ns``
+   * - power on the workload at TT
+     - at most 91.5 mW at 1.0 GHz, 82.5 mW at 900 MHz, 92.0 mW on the derivative (estimates)
+     - sign-off goal ``power_mw``
+   * - static drop on each rail
+     - at most 1.9% at 1.0 GHz, 1.8% at 900 MHz and on the derivative (estimates)
+     - sign-off goal ``ir_drop_pct`` and the drop check
+   * - sustained rate
+     - at least 3.652 edges per cycle at five banks, 3.773 at six
+     - sign-off goal ``bench_edges_per_cycle``
+   * - spares
+     - used spares wired as function, every kind with free spares left, the pool left reported
+     - ``make eco-checks`` (spare check in its ECO rule)
+   * - every mission target and locked limit, crossings, slew, capacitance, fanout, antennas,
+       DRC, LVS, withdrawn masters, SLVT
+     - met as in 2.1
+     - sign-off and the project's checks
+
+The patch adds 18 cells' worth of switching on a few nets, nearly all of it at ``hclk`` on reads,
+so power and drop move by far less than their rounding, and the grid does not change.
+
 Verification
 ------------
 

@@ -1,0 +1,188 @@
+include = "signoff/sgu_1ghz.limits.toml"
+design = "build/eco/src/design_1ghz.json"   # the sources with the patches of eco/ applied (make eco-src)
+
+[vars]
+run = "f5p5"                   # feature and partial-sum banks of the layout, as the Makefile sets them
+
+[files]
+synth = "build/eco/flow/$run/synth/netlist.v"
+def = "build/eco/flow/$run/final.def"
+gds = "build/eco/flow/$run/sgu.gds"
+
+# RELEASE 2.1 LAYOUT
+# Release 2.2 is a metal-only change of the final 2.1 layout, which make
+# rebuilds from the frozen sources of this checkout and make eco-start-check
+# holds to the released bytes.  Cells, fill and their places stay, and so
+# do the wires and vias of M5 to M9 with the vias from M4 up, so only the
+# masks of M1 to M4 and V1 to V3 change.
+[frozen]
+start = "build/flow/$run/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+except = ["spare_110_flop", "spare_111_flop", "spare_112_flop"]
+reason = "the spare flops of the held bus reset and of its synchronizer take their clocks from ungated hclk and clk_core leaves of the tree in place of their ties; no clock cell is added, moved or resized"
+
+# GOALS OF RELEASE 2.2
+# Metal only: no cell added, removed, moved or resized, and no more
+# rerouted nets than the plan allows.  The goals of the 2.1 layout follow
+# unchanged.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+# The bind's dry run changes 44 nets, 18 of them new; the plan leaves room for four hold
+# buffers in groups not yet used.
+figure = "nets_rerouted"
+max = 60
+
+# GOALS AT 1.0 GHZ
+# Set before the first layout of each release: the product's die and
+# utilization, setup slack and port skew, the drop at 1.0 GHz and the rate
+# of the reference model at 5/5, 3.727, less 2%, from the 2.0 plan
+# (doc/plan.rst, 1.0 GHz grade); power from the 2.1 plan (Power recovery),
+# its estimate with half a percent for the layout, rounded up.
+[[goal]]
+figure = "die_area_um2"
+min = 31660
+max = 31661
+
+[[goal]]
+figure = "utilisation_pct"
+min = 49.0
+max = 51.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.040
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.9
+
+[[goal]]
+figure = "power_mw"
+max = 91.5
+
+[[goal]]
+figure = "bench_edges_per_cycle"
+min = 3.652
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/sgu_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sgu_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# INPUTS THAT NOTHING READS
+[[allow]]
+what = "unread_input"
+names = ["edge_data[296]", "edge_data[297]", "edge_data[298]", "edge_data[299]", "edge_data[300]", "edge_data[301]", "edge_data[302]", "edge_data[303]", "edge_data[304]", "edge_data[305]", "edge_data[306]", "edge_data[307]", "edge_data[308]", "edge_data[309]", "edge_data[310]", "edge_data[311]", "edge_data[312]", "edge_data[313]", "edge_data[314]", "edge_data[315]", "edge_data[316]", "edge_data[317]", "edge_data[318]", "edge_data[319]"]
+reason = "bits 319:296 of an edge beat are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every writable register field lies in bits 15:0 (CTRL, STATUS clears, TILE_BASE)"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes a transfer on NONSEQ or SEQ, which htrans[1] alone tells; BUSY is answered like IDLE"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset pin clears only the first two flops of the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizer so that the tester drives the core reset from the pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*control_req_toggle", "*control_ack_toggle", "*status_req_toggle", "*status_ack_toggle"]
+reason = "request and acknowledge toggles of the register handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*assert_stage*"]
+reason = "the synchronized core reset, seen in hclk through its own two-flop synchronizer for the status copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*control_held*", "*status_held*"]
+reason = "register words held stable while their request is in flight, and taken only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_110_flop", "eco_bus_reset_held_n"]
+to = ["spare_111_flop"]
+reason = "hresetn registered in hclk, into the two-flop synchronizer on spare flops whose output holds ENABLE at 0 in the core"
+
+# POWER
+[power]
+workload = "test=workload"
+mode = "func"
+# Bumps on the first M9 strap of every other strap pair of each rail, in three rows: about 43 by 42 um a rail.
+# The array is centred on the die, 11.88 um from the west and east edges and 21.06 um from
+# the south and north edges.
+sources.VDD = [
+  ["M9", 22.68, 21.06], ["M9", 22.68, 63.18], ["M9", 22.68, 105.30],
+  ["M9", 65.88, 21.06], ["M9", 65.88, 63.18], ["M9", 65.88, 105.30],
+  ["M9", 109.08, 21.06], ["M9", 109.08, 63.18], ["M9", 109.08, 105.30],
+  ["M9", 152.28, 21.06], ["M9", 152.28, 63.18], ["M9", 152.28, 105.30],
+  ["M9", 195.48, 21.06], ["M9", 195.48, 63.18], ["M9", 195.48, 105.30],
+  ["M9", 238.68, 21.06], ["M9", 238.68, 63.18], ["M9", 238.68, 105.30],
+]
+sources.VSS = [
+  ["M9", 11.88, 21.06], ["M9", 11.88, 63.18], ["M9", 11.88, 105.30],
+  ["M9", 55.08, 21.06], ["M9", 55.08, 63.18], ["M9", 55.08, 105.30],
+  ["M9", 98.28, 21.06], ["M9", 98.28, 63.18], ["M9", 98.28, 105.30],
+  ["M9", 141.48, 21.06], ["M9", 141.48, 63.18], ["M9", 141.48, 105.30],
+  ["M9", 184.68, 21.06], ["M9", 184.68, 63.18], ["M9", 184.68, 105.30],
+  ["M9", 227.88, 21.06], ["M9", 227.88, 63.18], ["M9", 227.88, 105.30],
+]
