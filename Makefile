@@ -94,3 +94,4 @@ include tools/tools.mk
 -include flow/releases.mk
 -include tests/formal/arith.mk
 -include tests/formal/sram_wrappers.mk
+-include flow/eco/eco.mk
