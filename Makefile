@@ -91,6 +91,7 @@ include tools/tools.mk
 -include flow/backend.mk
 -include scripts/checks.mk
 -include scripts/view_check.mk
+-include tests/idle/idle.mk
 -include flow/releases.mk
 -include tests/formal/arith.mk
 -include tests/formal/sram_wrappers.mk

@@ -1,4 +1,4 @@
-// Loads one tile of features into the netlist and dumps every pin over an idle window with both clocks running.
+// Brings the netlist into one idle state and dumps every pin over an idle window with both clocks running.
 module idle_tb;
 
   timeunit 1ps;
@@ -11,6 +11,8 @@ module idle_tb;
   localparam logic [1:0] TRANS_IDLE = 2'b00;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
   localparam logic [2:0] SIZE_WORD = 3'b010;
+  localparam int STATE_CLEAR = 0;
+  localparam int STATE_LOAD = 1;
   localparam int STATE_RUN = 2;
   localparam int SCAN_CYCLES = 5000;        // core cycles, also 1,500 hclk cycles: the longest legal chain
 
@@ -18,6 +20,7 @@ module idle_tb;
   int bus_period;                           // ps, +bus_period_ps
   int idle_cycles = 600;                    // clk_core cycles in the window, +idle_cycles
   string dump_file = "idle.vcd";            // +vcd
+  string idle_case = "loaded";              // +idle_case: loaded, disabled, polling or core_reset
   int failures = 0;
 
   logic         clk_core = 1'b0;
@@ -158,22 +161,101 @@ module idle_tb;
   endtask
 
   // IDLE CHECKS
+  // After a core reset with ENABLE still set the block waits for the restarted pass, so
+  // fill_ready stays high through the window. In every other case it stays low.
   logic watching = 1'b0;
+  logic fill_ready_idle = 1'b0;
 
   always @(negedge clk_core) begin
-    if (watching && (fill_ready !== 1'b0 || psum_valid !== 1'b0 || $isunknown({edge_ready, active_ready, hreadyout, hresp}))) begin
+    if (watching && (fill_ready !== fill_ready_idle || psum_valid !== 1'b0 || $isunknown({edge_ready, active_ready, hreadyout, hresp}))) begin
       fail($sformatf("idle at %0t: fill_ready %b psum_valid %b edge_ready %b active_ready %b hreadyout %b hresp %b",
                      $time, fill_ready, psum_valid, edge_ready, active_ready, hreadyout, hresp));
     end
   end
 
+  // STATUS POLLING
+  // Word reads of STATUS back to back, an address phase in every hclk cycle while polling is
+  // set. Each data phase must complete with no wait state and read the expected value.
+  logic polling = 1'b0;
+  logic poll_done = 1'b0;
+  int polled_reads = 0;
+  int poll_faults = 0;
+
+  task automatic poll_status(input logic [31:0] expected);
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = ADDR_STATUS;
+    htrans = TRANS_NONSEQ;
+    hwrite = 1'b0;
+    forever begin
+      @(negedge hclk);
+      if (hreadyout === 1'b1 && hresp === 1'b0 && hrdata === expected) begin
+        if (watching) polled_reads++;
+      end else begin
+        if (poll_faults == 0) begin
+          fail($sformatf("STATUS poll at %0t: hreadyout %b hresp %b hrdata %08h, %08h expected", $time, hreadyout, hresp, hrdata, expected));
+        end
+        poll_faults++;
+      end
+      if (!polling) break;
+    end
+    hsel = 1'b0;
+    htrans = TRANS_IDLE;
+    poll_done = 1'b1;
+  endtask
+
+  // CORE RESET
+  // The pin is low for four core cycles. The readies must be low from the third edge after
+  // it falls until the clear of the partial-sum banks is done, and ENABLE, still set in the
+  // registers, must then raise fill_ready without a register write.
+  task automatic pulse_core_reset();
+    int cycles;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (3) @(negedge clk_core);
+    if ({edge_ready, active_ready, fill_ready, psum_valid} !== 4'b0) begin
+      fail($sformatf("3 core edges into the core reset: edge_ready %b active_ready %b fill_ready %b psum_valid %b",
+                     edge_ready, active_ready, fill_ready, psum_valid));
+    end
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    for (cycles = 1; cycles <= 64; cycles++) begin
+      @(negedge clk_core);
+      if ({edge_ready, active_ready, fill_ready, psum_valid} !== 4'b0) begin
+        fail($sformatf("%0d core edges after the core reset, within the clear: edge_ready %b active_ready %b fill_ready %b psum_valid %b",
+                       cycles, edge_ready, active_ready, fill_ready, psum_valid));
+        break;
+      end
+    end
+
+    // The core leaves reset at the fourth edge and clears for 64 cycles, and the copy of CTRL
+    // arrives within 16 cycles of each clock.
+    cycles = 0;
+    while (fill_ready !== 1'b1 && cycles < 32 + 16 * (bus_period / core_period + 1)) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (fill_ready !== 1'b1) begin
+      fail($sformatf("fill_ready still low %0d core cycles after the core reset, with ENABLE set", 64 + cycles));
+    end else begin
+      $display("core reset: fill_ready high %0d core cycles after the pin rose", 64 + cycles);
+    end
+  endtask
+
   initial begin
     logic [31:0] data;
     int polls;
     int banks;
+    int reads_expected;
     longint start;
+    longint stop;
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     void'($value$plusargs("vcd=%s", dump_file));
+    void'($value$plusargs("idle_case=%s", idle_case));
+    if (!(idle_case inside {"loaded", "disabled", "polling", "core_reset"})) begin
+      $fatal(1, "IDLE FAIL: unknown case %s, one of loaded, disabled, polling and core_reset expected", idle_case);
+    end
+    $display("IDLE CASE %s", idle_case);
 
     // SCAN LOAD
     // Registers without reset would stay unknown in a four-state run and hide the activity
@@ -207,14 +289,39 @@ module idle_tb;
     banks = int'(data[15:12]);
 
     // LOAD
-    bus_write(ADDR_TILE_BASE, 32'h0);
-    bus_write(ADDR_CTRL, 32'h1);
-    fill_tile(64 * banks);
+    // With ENABLE never set the block takes no fill and holds no tile, so its state is CLEAR
+    // or LOAD.
+    if (idle_case == "disabled") begin
+      repeat (24) @(negedge hclk);
+      bus_read(ADDR_STATUS, data);
+      if (!(data[2:0] inside {3'(STATE_CLEAR), 3'(STATE_LOAD)}) || data[6:3] !== 4'b0) begin
+        fail($sformatf("STATUS %08h with ENABLE clear, CLEAR or LOAD expected", data));
+      end
+    end else begin
+      bus_write(ADDR_TILE_BASE, 32'h0);
+      bus_write(ADDR_CTRL, 32'h1);
+      fill_tile(64 * banks);
 
-    // The status copy lags by up to 16 hclk plus 16 core cycles.
-    repeat (24) @(negedge hclk);
-    bus_read(ADDR_STATUS, data);
-    if (data[2:0] !== 3'(STATE_RUN) || data[6:3] !== 4'b0) fail($sformatf("STATUS %08h after the fill, RUN expected", data));
+      // The status copy lags by up to 16 hclk plus 16 core cycles.
+      repeat (24) @(negedge hclk);
+      bus_read(ADDR_STATUS, data);
+      if (data[2:0] !== 3'(STATE_RUN) || data[6:3] !== 4'b0) fail($sformatf("STATUS %08h after the fill, RUN expected", data));
+    end
+
+    if (idle_case == "core_reset") begin
+      pulse_core_reset();
+      fill_ready_idle = 1'b1;
+      repeat (24) @(negedge hclk);
+      bus_read(ADDR_STATUS, data);
+      if (data[2:0] !== 3'(STATE_LOAD) || data[6:3] !== 4'b0) fail($sformatf("STATUS %08h after the core reset, LOAD expected", data));
+    end
+
+    if (idle_case == "polling") begin
+      polling = 1'b1;
+      fork
+        poll_status(32'(STATE_RUN));
+      join_none
+    end
 
     // IDLE WINDOW
     // Starts a quarter period after a rising edge, so that no core edge falls on either end.
@@ -225,12 +332,25 @@ module idle_tb;
     $dumpfile(dump_file);
     $dumpvars(0, dut);
     #(longint'(idle_cycles) * core_period);
+    watching = 1'b0;
+    stop = $time;
+
+    // Every hclk cycle of the window ends one read, less one for the cycle cut at each end.
+    if (idle_case == "polling") begin
+      polling = 1'b0;
+      wait (poll_done);
+      reads_expected = int'(longint'(idle_cycles) * core_period / bus_period) - 1;
+      $display("STATUS polling: %0d reads in the window, %0d faults", polled_reads, poll_faults);
+      if (polled_reads < reads_expected) fail($sformatf("%0d STATUS reads completed in the window, at least %0d expected", polled_reads, reads_expected));
+    end
     $dumpflush;
-    $display("IDLE WINDOW %0d %0d ps, %0d core cycles of %0d ps, hclk %0d ps", start, $time, idle_cycles, core_period, bus_period);
+    $display("IDLE WINDOW %0d %0d ps, %0d core cycles of %0d ps, hclk %0d ps", start, stop, idle_cycles, core_period, bus_period);
     if (failures != 0) begin
       $error("IDLE FAIL: %0d failures", failures);
-    end else begin
+    end else if (idle_case == "loaded") begin
       $display("IDLE PASS: one tile of %0d fill beats loaded, then %0d idle core cycles", 64 * banks, idle_cycles);
+    end else begin
+      $display("IDLE PASS: case %s, %0d idle core cycles", idle_case, idle_cycles);
     end
     $finish;
   end
