@@ -875,3 +875,95 @@ below were settled before the RTL change landed.
      - The derivative's estimate counts 18 gates (91.34 mW, goal 92.0 mW), and the plan lists its
        hold, drop, die and pin-order goals.
      - ``signoff/sgu_f6p6.toml``, ``make port-diff-f6p6``
+
+Metal-only ECO review (2.2)
+---------------------------
+
+The plan's Release 2.2 ECO section was reviewed before the first ECO layout, by reading only the
+requirements, ``interface.rst`` and that section, with no part in the plan. The reviewer worked
+the bus reset edge by edge from H to ENABLE and ``fill_ready`` at both grades with metastability,
+the in-flight CTRL copy, each reset alone and both together, the ID decode for every index and
+phase, the polarities, the synchronizer and its scan and clocks, the budgets, the net count and
+the masks, and recomputed the cell, group, net, distance and delay figures, which held. The ten
+findings below were settled before the first ECO layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R22-1
+     - The ID bits are forced only on a read in its data phase. If the 2.1 multiplexer selected ID
+       by the index alone, an IDLE after an address of 0x000, or a write to it, would read 011 in
+       the netlist and 100 in a new synthesis, and equivalence would fail as in 1.3.
+     - high
+     - None needed in the logic: the RTL reads 0 unless ``access_valid`` is set and
+       ``access_write`` clear, and the force uses exactly that condition, so both agree in every
+       state; a byte read or a write never sets that condition. The plan says so.
+     - sign-off equivalence and RTL check on each ECO configuration; the bench's ID reads and its
+       refused byte reads and writes of ID
+   * - R22-2
+     - Nothing required ``core_enable`` or the ``hclk`` register to sample at every edge. Behind a
+       clock gate that opens only on a copy, ``core_enable`` would keep 1 through the bus reset.
+     - high
+     - The spare flops take ungated leaves only, and the bind stage now traces the clock of every
+       register whose D pin moves to its port through buffers alone and stops on a gate.
+       ``core_enable`` is on an ungated leaf on both dies.
+     - the bind's report; ``make eco-gates-bad`` (a list that moves a gated register's D)
+   * - R22-3
+     - After a one-edge bus reset the synchronizer clears ENABLE for as few as two edges, and a
+       copy already in the core's request synchronizer could land ENABLE = 1 after that.
+     - medium
+     - None needed: ``hresetn`` clears the held control word and the request toggle at H, so a
+       copy taken after H carries ENABLE = 0, and one taken before H is cleared from the fourth
+       edge. The plan's case list states it.
+     - the bench's in-flight copy run, with the ``hclk`` phase swept
+   * - R22-4
+     - At 900 MHz ``hclk`` is exactly three ``clk_core`` periods, so a bench with ideal clocks
+       never moves their phase and never reaches the latest edges of the bound.
+     - medium
+     - The new runs sweep the phase of ``hclk`` against ``clk_core`` and check every row of the
+       specification's new table.
+     - the patched bench (``eco/tb.patch``)
+   * - R22-5
+     - If the abstract's obstructions followed the routed shapes, rerouting 44 nets would change
+       the LEF.
+     - medium
+     - None needed: 2.1's LEF was byte for byte 2.0's on a new layout, so its obstructions do not
+       follow the routing.
+     - ``make eco-port-diff``
+   * - R22-6
+     - The spare flops keep their names, so a check that pairs registers by name or finds
+       synchronizers by their wrapper would miss them.
+     - medium
+     - The plan gives the register map; sign-off pairs renamed registers by logic, and each ECO
+       configuration names the crossing by the spare instances. The first ECO layout runs
+       equivalence, the RTL check and crossings first.
+     - sign-off equiv, rtl and crossings on the first ECO layout
+   * - R22-7
+     - The plan said the read ports' hold improves, while the dry run reads +81 ps through the new
+       decode against at least +92 ps in 2.1.
+     - low
+     - Corrected: the decode is a new, shorter path, and the figures are given.
+     - the final stage's spare paths
+   * - R22-8
+     - Three hop nets where there are two; two read-data nets gain two pins, not one; 60 nets
+       leave room for seven buffers, not four.
+     - low
+     - Corrected in the plan.
+     - sign-off figure ``nets_rerouted``
+   * - R22-9
+     - The new checks were not all seen to fail.
+     - low
+     - Each has a bad input: ``eco-start-check-bad``, ``eco-gates-bad``, ``eco-port-diff-bad``,
+       ``eco-masks-bad``, and the spare check's ECO cases.
+     - ``make eco-signoff-sgu`` and ``eco-signoff-f6p6``
+   * - R22-10
+     - The specification's Ports section still gave the 2.1 IDs.
+     - low
+     - Corrected to 0x5347_5504 and 0x5347_6604.
+     - the bench's ID check

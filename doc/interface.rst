@@ -91,9 +91,9 @@ All stream ports are on ``clk_core``. All AHB ports are on ``hclk``.
      - scan chains 0 to 15 on ``clk_core``, chain 16 on ``hclk``
 
 ``FEATURE_BANKS`` and ``PSUM_BANKS`` are the size parameters of the top module ``sgu``. Each may
-be 5, 6 or 7. Two blocks are delivered: the product with 5 and 5 (ID 0x5347_5503), and from
-release 1.5 the six-bank derivative with 6 and 6 (ID 0x5347_6603). Both have the same ports and
-the same south pin order, and the ID register reports the counts.
+be 5, 6 or 7. Two blocks are delivered: the product with 5 and 5 (ID 0x5347_5504 in release
+2.2), and from release 1.5 the six-bank derivative with 6 and 6 (ID 0x5347_6604). Both have the
+same ports and the same south pin order, and the ID register reports the counts.
 
 Streams
 -------

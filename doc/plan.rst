@@ -2484,8 +2484,11 @@ the 2.1 configurations stay as they are; the RTL, testbench, model and design-fi
 patches in ``eco/`` applied to a copy, and the ECO is the stages of ``flow/eco/``, which run the
 same scripts on the product and on the derivative. It is the block's second metal-only ECO. The
 first, 1.3, missed sign-off's equivalence on reads that its RTL left undefined, which 1.4 removed.
-The read multiplexer now defines every index, so the new synthesis and the kept gates agree on
-every read.
+The read multiplexer now defines every index and every cycle: ``hrdata`` is the selected word
+when ``access_valid`` is set and ``access_write`` clear, and 0 otherwise. The patch forces the ID
+bits under exactly that condition with index 0, so the kept gates and a new synthesis of the
+patched RTL agree in every state, IDLE cycles, writes and refused byte reads included (none of
+which sets ``access_valid`` with ``access_write`` clear).
 
 Logic of the patch
 ~~~~~~~~~~~~~~~~~~
@@ -2560,6 +2563,11 @@ Bit 1 is cleared one gate earlier than bits 0 and 2 because the net ahead of its
 has wires on M5 on the product and on M5 and M6 on the derivative, which the held masks forbid
 touching. The bind stage checks from the Liberty function that the moved pin forces the output
 low and that the net it drives has one load.
+
+A CTRL copy in flight when ``hresetn`` falls cannot set ENABLE again. ``hresetn`` clears the held
+control word and the request toggle at H, so a word that the core takes after H carries ENABLE 0,
+and one taken before H is cleared by the synchronizer's output from the fourth edge on. After the
+rise every copy carries the registers' values until software writes CTRL.
 
 Each spare group holds one NAND2x1, NOR2x1, INVx1, BUFx2, AO22x1, XOR2x1 and SDFHx1, with a TIELO
 and a TIEHI. No TIEHI is used: sign-off counts an open start cell that gains a pin as an added
@@ -2661,8 +2669,20 @@ Synchronizer flops
   away) on the product, ``clknet_leaf_264_clk_core`` (BUFx4, 2.43 and 7.94 um) on the derivative.
   One leaf for both keeps the skew between the stages at the leaf's own spread. The ``hclk``
   register takes ``clknet_leaf_3_hclk`` (BUFx12, 17.74 um) and ``clknet_leaf_5_hclk`` (BUFx4,
-  11.39 um). No clock cell is added, moved or resized, so sign-off's clock-tree comparison needs
-  an exception for these three sinks and no other.
+  11.39 um). An ungated leaf is one that reaches its clock port through buffers alone, so the
+  three flops sample at every edge. ``core_enable`` must too, or the new term would act only when a
+  gate opens: the bind stage traces the clock of every register whose D pin moves to its port and
+  stops on a gate (``core_enable`` is on ``clknet_leaf_240_clk_core`` on the product and
+  ``clknet_leaf_266_clk_core`` on the derivative, both ungated). No clock cell is added, moved or
+  resized, so sign-off's clock-tree comparison needs an exception for these three sinks and no
+  other.
+- Names: the spare flops keep their names, so the ECO netlist holds ``spare_110_flop``,
+  ``spare_111_flop`` and ``spare_112_flop`` (``spare_124`` to ``spare_126_flop`` on the derivative)
+  where the patched RTL has ``u_core_cdc.bus_reset_n_held`` and ``u_core_cdc.u_bus_reset_sync``'s
+  ``stage[0]`` and ``stage[1]``. Sign-off's equivalence and RTL checks pair renamed registers by
+  their logic, and each ECO configuration names the crossing by the spare instances and the held
+  register's QN net (``eco_bus_reset_held_n``), with the first stage as its destination. The
+  first ECO layout runs these three checks before anything else.
 - Reset: none. A spare flop has no reset pin, and ``sgu_sync`` has none by design, so a reset of
   either side never forms a false edge. Each flop follows its input: the ``hclk`` register after
   one ``hclk`` edge and the stages after two ``clk_core`` edges, so all three are known within a
@@ -2679,7 +2699,7 @@ Synchronizer flops
   flop's SI. The ``hclk`` register joins chain 16 (351 to 352 flops) the same way, after
   ``u_core_cdc.event_pending[2]`` on the product (39.10 um) and ``event_pending[0]`` on the
   derivative (32.18 um). Each takes the scan enable of the flop before it. The new flops are then
-  as testable as every other register, for three rerouted hop nets and two scan-enable nets.
+  as testable as every other register, for two rerouted hop nets and two scan-enable nets.
   Test patterns must be generated again for chains 2 and 16, and the chain lists change.
 
 Timing at 1.0 GHz
@@ -2709,8 +2729,10 @@ product and 900 MHz on the derivative (run ``plan22_sta``):
      - +700 / as the AHB inputs
 
 - The read data gains the decode (at most four gates) and one AO22 ahead of each output buffer,
-  under 200 ps against at least 891 ps; it only adds delay, so the ports' hold improves. The dry
-  run reads +843 to +1,182 ps of setup and +81 to +110 ps of hold through these gates.
+  under 200 ps against at least 891 ps. The decode is a new, shorter path from the address
+  registers to the read data, so hold on ``hrdata[2:0]`` falls from at least +92 ps (+85 ps on the
+  derivative) to +81 ps (+83 ps) in the dry run, with +843 to +1,182 ps of setup through these
+  gates.
 - ``core_enable``'s D gains one AO22 and its wire: the dry run reads +414 ps (product) and +542 ps
   (derivative) of setup through enable_next, and +38 ps of hold.
 - ``hresetn`` gains a second buffer; the path to the ``hclk`` register has +1,432 ps of setup, and
@@ -2721,9 +2743,10 @@ product and 900 MHz on the derivative (run ``plan22_sta``):
 - Between the stages, on one leaf, hold is +18.9 ps (product) and +19.4 ps (derivative); into the
   first stage's SI +15.5 and +15.7 ps. The smallest new margin is the ``hclk`` register's scan
   hop on the derivative, +7.0 ps at FF on estimated wires.
-- New loads on 2.1 nets: one pin each on the six address registers' QN nets, the two read-data
-  nets and ``_08270_`` (derivative ``_09456_``), ``core_enable``'s D net, the ``hresetn`` port net,
-  the two clock leaves and two scan-enable nets. The clock leaves gain two and one sinks and are
+- New loads on 2.1 nets: one pin each on the six address registers' QN nets, the read-data net
+  of bit 0, ``core_enable``'s D net, the ``hresetn`` port net and two scan-enable nets; two pins
+  (both inputs of an AO22) on the read-data net of bit 2 and on ``_08270_`` (derivative
+  ``_09456_``), whose 2.1 load moves to the AO22's output. The clock leaves gain two and one sinks and are
   routed again, which moves the capture clock of every flop on them by about a picosecond.
 - Whole design on the dry run: setup +37.4 ps at SS and hold +5.1 ps at FF on the product, +67.5
   and +5.1 ps on the derivative, as in 2.1.
@@ -2749,8 +2772,9 @@ those that do from a per-layer comparison of each 2.2 GDS with 2.1's (``make eco
 The dry run touches 44 nets on the product (18 new gate outputs and 26 2.1 nets: the six address
 registers' QN nets, ``_08270_``, the read-data nets of bits 0 and 2, ``core_enable``'s D net,
 ``hresetn``, the two chain hops, two scan-enable nets, two clock leaves and nine tie-low nets)
-and 45 on the derivative. The goal is 60 on each die, which leaves room for four hold buffers in
-groups not yet used.
+and 45 on the derivative. The goal is 60 on each die. A hold fix with a spare BUFx2 costs its
+output net and, in a group not yet used, that group's tie-low net, so the goal leaves room for
+seven such buffers on either die, or three inverter pairs.
 
 Targets of 2.2
 ~~~~~~~~~~~~~~

@@ -737,6 +737,22 @@ foreach name $gate_order {
 }
 
 # MOVED LOADS
+# A register whose D pin moves must take it at every edge of its clock, so
+# its clock comes from the port through buffers alone; behind a clock gate
+# the new term would act only when the gate opens.
+foreach load $loads {
+    lassign $load pin name
+    set inst [$pin getInst]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [[$pin getMTerm] getName] ne "D"} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![ungated_root $clock_net clk_core] && ![ungated_root $clock_net hclk]} {
+        error "eco bind: [plain_name $inst] takes a new D term, but its clock [$clock_net getName] is gated"
+    }
+    note "ungated: [plain_name $inst] takes its clock [$clock_net getName] from its port through buffers alone"
+}
+
 foreach load $loads {
     lassign $load pin name
     rewire $pin [new_net eco_$name]

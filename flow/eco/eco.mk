@@ -153,8 +153,9 @@ eco-dry-run: eco-start-check
 	  test $$status = 0 || { grep "^Error" $(ECO_LOG_DIR)/bind_dry_run.log; echo "eco: dry run failed"; exit 1; }
 
 # Gate lists that the bind must refuse: a gate tied high, a load moved with
-# clearing onto a pin that does not clear, and a port that would drive a
-# gate.  Each stops in a dry run before any timing.
+# clearing onto a pin that does not clear, a port that would drive a gate,
+# and a new D term on a register behind a clock gate.  Each stops in a dry
+# run before any timing.
 # $(1) case of tests/cases/eco_gates_*.list, $(2) the refusal
 define eco_gates_bad
 	@ECO_DRY_RUN=1 $(ECO_ENV) REPORT_DIR=$(ECO_BAD_DIR)/$(1) ECO_GATES=tests/cases/eco_gates_$(1).list \
@@ -169,6 +170,7 @@ eco-gates-bad: eco-start-check
 	$(call eco_gates_bad,tie_high,@high is refused)
 	$(call eco_gates_bad,not_clearing,which a 1 does not force to 0)
 	$(call eco_gates_bad,port_load,which is no buffer)
+	$(call eco_gates_bad,gated_clock,is gated)
 	@echo "eco gates: every bad list is refused"
 
 # GDS, VIEWS AND CHECKS OF THE ECO LAYOUT
@@ -213,6 +215,26 @@ eco-port-diff:
 	@cmp $(VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins $(ECO_VIEW_DIR)/$(SYNTH_TOP)_south_routed.pins \
 	  || { echo "pin order: 2.2 differs from 2.1"; exit 1; }
 	@echo "pin order: 2.1 and 2.2 are the same"
+
+# The comparison must refuse a view set whose abstract or pin order differs
+# from 2.1's: a copy of the 2.1 views with one pin's rectangle moved and
+# with two pins swapped in the routed order.
+ECO_PORT_BAD_DIR := $(ECO_BAD_DIR)/views
+
+.PHONY: eco-port-diff-bad
+eco-port-diff-bad:
+	@rm -rf $(ECO_PORT_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
+	cp -r $(VIEW_DIR) $(ECO_PORT_BAD_DIR)
+	python3 -c 'import re, sys; p = sys.argv[1]; t = open(p).read(); m = re.search(r"RECT +([0-9.]+) ", t); \
+	  open(p, "w").write(t[:m.start(1)] + "%.3f" % (float(m.group(1)) + 0.036) + t[m.end(1):])' $(ECO_PORT_BAD_DIR)/$(SYNTH_TOP).lef
+	! $(MAKE) --no-print-directory eco-port-diff ECO_VIEW_DIR=$(ECO_PORT_BAD_DIR) > $(ECO_BAD_DIR)/port_diff_lef.log 2>&1
+	grep "LEF: 2.2 differs from 2.1" $(ECO_BAD_DIR)/port_diff_lef.log
+	cp $(VIEW_DIR)/$(SYNTH_TOP).lef $(ECO_PORT_BAD_DIR)/
+	python3 -c 'import sys; p = sys.argv[1]; lines = open(p).read().splitlines(True); i = next(n for n in range(len(lines) - 1) if lines[n] != lines[n + 1] and not lines[n].startswith("#")); \
+	  lines[i], lines[i + 1] = lines[i + 1], lines[i]; open(p, "w").write("".join(lines))' $(ECO_PORT_BAD_DIR)/$(SYNTH_TOP)_south_routed.pins
+	! $(MAKE) --no-print-directory eco-port-diff ECO_VIEW_DIR=$(ECO_PORT_BAD_DIR) > $(ECO_BAD_DIR)/port_diff_pins.log 2>&1
+	grep "pin order: 2.2 differs from 2.1" $(ECO_BAD_DIR)/port_diff_pins.log
+	@echo "port diff: the moved pin and the swapped pin order are refused"
 
 # MASKS
 # Each layer and datatype of the 2.2 GDS against the die's 2.1 GDS.  Every
@@ -277,11 +299,25 @@ eco-signoff-sgu:
 	signoff run signoff/sgu_1ghz_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	+$(ECO_MAKE) check-drop DROP_LOGS="$(call ECO_DROP_LOGS,sgu_1ghz_eco)" DROP_MAX_PCT=$(DROP_MAX_PCT_1GHZ)
 	signoff run signoff/sgu_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(MAKE) eco-checks eco-port-diff eco-masks eco-start-check-bad eco-masks-bad eco-gates-bad eco-picture
+	$(MAKE) eco-checks eco-port-diff eco-masks eco-start-check-bad eco-port-diff-bad eco-masks-bad eco-gates-bad eco-picture
 
 eco-signoff-f6p6:
 	$(MAKE) eco-src
 	$(MAKE) check-config SIGNOFF_NAME=sgu_f6p6_eco $(F6P6)
 	$(MAKE) eco-views eco-synth $(F6P6)
 	signoff run signoff/sgu_f6p6_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(MAKE) eco-checks eco-port-diff eco-masks eco-start-check-bad eco-masks-bad eco-gates-bad eco-picture $(F6P6)
+	$(MAKE) eco-checks eco-port-diff eco-masks eco-start-check-bad eco-port-diff-bad eco-masks-bad eco-gates-bad eco-picture $(F6P6)
+
+# IDLE POWER
+# The idle cases on each ECO netlist, with the extraction of the die's own
+# ECO sign-off runs under the names that the power rules read, and the
+# product's idle figure at 1.0 GHz against its goal.
+ECO_POWER_SIGNOFF := $(ECO_BUILD)/power_signoff
+ECO_IDLE_DIR := $(BUILD)/idle_cases/eco_flow_f$(FEATURE_BANKS)p$(PSUM_BANKS)
+
+.PHONY: eco-idle-power
+eco-idle-power:
+	@mkdir -p $(ECO_POWER_SIGNOFF)
+	@for name in sgu_1ghz sgu sgu_f6p6; do ln -sfn $(abspath $(BUILD)/signoff)/$${name}_eco $(ECO_POWER_SIGNOFF)/$$name; done
+	+$(MAKE) -j 3 idle-power-cases POWER_LAYOUT_DIR=$(ECO_RUN_DIR) POWER_SIGNOFF=$(ECO_POWER_SIGNOFF) IDLE_CASES_DIR=$(ECO_IDLE_DIR)
+	$(if $(SDC_900MHZ_FILE),python3 scripts/power_census.py goal $(ECO_IDLE_DIR)/idle_loaded_1ghz --max-mw $(IDLE_POWER_MAX_MW))
