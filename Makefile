@@ -12,6 +12,7 @@ all: help
 
 help:
 	@echo "targets: test bench unit model refmodel synth place gds views signoff signoff-sgu signoff-f6p6 check-layout check-views check-ranges equiv-1.3 releases port-diff clock-report"
+	@echo "release 2.2 ECO: eco-src eco-synth eco-dry-run eco-layout eco-views eco-checks eco-port-diff eco-masks eco-picture eco-idle-power eco-signoff-sgu eco-signoff-f6p6"
 	@echo "six-bank derivative: add FEATURE_BANKS=6 PSUM_BANKS=6 to a flow or check target"
 
 # TEST
@@ -42,8 +43,12 @@ test:
 	$(MAKE) check-floorplan
 
 # SIGN-OFF
-# Both blocks, one after the other: the product's 2.0 layout at 1.0 GHz and
-# at 900 MHz, then the six-bank derivative at 900 MHz.
+# Release 2.2 on both dies, one after the other: each die's 2.1 layout to
+# GDS with its views, held to the released final DEF, then its metal-only
+# ECO with its views and the whole sign-off of its configurations (the
+# product at 1.0 GHz and at 900 MHz, the derivative at 900 MHz), the
+# project's checks on the ECO layout, its ports and masks against 2.1, and
+# the idle power cases on the ECO netlist.
 F6P6 := FEATURE_BANKS=6 PSUM_BANKS=6
 
 # --release holds each sign-off to the release bars; --record renews the
@@ -54,32 +59,20 @@ SIGNOFF_OPTIONS ?=
 
 signoff: signoff-sgu signoff-f6p6
 
-# The product's layout to GDS with its hand-off views, and release 2.0's
-# final DEF and views, where the frozen check and the port table start;
-# then the whole sign-off at 1.0 GHz and at 900 MHz, the project's own
-# checks on the same layout with the idle power, and the proofs of the RTL
-# against releases 1.3 and 1.4 and of the SRAM wrappers against 2.0's.
 signoff-sgu:
 	$(MAKE) check-config
 	$(MAKE) check-config SIGNOFF_NAME=sgu_1ghz
-	$(MAKE) gds views release-2.0-views
-	signoff run signoff/sgu_1ghz.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(MAKE) check-drop SIGNOFF_NAME=sgu_1ghz DROP_MAX_PCT=$(DROP_MAX_PCT_1GHZ)
-	signoff run signoff/sgu.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x \
-	  check-array-reads equiv-1.3 equiv-arith equiv-sram-wrappers check-rtl-2.0 check-ranges port-diff clock-report \
-	  macro-clocks hold-compare check-bad-inputs check-views-bad macro-clocks-bad hold-compare-bad check-idle-power power-census-bad
+	$(MAKE) gds views
+	$(MAKE) eco-start-check
+	$(MAKE) eco-signoff-sgu
+	$(MAKE) eco-idle-power
 
-# The derivative's layout to GDS with its views in its own run folder, its
-# whole sign-off, the project's checks on that layout, and its ports against
-# the product's, whose views signoff-sgu builds.
 signoff-f6p6:
 	$(MAKE) check-config $(F6P6)
 	$(MAKE) gds views $(F6P6)
-	signoff run signoff/sgu_f6p6.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(MAKE) check-layout check-floorplan-final check-cell-cost check-drop check-views check-scan check-reset-x \
-	  check-array-reads clock-report sram-hold $(F6P6)
-	$(MAKE) port-diff-f6p6
+	$(MAKE) eco-start-check $(F6P6)
+	$(MAKE) eco-signoff-f6p6
+	$(MAKE) eco-idle-power $(F6P6)
 
 include tools/tools.mk
 -include model/model.mk
@@ -95,4 +88,5 @@ include tools/tools.mk
 -include flow/releases.mk
 -include tests/formal/arith.mk
 -include tests/formal/sram_wrappers.mk
+-include scripts/skid_trace.mk
 -include flow/eco/eco.mk

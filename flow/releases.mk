@@ -100,7 +100,16 @@ release-1.4-views: $(RELEASE_1_4_VIEW_DIR)/MANIFEST
 release-1.5-def: $(RELEASE_1_5_DEF)
 release-2.0-views: $(RELEASE_2_0_VIEW_DIR)/MANIFEST
 releases: release-1.0-def release-1.1-views release-1.2-def release-1.3-views release-1.4-views release-1.5-def \
-  release-2.0-views
+  release-2.0-views release-2.1-defs
+
+# Release 2.1 is this checkout's own layout of both dies, where the 2.2 ECO
+# starts; each final DEF must be the released one.
+.PHONY: release-2.1-defs
+release-2.1-defs:
+	$(MAKE) gds
+	$(MAKE) eco-start-check
+	$(MAKE) gds $(F6P6)
+	$(MAKE) eco-start-check $(F6P6)
 
 # PORT DIFFERENCES
 # This layout's timing models against release 2.0's, arc by arc at SS and
