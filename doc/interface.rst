@@ -405,12 +405,14 @@ that launch.
      - third
    * - ENABLE reads 0 in the core
      - fourth
-   * - last fill beat taken (``fill_valid`` and ``fill_ready`` high at the edge)
+   * - last fill beat that may be taken (``fill_valid`` and ``fill_ready`` high at the edge)
      - fifth
-   * - ``fill_ready`` low, and stays low while ``hresetn`` is low
-     - from the fifth on
+   * - ``fill_ready`` low, as left by that edge, until a CTRL write with ENABLE set made after
+       the rise reaches the core
+     - after the fifth
 
-A beat taken up to that edge is written to its bank as usual. The register changes at H, and
+A beat taken up to that edge is written to its bank as usual. A beat offered after it is not
+taken, whether or not ``fill_valid`` was high before H. The register changes at H, and
 the path from it to the synchronizer is bounded to one ``clk_core`` cycle like every crossing of
 the block, so the synchronizer's first flop holds the low value from the second edge on.
 ``hresetn`` itself is timed against ``hclk`` alone, as before.
@@ -422,7 +424,7 @@ output falls, and ENABLE is then cleared with the rest, or never lands, because 
 the word in flight. It cannot set ENABLE again, even when the reset is released before it would
 have landed. A CTRL write in the first cycle after the rise is
 taken, and its copy reaches the core within 16 ``hclk`` cycles plus 16 ``clk_core`` cycles, as
-any write's does.
+any write's does; ``fill_ready`` rises within two more ``clk_core`` edges when a tile is in LOAD.
 
 The bus reset leaves the core's tile state, its queues, its partial sums and the base of the
 pass in progress alone. What it does to a tile depends on where the tile is:
@@ -443,8 +445,8 @@ pass in progress alone. What it does to a tile depends on where the tile is:
        ``fill_ready`` rises and the tile takes its remaining beats, so the stream engine must
        offer the rest of that tile, not a new one
    * - fill held off (``fill_valid`` low, or no tile in LOAD)
-     - nothing is taken during the reset, and ``fill_ready`` stays low after it until ENABLE is
-       set
+     - nothing is taken after the fifth edge, and ``fill_ready`` stays low after the reset until
+       ENABLE is set
 
 The core's base of the pass in progress, taken from the copy of TILE_BASE at the pass's first
 fill beat, is not changed by the reset. A pass that was cut by it resumes once ENABLE is set
@@ -453,8 +455,10 @@ beat of the next pass. The core's copy of TILE_BASE reads 0 from the first copy 
 until software writes it. To abandon a cut pass instead, software also pulses ``rst_core_n``,
 writes TILE_BASE and CTRL, and the stream engine restarts the pass with its first fill beat.
 
-Releases 1.0 to 2.1 kept the core's copies of CTRL and TILE_BASE while ``hresetn`` was low, so
-``fill_ready`` stayed high and fill beats were taken through the bus reset.
+Releases 1.0 to 2.1 kept the core's copies of CTRL and TILE_BASE while ``hresetn`` was low. A
+reset that came with a copy's request in flight cleared ENABLE by the next copy, and any other
+kept it, so ``fill_ready`` could stay high and fill beats could be taken through the bus
+reset.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
@@ -516,8 +520,8 @@ Where requests meet
    * - back-to-back AHB transfers
      - each completes in order with no wait state; a read after a write to the same register returns the new value
    * - fill beats offered every cycle while ``hresetn`` falls (new in release 2.2)
-     - beats up to the fifth ``clk_core`` edge after H are taken and written; none after it while
-       ``hresetn`` is low
+     - beats up to the fifth ``clk_core`` edge after H may be taken, and each one taken is
+       written; none is taken after it until ENABLE is set again
    * - a CTRL write with ENABLE set whose copy is in flight when ``hresetn`` falls (new in
        release 2.2)
      - ENABLE reads 0 in the core from the fourth edge after H at the latest and stays 0 after
