@@ -168,10 +168,15 @@ check-reset-x-rtl:
 	  > $(CHECK_DIR)/reset_x/rtl.log 2>&1 || { tail -n 20 $(CHECK_DIR)/reset_x/rtl.log; exit 1; }
 	@tail -n 1 $(CHECK_DIR)/reset_x/rtl.log
 
+# RESET_X_FLOPS_FILE names flops without a reset pin that must be known
+# too, as a generated module of probes (an ECO's spare flops).
+RESET_X_FLOPS_FILE ?=
+
 check-reset-x-netlist: $(CHECK_DIR)/cells/models.f
 	@test -f $(RESET_X_NETLIST) || { echo "no netlist $(RESET_X_NETLIST)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/reset_x
-	$(CHECK_SIM_RUN) --top reset_x_tb scripts/reset_x_tb.sv $(RESET_X_NETLIST) $(MACRO_MODELS) -f $< \
+	$(CHECK_SIM_RUN) --top reset_x_tb $(if $(RESET_X_FLOPS_FILE),-DRESET_X_FLOPS $(RESET_X_FLOPS_FILE)) \
+	  scripts/reset_x_tb.sv $(RESET_X_NETLIST) $(MACRO_MODELS) -f $< \
 	  > $(CHECK_DIR)/reset_x/netlist.log 2>&1 || { tail -n 20 $(CHECK_DIR)/reset_x/netlist.log; exit 1; }
 	@tail -n 1 $(CHECK_DIR)/reset_x/netlist.log
 

@@ -9,6 +9,7 @@ module reset_x_tb;
   localparam int RESET_CYCLES = 16;   // hclk cycles with both resets low
   localparam int SETTLE_CYCLES = 4;   // core cycles before the reset has reached every flop
   localparam int RUN_CYCLES = 2000;   // core cycles checked after release
+  localparam int ALONE_CYCLES = 400;  // core cycles checked after each reset alone
 
   logic        clk_core = 1'b0;
   logic        hclk = 1'b0;
@@ -20,6 +21,10 @@ module reset_x_tb;
   int          gate_probes = 0;
   int          gate_failures = 0;
   int          gate_samples = 0;
+  logic        flops_checking = 1'b0;
+  int          flop_probes = 0;
+  int          flop_failures = 0;
+  int          flop_samples = 0;
 
   logic        edge_ready;
   logic        active_ready;
@@ -89,6 +94,13 @@ module reset_x_tb;
   bind fakeram7_256x32 reset_x_gate_probe u_reset_x_probe (.macro_clocks({clk, clk}), .enables({ce_in, ce_in}));
   bind fakeregfile_64x64 reset_x_gate_probe u_reset_x_probe (.macro_clocks({rclk, wclk}), .enables({ren_in, wen_in}));
 
+  // FLOPS WITHOUT RESET
+  // Flops added with no reset pin, named in a generated module, must be
+  // known from the first release on and through each reset alone.
+`ifdef RESET_X_FLOPS
+  reset_x_flops u_reset_x_flops ();
+`endif
+
   initial begin
     // RESET
     repeat (SETTLE_CYCLES) @(posedge clk_core);
@@ -102,7 +114,22 @@ module reset_x_tb;
     rst_core_n = 1'b1;
     @(negedge hclk);
     hresetn = 1'b1;
+    flops_checking = 1'b1;
     repeat (RUN_CYCLES) @(posedge clk_core);
+
+    // BUS RESET ALONE, then CORE RESET ALONE
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (RESET_CYCLES) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (ALONE_CYCLES) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge hclk);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (ALONE_CYCLES) @(posedge clk_core);
 
     if (failures != 0) begin
       $error("RESET X FAIL: %0d of %0d samples with an unknown control output", failures, samples);
@@ -110,9 +137,11 @@ module reset_x_tb;
       $error("RESET X FAIL: no SRAM macro, so no SRAM clock gate was checked");
     end else if (gate_failures != 0) begin
       $error("RESET X FAIL: %0d of %0d samples with an unknown SRAM gate enable or gated clock", gate_failures, gate_samples);
+    end else if (flop_failures != 0) begin
+      $error("RESET X FAIL: %0d of %0d samples of %0d named flops unknown", flop_failures, flop_samples, flop_probes);
     end else begin
-      $display("RESET X PASS: %0d samples known, and %0d of the clock gate enables and gated clocks of %0d SRAMs, from reset through %0d core cycles after release",
-               samples, gate_samples, gate_probes, RUN_CYCLES);
+      $display("RESET X PASS: %0d samples known, %0d of the clock gate enables and gated clocks of %0d SRAMs, and %0d of %0d named flops, from reset through %0d core cycles after release, then each reset alone",
+               samples, gate_samples, gate_probes, flop_samples, flop_probes, RUN_CYCLES);
     end
     $finish;
   end
@@ -144,6 +173,25 @@ module reset_x_gate_probe (
         $display("%t %m: gated clocks %b", $time, macro_clocks);
       end
       reset_x_tb.gate_failures++;
+    end
+  end
+
+endmodule
+
+// Samples one flop's output for reset_x_tb.
+module reset_x_flop_probe (
+  input logic q
+);
+
+  initial reset_x_tb.flop_probes++;
+
+  always @(negedge reset_x_tb.clk_core) begin
+    reset_x_tb.flop_samples += reset_x_tb.flops_checking;
+    if (reset_x_tb.flops_checking && $isunknown(q)) begin
+      if (reset_x_tb.flop_failures < 10) begin
+        $display("%t %m: flop output %b", $time, q);
+      end
+      reset_x_tb.flop_failures++;
     end
   end
 
