@@ -22,7 +22,9 @@ help:
 # the SRAM wrappers against release 2.0's and the rest of the RTL to 2.0's,
 # the unit tests with the latency at six banks,
 # the range proofs, the reference model's self-test, and the product's flow
-# through global placement with its checks.
+# through global placement with its checks; then release 2.2's patched
+# copy: the same function checks on its three configurations, its new
+# runs on 2.1's RTL, its mutants and its model.
 test:
 	signoff run signoff/sgu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/test/function
 	signoff run signoff/sgu_1ghz.toml --only lock,design -j $(THREADS) --out $(BUILD)/test/function_1ghz
@@ -41,6 +43,14 @@ test:
 	$(MAKE) ci-flow
 	$(MAKE) check-array-reads
 	$(MAKE) check-floorplan
+	$(MAKE) eco-src
+	$(MAKE) check-config SIGNOFF_NAME=sgu_eco
+	$(MAKE) check-config SIGNOFF_NAME=sgu_1ghz_eco
+	$(MAKE) check-config SIGNOFF_NAME=sgu_f6p6_eco $(F6P6)
+	signoff run signoff/sgu_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/test/function_eco
+	signoff run signoff/sgu_1ghz_eco.toml --only lock,design -j $(THREADS) --out $(BUILD)/test/function_1ghz_eco
+	signoff run signoff/sgu_f6p6_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/test/function_f6p6_eco
+	$(MAKE) -j 2 eco-bench-bad eco-mutants eco-refmodel-check eco-refmodel-bad
 
 # SIGN-OFF
 # Release 2.2 on both dies, one after the other: each die's 2.1 layout to
@@ -48,7 +58,8 @@ test:
 # ECO with its views and the whole sign-off of its configurations (the
 # product at 1.0 GHz and at 900 MHz, the derivative at 900 MHz), the
 # project's checks on the ECO layout, its ports and masks against 2.1, and
-# the idle power cases on the ECO netlist.
+# the idle power cases on the ECO netlist; last, every run of the patched
+# bench alone at both bank counts and both grades.
 F6P6 := FEATURE_BANKS=6 PSUM_BANKS=6
 
 # --release holds each sign-off to the release bars; --record renews the
@@ -66,6 +77,8 @@ signoff-sgu:
 	$(MAKE) eco-start-check
 	$(MAKE) eco-signoff-sgu
 	$(MAKE) eco-idle-power
+	$(MAKE) eco-bench-runs
+	$(MAKE) check-bad-inputs check-views-bad
 
 signoff-f6p6:
 	$(MAKE) check-config $(F6P6)
@@ -90,3 +103,4 @@ include tools/tools.mk
 -include tests/formal/sram_wrappers.mk
 -include scripts/skid_trace.mk
 -include flow/eco/eco.mk
+-include eco/eco_bench.mk
