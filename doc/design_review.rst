@@ -876,6 +876,52 @@ below were settled before the RTL change landed.
        hold, drop, die and pin-order goals.
      - ``signoff/sgu_f6p6.toml``, ``make port-diff-f6p6``
 
+Release 2.1 findings settled in 2.2
+-----------------------------------
+
+Four findings on release 2.1 were settled in release 2.2. The last column names the run or
+target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P21-1
+     - The sign-off bench run ``function21`` ran from uncommitted RTL before the 2.1 review rows
+       were committed, as 2.0's probes did.
+     - low
+     - In 2.2 the specification (a215453, b43d4af), plan and goals (f402616) and review rows
+       (9869fc7) were committed before the first ECO layout (``eco22_a``, f4afb6d); the synthesis
+       and dry runs that the plan quotes ran from committed RTL patches, and ``runs/runs.csv``
+       shows the order, naming the uncommitted gate lists and scripts of the dry runs.
+     - ``runs/runs.csv``
+   * - P21-2
+     - The hold buffers at the skid registers rose from 818 to 1,009 on the product, and the
+       derivative's from 1,329 to 2,318, with the cause not traced.
+     - medium
+     - Traced: the port reference register is picked before each stage's parasitics and landed
+       7.3 ps (product, routing stage) and 9.1 ps (derivative, final stage) before the mean; the
+       derivative's active and fill port leaves also lost their lead. A respin re-reads the
+       constraints after the parasitics and re-feeds short leaves; nothing is applied in metal.
+     - ``make skid-hold-trace`` (run ``skid21_trace``), ``runs/eco_2_2.rst``
+   * - P21-3
+     - The idle power was taken in one case only, and not on the derivative.
+     - low
+     - The idle bench has four cases (after a fill with ENABLE set, ENABLE clear, the bus
+       polling STATUS, after a core reset), run at both grades and on the derivative, on the 2.2
+       layouts.
+     - ``make eco-idle-power``, ``runs/eco_2_2.rst``
+   * - P21-4
+     - The ID row of ``interface.rst`` left out the release codes of 2.0 and 2.1.
+     - low
+     - The row gives 0x03 for 1.3 to 2.1 and 0x04 for 2.2.
+     - the patched bench's ID check
+
 Metal-only ECO review (2.2)
 ---------------------------
 

@@ -889,6 +889,91 @@ time its neighbours against the 2.1 models at each grade, which was not run here
 six-bank derivative takes the same RTL change on its 1.5 outline, with its pin order equal to the
 product's (``make port-diff-f6p6``).
 
+Bus reset in the core (release 2.2)
+-----------------------------------
+
+Release 2.2 replaces 2.1 in the die on both blocks. Its base layers are 2.1's: no cell is added,
+removed, moved or resized, and 18 spare cells of the 2.1 pools are wired into the function by
+metal alone (``runs/eco_2_2.rst``). The die, signal and supply pins, LEF and routed pin order are
+2.1's byte for byte on each block (``make eco-port-diff``), and sign-off's frozen check passes
+against each 2.1 final DEF.
+
+As software and the die see it:
+
+- ``hresetn`` alone now clears ENABLE in the core. Counted from the ``hclk`` edge H at which the
+  pin is first sampled low, the last fill beat that may be taken is taken at the fifth
+  ``clk_core`` edge after H, and ``fill_ready`` stays low after it until software writes CTRL
+  with ENABLE set after the reset (``interface.rst``, Resets). A tile that was loaded, running or
+  draining finishes; a half-filled tile waits for the rest of its beats. A stream engine that
+  resets the bus must therefore either resume the cut tile once ENABLE is set again, or also
+  pulse ``rst_core_n`` and restart the pass.
+- ID reads 0x5347_5504 on the product and 0x5347_6604 on the derivative (release code 0x04).
+- The bus reset reaches the core through a register on ``hclk`` and a two-flop synchronizer on
+  ``clk_core``, a crossing bounded like the block's others. ``hresetn`` gets no check against
+  ``clk_core``: its only timing is against ``hclk``, as before, and its hold requirement at the pin
+  rises because the new register takes it through one buffer.
+- The masks that change are M1, V1, M2, V2, M3, V3 and M4 on each block (``make eco-masks``); M5
+  to M9 and V4 to V8, with their fill, are 2.1's. A die that has 2.1's base layers made takes 2.2
+  with those seven masks.
+- Three spare flops join scan chains: two on ``clk_core`` chain 2 (1,200 to 1,202 flops on the
+  product, 1,320 to 1,322 on the derivative) and one on ``hclk`` chain 16 (351 to 352). Test
+  patterns must be generated again for those chains; the chain lists are in the views.
+
+The timing models against 2.1's, each block against its own 2.1 views, arcs that moved by 0.5 ps
+or more, in ps (a positive hold change asks more of the die):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - arc
+     - product SS
+     - product FF
+     - derivative SS
+     - derivative FF
+   * - ``hresetn`` hold against ``hclk``
+     - +89.8 to +97.0
+     - +46.3 to +48.3
+     - +78.3 to +79.6
+     - +36.8 to +38.7
+   * - ``hrdata[2:0]`` clock to output
+     - +7.3 to +79.5
+     - +21.3 to +42.3
+     - -0.6 to +54.0
+     - +6.7 to +28.6
+   * - other ``hrdata`` bits, clock to output
+     - +5.6 to +37.4
+     - +3.3 to +23.0
+     - +12.2 to +44.6
+     - +6.4 to +21.1
+   * - AHB input setup and hold, other than ``hresetn``
+     - -2.5 to +1.1
+     - -1.3 to +0.5
+     - +0.8 to +1.0
+     - +0.5
+   * - fill stream setup and hold
+     - -0.8 to +1.1
+     - +0.6
+     - -1.2 to +1.2
+     - -0.7 to +0.6
+   * - ``hclk`` earliest clock-tree path
+     - -19.8
+     - -10.5
+     - -14.7
+     - -6.6
+
+The new ``hclk`` register sits on a leaf near the tree's root and takes ``hresetn`` through one
+BUFx2, so ``hresetn``'s hold requirement rises to 63 ps at SS and 38 ps at FF on the product at a
+fast input edge (2.1: 15 and 16 ps), and the model's earliest ``hclk`` path is that register's.
+Both stay inside the AHB inputs' budget, which lets the pin change only after the mean ``hclk``
+arrival at the registers (134 ps at SS, 76 ps at FF), and sign-off meets every budget on both
+blocks. The read data's arcs move with the ID decode ahead of ``hrdata[2:0]``, and by up to
+45 ps on the other bits, whose read paths start at the six address registers, each of which now
+drives one more input on a net routed again; ``hreadyout`` and ``hresp`` do not move. One arc
+group of ``hrdata[0]`` (the fall at SS) is in one model only, and is listed without a figure in
+``port_diff/``. No other interface moves by more than about a picosecond. The die must time its
+neighbours against the 2.2 models, which was not run here.
+
 Software
 --------
 
@@ -897,6 +982,10 @@ Software
   ``hclk`` plus 16 ``clk_core`` cycles.
 - After a core reset, rewrite TILE_BASE for the pass to restart, wait for the copy, and restart the
   pass from its first fill beat.
+- From release 2.2, a bus reset alone stops the fill until CTRL.ENABLE is set again. To go on
+  with the cut pass, set ENABLE and let the stream engine offer the rest of the cut tile; to drop
+  it, pulse ``rst_core_n`` as well, write TILE_BASE and CTRL, and restart the pass. Check the
+  ID's release code (0x04) before relying on this.
 - From release 1.3, a write to a read-only register gets ERROR and sets STATUS.BUS_ERROR; clear
   it by writing 1 to STATUS bit 6. Software that writes the counters to no effect must stop
   doing so.

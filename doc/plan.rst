@@ -2840,6 +2840,16 @@ configuration's locked limits and keeps every 2.1 goal:
 The patch adds 18 cells' worth of switching on a few nets, nearly all of it at ``hclk`` on reads,
 so power and drop move by far less than their rounding, and the grid does not change.
 
+As built (2.2)
+~~~~~~~~~~~~~~
+
+The ECO layouts ``eco22_a`` and ``eco22_f6_a`` bound the spares as the dry run did, routed 44 and
+45 nets on M2 to M4 with no rule violation, needed no hold fix, and changed the masks of M1, V1,
+M2, V2, M3, V3 and M4 alone. Each of the three sign-off runs gave SIGNOFF PASS with the plan's
+goals met (``runs/eco_2_2.rst``). Two points were added on the way: the four-state check now
+probes the three spare flops through each reset alone, and the bind stage refuses a new D term on
+a register behind a clock gate (R22-2).
+
 Verification
 ------------
 

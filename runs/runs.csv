@@ -139,3 +139,22 @@ lock21,-,signoff lock and --only lock in the working checkout,-,-,-,-,-,-,-,-,ru
 release_2_1,5/5 and 6/6,release make signoff with the release bars,47.2,0,3.4,-,0,66126,49.23,1.75,runs/reproducible_build.rst,dcb547a,2026-12-22T03:39:59Z
 release_2_1_releases,all,make releases in the release clone (1.0 to 1.5 rebuilt; 2.0 by make signoff),-,-,-,-,-,-,-,-,runs/reproducible_build.rst,dcb547a,2026-12-22T03:46:02Z
 citest21,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,dcb547a,2026-12-22T04:13:21Z
+plan22_sta,5/5 and 6/6,timing of the 2.1 layouts on the paths that the 2.2 patch changes,-,-,-,-,-,-,-,-,runs/eco_2_2.rst,a215453,2026-12-22T05:26:00Z
+idle21_cases,5/5 and 6/6,idle cases on the 2.1 netlists (test files uncommitted then),-,-,-,-,-,-,-,-,runs/eco_2_2.rst,a215453 with uncommitted files,2026-12-22T05:28:00Z
+dryrun22_a,5/5 and 6/6,bind dry run of the first gate list: no database written (list uncommitted then),37.4,0,5.1,-,-,-,-,-,runs/eco_2_2.rst,a215453 with uncommitted files,2026-12-22T05:38:00Z
+eco22_synth_a,5/5 and 6/6,synthesis of the patched RTL,-,-,-,-,-,56678,-,-,runs/eco_2_2.rst,a215453,2026-12-22T05:42:00Z
+rebuild20_f6p6,6/6,release 2.0's derivative built in its worktree for the skid trace,-,-,-,-,-,-,-,-,runs/eco_2_2.rst,bac4ec8,2026-12-22T05:40:00Z
+skid21_trace,5/5 and 6/6,skid hold trace on the 2.1 and 2.0 layouts (scripts uncommitted then),-,-,-,-,-,-,-,-,runs/eco_2_2.rst,a215453 with uncommitted files,2026-12-22T05:48:00Z
+eco22_synth_b,5/5 and 6/6,synthesis of the patched RTL with the hclk register,-,-,-,-,-,56589,-,-,runs/eco_2_2.rst,b43d4af,2026-12-22T05:49:00Z
+dryrun22_b,5/5 and 6/6,bind dry run of the planned gate list: no database written (list uncommitted then),37.4,0,5.1,-,-,-,-,-,runs/eco_2_2.rst,b43d4af with uncommitted files,2026-12-22T05:50:00Z
+review22,-,fresh review of the plan section,-,-,-,-,-,-,-,-,doc/design_review.rst,f402616,2026-12-22T05:53:00Z
+eco22_a,5/5,ECO bind route splice final gds on the 2.1 final database,37.4,0,5.1,-,0,65274,-,1.8,runs/eco_2_2.rst,f4afb6d,2026-12-22T06:01:11Z
+eco22_f6_a,6/6,ECO bind route splice final gds on the 2.1 final database,67.5,0,5.1,-,0,71786,-,1.1,runs/eco_2_2.rst,f4afb6d,2026-12-22T06:01:11Z
+so22_first,5/5 and 6/6,signoff --only equiv rtl crossings on the first ECO layouts (bench patches uncommitted then and not read),-,-,-,-,-,-,-,-,runs/eco_2_2.rst,f4afb6d with uncommitted files,2026-12-22T06:02:20Z
+eco22_views,5/5 and 6/6,views of both ECO layouts and eco-port-diff against 2.1,-,-,-,-,-,-,-,-,runs/eco_2_2.rst,f4afb6d with uncommitted files,2026-12-22T06:06:55Z
+so22_layout,5/5,signoff --only the layout and timing checks at 1.0 GHz on eco22_a,47.2,0,3.4,-,0,66126,49.23,1.75,runs/eco_2_2.rst,f4afb6d with uncommitted files,2026-12-22T06:11:10Z
+eco22_checks,5/5 and 6/6,project checks on both ECO layouts (reset check repeated with the spare flops probed),-,-,-,-,-,-,-,-,runs/eco_2_2.rst,9a63e30 and 9642029,2026-12-22T06:20:00Z
+record22_sgu_1ghz,5/5,whole sign-off at 1.0 GHz on eco22_a with --record,47.2,0,3.4,-,0,66126,49.23,1.75,runs/eco_2_2.rst,9a63e30,2026-12-22T06:27:25Z
+record22_sgu,5/5,whole sign-off at 900 MHz on eco22_a with --record,158.2,0,3.4,-,0,66126,49.23,1.75,runs/eco_2_2.rst,9a63e30,2026-12-22T06:48:05Z
+record22_sgu_f6p6,6/6,whole sign-off at 900 MHz on eco22_f6_a with --record,77.0,0,3.5,-,0,72778,49.41,1.11,runs/eco_2_2.rst,9a63e30,2026-12-22T07:12:53Z
+idle22,5/5 and 6/6,idle cases on both ECO netlists with their sign-off extraction,-,-,-,-,-,-,-,-,runs/eco_2_2.rst,9a63e30,2026-12-22T07:12:00Z

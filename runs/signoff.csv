@@ -27,6 +27,34 @@ sgu_1ghz,setup_slack_ns,0.047165
 sgu_1ghz,synth_cells,56714
 sgu_1ghz,timed_endpoints,84753
 sgu_1ghz,wire_length_um,457700
+sgu_1ghz_eco,bench_edges_per_cycle,3.73
+sgu_1ghz_eco,cell_area_um2,12125.7
+sgu_1ghz_eco,core_area_um2,30851.3
+sgu_1ghz_eco,die_area_um2,31660.8
+sgu_1ghz_eco,excepted_endpoints,3930
+sgu_1ghz_eco,exceptions,10
+sgu_1ghz_eco,hold_slack_ns,0.003394
+sgu_1ghz_eco,max_delays_ns,1
+sgu_1ghz_eco,period_ns,1
+sgu_1ghz_eco,power_mw,90.2147
+sgu_1ghz_eco,setup_slack_ns,0.047165
+sgu_1ghz_eco,synth_cells,56579
+sgu_1ghz_eco,timed_endpoints,84765
+sgu_1ghz_eco,wire_length_um,457954
+sgu_eco,bench_edges_per_cycle,3.74
+sgu_eco,cell_area_um2,12125.7
+sgu_eco,core_area_um2,30851.3
+sgu_eco,die_area_um2,31660.8
+sgu_eco,excepted_endpoints,3930
+sgu_eco,exceptions,10
+sgu_eco,hold_slack_ns,0.003394
+sgu_eco,max_delays_ns,1
+sgu_eco,period_ns,1.111
+sgu_eco,power_mw,81.4895
+sgu_eco,setup_slack_ns,0.158165
+sgu_eco,synth_cells,56579
+sgu_eco,timed_endpoints,84765
+sgu_eco,wire_length_um,457954
 sgu_f6p6,bench_edges_per_cycle,3.89
 sgu_f6p6,cell_area_um2,13339.9
 sgu_f6p6,core_area_um2,34436.8
@@ -41,3 +69,17 @@ sgu_f6p6,setup_slack_ns,0.077014
 sgu_f6p6,synth_cells,62064
 sgu_f6p6,timed_endpoints,93133
 sgu_f6p6,wire_length_um,505376
+sgu_f6p6_eco,bench_edges_per_cycle,3.89
+sgu_f6p6_eco,cell_area_um2,13339.9
+sgu_f6p6_eco,core_area_um2,34436.8
+sgu_f6p6_eco,die_area_um2,35292.9
+sgu_f6p6_eco,excepted_endpoints,4090
+sgu_f6p6_eco,exceptions,10
+sgu_f6p6_eco,hold_slack_ns,0.003458
+sgu_f6p6_eco,max_delays_ns,1
+sgu_f6p6_eco,period_ns,1.111
+sgu_f6p6_eco,power_mw,91.2964
+sgu_f6p6_eco,setup_slack_ns,0.077014
+sgu_f6p6_eco,synth_cells,62391
+sgu_f6p6_eco,timed_endpoints,93145
+sgu_f6p6_eco,wire_length_um,505632
