@@ -71,8 +71,7 @@ All stream ports are on ``clk_core``. All AHB ports are on ``hclk``.
    * - ``hresetn``
      - in
      - 1
-     - register reset, active low, driven by the bus after an ``hclk`` edge and held low for at
-       least one ``hclk`` edge
+     - register reset, active low, held low by the bus for at least one ``hclk`` edge
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
      - in
      - 1, 12, 2, 1, 3, 32, 1
