@@ -913,7 +913,7 @@ As software and the die see it:
   ``clk_core``: its only timing is against ``hclk``, as before, and its hold requirement at the pin
   rises because the new register takes it through one buffer.
 - The masks that change are M1, V1, M2, V2, M3, V3 and M4 on each block (``make eco-masks``); M5
-  to M9 and V4 to V8, with their fill, are 2.1's. A die that has 2.1's base layers made takes 2.2
+  to M9 and V4 to V9, with their fill, are 2.1's. A die that has 2.1's base layers made takes 2.2
   with those seven masks.
 - Three spare flops join scan chains: two on ``clk_core`` chain 2 (1,200 to 1,202 flops on the
   product, 1,320 to 1,322 on the derivative) and one on ``hclk`` chain 16 (351 to 352). Test

@@ -8,7 +8,9 @@ the 2.1 spare cells (``doc/plan.rst``, Release 2.2 ECO). The RTL, bench, model a
 changes are the patches in ``eco/``; ``make eco-layout`` takes each die's 2.1 final database,
 rebuilt by this checkout and held to the released DEF, through the stages of ``flow/eco/``.
 Figures come from the working-build runs named below at ``THREADS=8`` (sign-off) and 4 (stages);
-the clean-clone run ``release_2_2`` repeats them (``runs/reproducible_build.rst``).
+the clean-clone run ``release_2_2`` of commit 558a0d7 repeated them with the same figures
+(``runs/reproducible_build.rst``); its ECO final DEFs are ``7e9ff23663083a64...`` (product) and
+``402fa886ca489f6c...`` (derivative).
 
 The patch
 ---------

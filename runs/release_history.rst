@@ -1,10 +1,11 @@
 Release history
 ===============
 
-Backsaw-SGU has had eight releases. Each release is a tagged commit that we built from a clean
+Backsaw-SGU has had nine releases. Each release is a tagged commit that we built from a clean
 checkout and signed off in a release run, and each run has its own record in ``runs/``. Releases
 1.0 to 1.4 are the five-bank product. Release 1.5 keeps the 1.4 product and adds a six-bank
-derivative. Release 2.0 is the product's 1.0 GHz grade, and 2.1 its power recovery.
+derivative. Release 2.0 is the product's 1.0 GHz grade, 2.1 its power recovery, and 2.2 a
+metal-only ECO of 2.1 on both dies.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -68,6 +69,14 @@ derivative. Release 2.0 is the product's 1.0 GHz grade, and 2.1 its power recove
      - ``runs/power_2_1.rst``, ``runs/reproducible_build.rst``
      - the 2.0 function with each SRAM clocked only when it reads or writes, on 2.0's die and
        pins: 90.21 mW at 1.0 GHz against 109.01 mW; the derivative laid out again
+   * - 2.2
+     - 558a0d7
+     - v2.2
+     - ``release_2_2``
+     - ``runs/eco_2_2.rst``, ``runs/reproducible_build.rst``
+     - the bus reset clears ENABLE in the core, so the fill stops while the register slave is in
+       reset, and the release code 0x04: a metal-only ECO on 18 spare cells of each 2.1 die, M1 to
+       M4 changed
 
 Releases 1.0 to 1.2
 -------------------

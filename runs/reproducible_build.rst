@@ -230,3 +230,51 @@ Nothing stood in ``signoff/pending`` or ``tb/pending``. Each run's record check 
 within 2% of those recorded from the working build. ``.ci/run`` passed on a clean clone of
 ``dcb547a`` with an empty ``HOME`` in 13 minutes, held to four cores beside the release run (run
 ``citest21``).
+
+Release 2.2
+-----------
+
+Release 2.2 is commit ``558a0d7``: the 2.1 layouts of both dies with the bus reset clearing ENABLE
+in the core, as a metal-only ECO on their spare cells, and the release code 0x04. In a fresh clone
+with an empty build folder at ``THREADS=12`` (run ``release_2_2``, started 2026-12-22 15:11 UTC),
+``make signoff SIGNOFF_OPTIONS=--release`` ran ``signoff-sgu`` and then ``signoff-f6p6``, so each
+configuration's sign-off inside it was the ``--release`` run (137 minutes, ending 17:28 UTC):
+
+- ``signoff-sgu`` rebuilt the product's 2.1 layout with its views, and the start check found its
+  final DEF ``38061d0154d1302e31e7b57102a5df428d7f0207f8da330da6dc81277ec67a09``, the released 2.1
+  bytes, before any ECO stage ran. The ECO stages bound the same 18 spares and routed 44 nets on
+  M2 to M4 (434.57 um of wire); the ECO's final DEF is
+  ``7e9ff23663083a64629a941fbf8bf75811747482e021c034f8475b0ab773a631``. Sign-off gave ``SIGNOFF
+  PASS sgu_1ghz_eco: 30 passed`` and ``SIGNOFF PASS sgu_eco: 30 passed``, each with its record
+  check against the figures recorded from the working build (runs ``record22_sgu_1ghz`` and
+  ``record22_sgu``): setup at SS +47.2 ps at 1.0 GHz and +158.2 ps at 900 MHz, hold +3.4 ps,
+  power 90.215 and 81.49 mW (estimates), the same figures as the working build's. Every project
+  check passed: configuration at both grades, drop at each grade, cell audit, SLVT share (1.75%),
+  utilization (49.23%), cell cost (1,558 hold buffers, 60 on scan hops), view check, scan shift
+  through 17 chains, the four-state reset on the ECO netlist with the three spare flops known
+  (8,688 samples), spares (1,096 left), ``eco-port-diff`` (LEF and routed pin order the same as
+  2.1's), the mask comparison (M1, V1, M2, V2, M3, V3 and M4 differ; M5 to M9 and V4 to V9 are
+  2.1's), the idle power in four cases (48.620 mW after a fill at 1.0 GHz, goal 49.5 mW), every
+  patched bench run at 1.0 GHz and 900 MHz, and every check on its bad input.
+- ``signoff-f6p6`` did the same for the derivative: its 2.1 final DEF
+  ``6e74fd3fe93a9b3e6b2ec5f3a7d368759f6f847c6df121d7a67d4a5e860d31fa`` is the released 2.1 bytes,
+  the ECO's final DEF is ``402fa886ca489f6cdba145bdda9427d2b41bb986cb0cfbba4b74656f379fa61b``, and
+  sign-off gave ``SIGNOFF PASS sgu_f6p6_eco: 30 passed`` (setup +77.0 ps, hold +3.5 ps, power
+  91.296 mW, estimate), with every project check passing on it, 1,231 spares left and the same
+  seven masks changed.
+- ``make releases`` in the same clone rebuilt releases 1.0, 1.1, 1.2, 1.3 (with its own 1.2), 1.4,
+  1.5 and 2.0 in their worktrees beside the derivative's sign-off (``THREADS=3``, 29 minutes,
+  started as those seven targets by name, then ``make releases`` after the sign-off found them
+  built and held 2.1's two DEFs to the released bytes again in 4 s). Every final DEF was the
+  released one: ``4d35ef83...`` (1.0), ``81e4b4be...`` (1.1), ``7a2bdf54...`` (1.2),
+  ``dfb2d4b4...`` (1.3), ``eff968f9...`` (1.4), ``188cda3a...`` (1.5), ``00047228...`` (2.0).
+
+Nothing stood in ``signoff/pending`` or ``tb/pending``. The lock check has nothing to compare in
+a clone outside the project's own folder and reads not applicable there. The ECO DEFs of the
+working build were not kept on this machine, so they were compared with the release run's by
+their sign-off figures only, not byte for byte. ``.ci/run`` passed on a clean clone of
+``558a0d7`` with an empty ``HOME`` in 38 minutes, held to four cores beside the release run (run
+``citest22``). The CI run on the commit before it, ``fcb1e2b``, stopped at the south pin check,
+which could not parse the ``hresetn`` row that the 2.2 specification had wrapped over two lines;
+``558a0d7`` puts that row on one line and changes nothing else. The commits after ``558a0d7``
+change only documents and run records.

@@ -158,3 +158,6 @@ record22_sgu_1ghz,5/5,whole sign-off at 1.0 GHz on eco22_a with --record,47.2,0,
 record22_sgu,5/5,whole sign-off at 900 MHz on eco22_a with --record,158.2,0,3.4,-,0,66126,49.23,1.75,runs/eco_2_2.rst,9a63e30,2026-12-22T06:48:05Z
 record22_sgu_f6p6,6/6,whole sign-off at 900 MHz on eco22_f6_a with --record,77.0,0,3.5,-,0,72778,49.41,1.11,runs/eco_2_2.rst,9a63e30,2026-12-22T07:12:53Z
 idle22,5/5 and 6/6,idle cases on both ECO netlists with their sign-off extraction,-,-,-,-,-,-,-,-,runs/eco_2_2.rst,9a63e30,2026-12-22T07:12:00Z
+release_2_2,5/5 and 6/6,release make signoff with the release bars (2.1 layouts rebuilt and held to the released DEFs then the ECO),47.2,0,3.4,-,0,66126,49.23,1.75,runs/reproducible_build.rst,558a0d7,2026-12-22T15:11:08Z
+citest22,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,558a0d7,2026-12-22T15:11:16Z
+release_2_2_releases,all,make releases in the release clone (1.0 to 2.0 rebuilt beside the sign-off; 2.1 by make signoff),-,-,-,-,-,-,-,-,runs/reproducible_build.rst,558a0d7,2026-12-22T16:42:23Z

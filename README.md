@@ -13,15 +13,16 @@ with twelve SRAMs on its own outline, serves a second die.
 ## Targets and results
 
 Release 2.2 is release 2.1 with the bus reset clearing ENABLE in the core, so the fill stops while
-the register slave is in reset, and the release code 0x04, made as a metal-only ECO: 18 spare
-cells of each 2.1 die are wired into the function, and no cell is added, removed, moved or
-resized (`doc/plan.rst`, Release 2.2 ECO; `runs/eco_2_2.rst`). The product's one ECO layout is
-signed off at 1.0 GHz and at 900 MHz, and the six-bank derivative's ECO layout at 900 MHz. The
-figures come from the working build: ECO layouts `eco22_a` and `eco22_f6_a` of commit f4afb6d, and
-sign-off runs `record22_sgu_1ghz`, `record22_sgu` and `record22_sgu_f6p6` on commit 9a63e30's sources and are repeated by the
-clean-clone run `release_2_2` (`runs/reproducible_build.rst`). Figures marked (est.) rest on the
-typical-only SRAM views. The specification, plan, review rows and goals were committed before the
-first ECO layout.
+the register slave is in reset, and the release code 0x04, made as a metal-only ECO: 18 spare cells
+of each 2.1 die are wired into the function, and no cell is added, removed, moved or resized
+(`doc/plan.rst`, Release 2.2 ECO; `runs/eco_2_2.rst`). The product's one ECO layout is signed off at
+1.0 GHz and at 900 MHz, and the six-bank derivative's ECO layout at 900 MHz. The figures come from
+the working build: ECO layouts `eco22_a` and `eco22_f6_a` of commit f4afb6d, and sign-off runs
+`record22_sgu_1ghz`, `record22_sgu` and `record22_sgu_f6p6` on commit 9a63e30's sources. The
+clean-clone release run `release_2_2` of commit 558a0d7 (tag v2.2) gave the same figures
+(`runs/reproducible_build.rst`); the commits after it change only documents and records. Figures
+marked (est.) rest on the typical-only SRAM views. The specification, plan, review rows and goals
+were committed before the first ECO layout.
 
 | target | limit | product 2.2 at 1.0 GHz | product 2.2 at 900 MHz | six-bank derivative, 900 MHz |
 |---|---|---|---|---|
@@ -55,7 +56,8 @@ The release history, each release's commit, run and change, is in
 ## What is closed and what is open
 
 The product at 1.0 GHz and at 900 MHz and the derivative each give SIGNOFF PASS on their ECO
-configurations with nothing pending in the working build, and every goal of the 2.2 plan is met.
+configurations with nothing pending, in the working build and in the clean-clone release run
+`release_2_2` of 558a0d7 with the release bars, and every goal of the 2.2 plan is met.
 We have closed the metal-only change on both dies (frozen base layers, pins, outline and clock tree
 against 2.1's final DEFs, which make rebuilds byte for byte; the held masks by layer), function
 (the patched bench with its new runs, gate-level simulation, coverage, mutants, the five new
@@ -67,8 +69,12 @@ scan shift through the longer chains and the four-state reset with the new flops
 reset. The four findings on 2.1 are settled: the skid hold buffers are traced to the port
 reference register picked before each stage's parasitics (`runs/eco_2_2.rst`), the idle power is
 measured in four cases at both grades and on the derivative, the ID row gives every release code,
-and the 2.2 runs kept the order of specification, plan, review and layout. The clean-clone release run `release_2_2` of the release commit, with `make signoff` and the
-release bars, `make releases` and `.ci/run`, is recorded in `runs/reproducible_build.rst`.
+and the 2.2 runs kept the order of specification, plan, review and layout. In the release run
+`release_2_2` (a fresh clone of 558a0d7, empty build folder, `THREADS=12`), `make signoff` with
+the release bars rebuilt both 2.1 final DEFs as the released bytes before the ECO and gave
+SIGNOFF PASS on the three 2.2 configurations (30 passed each) with every project check, `make
+releases` rebuilt 1.0 to 2.1 with every final DEF the released one, and `.ci/run` passed on a
+clean clone with an empty `HOME` (run `citest22`); `runs/reproducible_build.rst` records it.
 
 Open or weak:
 
@@ -155,7 +161,7 @@ To build a release in full, check out its commit and run its command there:
 | 1.5 | 1e4f841 | `make signoff`, which builds the 1.4 product and the six-bank derivative |
 | 2.0 | bac4ec8 | `make signoff` |
 | 2.1 | dcb547a | `make signoff`; this checkout rebuilds its two layouts with `make gds` and `make release-2.1-defs` |
-| 2.2 | this checkout | `make signoff` |
+| 2.2 | 558a0d7 | `make signoff`, which rebuilds both 2.1 layouts and makes the ECO on each |
 
 ## Tools
 
