@@ -277,4 +277,5 @@ their sign-off figures only, not byte for byte. ``.ci/run`` passed on a clean cl
 ``citest22``). The CI run on the commit before it, ``fcb1e2b``, stopped at the south pin check,
 which could not parse the ``hresetn`` row that the 2.2 specification had wrapped over two lines;
 ``558a0d7`` puts that row on one line and changes nothing else. The commits after ``558a0d7``
-change only documents and run records.
+change only documents and run records; ``.ci/run`` passed again on a clean clone of ``bea72b7``,
+the commit that records the release, in 27 minutes (run ``citest22b``).

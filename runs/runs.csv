@@ -161,3 +161,4 @@ idle22,5/5 and 6/6,idle cases on both ECO netlists with their sign-off extractio
 release_2_2,5/5 and 6/6,release make signoff with the release bars (2.1 layouts rebuilt and held to the released DEFs then the ECO),47.2,0,3.4,-,0,66126,49.23,1.75,runs/reproducible_build.rst,558a0d7,2026-12-22T15:11:08Z
 citest22,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,558a0d7,2026-12-22T15:11:16Z
 release_2_2_releases,all,make releases in the release clone (1.0 to 2.0 rebuilt beside the sign-off; 2.1 by make signoff),-,-,-,-,-,-,-,-,runs/reproducible_build.rst,558a0d7,2026-12-22T16:42:23Z
+citest22b,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,bea72b7,2026-12-22T17:41:33Z
