@@ -177,15 +177,19 @@ Normal operation is the following sequence.
 #. The next tile's LOAD starts as soon as the last edge beat of the current tile has finished
    its feature reads, while its products are still on their way to the partial-sum banks.
 #. After a beat with bit 295 the block drains, then evicts every valid partial sum, then sends
-   the end marker. The next pass's RUN starts only after the end marker. Its fill may already
-   have been taken during the drain.
+   the end marker. The next pass's RUN starts once the end marker has entered the output buffer,
+   where it may still wait for ``psum_ready``. The next pass's pairs follow it. Its fill may
+   already have been taken during the drain.
 
 The edge and active streams may be presented at any time. Their beats wait at the pins until
 their tile is in RUN. ENABLE gates only the fill, so a tile already loaded runs to its end
 with ENABLE clear.
 
-Software must write TILE_BASE before it sends the first fill beat of a pass. The copy reaches the
-core within 16 ``hclk`` cycles plus 16 ``clk_core`` cycles of the write.
+Software must write TILE_BASE before it sends the first fill beat of a pass. Copies of TILE_BASE
+and CTRL reach the core within 16 ``hclk`` cycles plus 16 ``clk_core`` cycles of the write. Once
+the copy of a CTRL write that sets ENABLE has reached the core, ``fill_ready`` rises within two
+more ``clk_core`` edges when a tile is in LOAD. After a CTRL write that clears ENABLE, no fill
+beat is taken later than 16 ``hclk`` plus 17 ``clk_core`` cycles after the write's data phase.
 
 Edges that are dropped
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -199,8 +203,9 @@ whatever its index, and is not counted as a drop. A dropped edge produces no upd
 STATUS.ORDER_ERROR is raised when a present source is smaller than the previous present source of
 the same tile, when an active ID other than 0xFFFF is smaller than the previous ID other than 0xFFFF
 in the same tile's list, or when a beat with no present edge is not the last beat of its tile. The block
-carries on. Results of the affected tile are then unspecified, but the block keeps every stream
-protocol and the following passes are correct.
+carries on. Results of the affected tile, and the pass's sums of every key that its edges name,
+are then unspecified, but the block keeps every stream protocol and the following passes are
+correct.
 
 Arithmetic
 ~~~~~~~~~~
@@ -213,6 +218,7 @@ The product is BF16 x BF16 to FP32 and the sum is FP32 + FP32, with these rules.
 - Sums round to nearest, ties to even. Overflow gives infinity with the sign.
 - Every NaN result, and 0 x infinity and infinity - infinity, is 0x7FC00000.
 - x + (-0) is x, (+0) + (-0) is +0, and (-0) + (-0) is -0.
+- A key's first update stores its product as the sum, so a lone -0 leaves as -0.
 
 Updates to one key from different lanes are added in an unspecified order, so sums compare
 exactly only where every partial sum is exact in FP32.
@@ -250,8 +256,9 @@ releases 1.0 to 1.2 a word write to a read-only register was ignored with an OKA
    * - 0x008
      - STATUS
      - RO, W1C
-     - bits 2:0 tile state, bit 3 core in reset, bit 4 RANGE_ERROR, bit 5 ORDER_ERROR, bit 6
-       BUS_ERROR (new in release 1.3, reads 0 before)
+     - bits 2:0 tile state, bit 3 core in reset, also set during the clear that follows it (state
+       CLEAR), bit 4 RANGE_ERROR, bit 5 ORDER_ERROR, bit 6 BUS_ERROR (new in release 1.3, reads 0
+       before)
    * - 0x00C
      - TILE_BASE
      - RW
@@ -263,11 +270,12 @@ releases 1.0 to 1.2 a word write to a read-only register was ignored with an OKA
    * - 0x014
      - EDGES_ACCEPTED
      - RO
-     - present edges of accepted edge beats
+     - present edges of edge beats that have left the two-beat pin buffer, so up to two accepted
+       beats are not yet counted
    * - 0x018
      - EDGES_KEPT
      - RO
-     - edges whose source is active and in range
+     - edges whose source is active and that the range rule keeps
    * - 0x01C
      - RANGE_DROPS
      - RO
@@ -279,7 +287,8 @@ releases 1.0 to 1.2 a word write to a read-only register was ignored with an OKA
    * - 0x024
      - EVICTIONS
      - RO
-     - non-empty pairs sent on ``psum_data``
+     - non-empty pairs passed to the output buffer, which holds up to two beats ahead of
+       ``psum_data``
    * - 0x028
      - REPEAT_STALLS
      - RO
@@ -294,23 +303,26 @@ releases 1.0 to 1.2 a word write to a read-only register was ignored with an OKA
      - ``clk_core`` edges at which ``psum_valid`` is high and ``psum_ready`` is low, whatever the
        tile state (new in release 1.1, an unmapped offset in 1.0)
 
-The tile state codes are 0 CLEAR, 1 LOAD, 2 RUN, 3 DRAIN and 4 FLUSH. The counters are 32 bits and
-wrap. STATUS and the counters are copies of the core's, so a read never waits on the core.
+The tile state codes are 0 CLEAR, 1 LOAD, 2 RUN, 3 DRAIN and 4 FLUSH. Bits not listed read 0,
+and writes to them are ignored. The counters are 32 bits and wrap. STATUS and the counters are
+copies of the core's, so a read never waits on the core.
 
 The counters live in the core and count events at ``clk_core`` edges. A COUNTER_CLEAR acts on
 all of them at one ``clk_core`` edge C, within 16 ``hclk`` cycles plus 16 ``clk_core`` cycles of
 the data phase of its write: events at edges up to and including C are dropped, and events at
 later edges are counted. A read returns the counts of one ``clk_core`` edge, at most 16 ``hclk``
 cycles plus 16 ``clk_core`` cycles before the read's address phase, so a counter read while its
-events have stopped for that long is exact. The core reset clears every counter, and while
+events have stopped for that long is exact. A read of STATUS returns bits 5:0 of one
+``clk_core`` edge within the same bound. The core reset clears every counter, and while
 STATUS shows the core in reset the counters read 0.
 
 PSUM_STALLS shows how long the stream engine holds the output off. Together with EVICTIONS it
 tells whether the stream engine limits the rate of a unit.
 
 RANGE_ERROR and ORDER_ERROR are sticky in the core. Writing 1 to bit 4 or 5 of STATUS sends a
-clear request to the core, which applies it exactly once. Until it has been applied, reads may
-still show the flag.
+clear request to the core, which applies it exactly once. A STATUS clear acts within 16 ``hclk``
+cycles plus 16 ``clk_core`` cycles of the data phase of its write, and until then reads may still
+show the flag.
 
 BUS_ERROR is sticky in the slave, on ``hclk``. Every ERROR response sets it, at the ``hclk`` edge
 that ends the response's first cycle (where ``hreadyout`` is low). A word write to STATUS with bit
@@ -363,9 +375,11 @@ Core reset alone
 passes through a synchronizer for both edges, so ``clk_core`` must run. By the third ``clk_core`` edge after the pin falls, ``edge_ready``,
 ``active_ready``, ``fill_ready`` and ``psum_valid`` are low, and they change only on clock
 edges. The core leaves reset on the fourth edge after the pin rises.
-The reset clears the tile state, every queue and every partial sum, and the block then clears its
-64 x ``PSUM_BANKS`` entries, which takes 64 cycles, before any ready rises again. The stream
-engine must restart the pass, with its first fill beat. The registers keep their values,
+The reset clears the tile state, every queue and every partial sum. It also clears RANGE_ERROR
+and ORDER_ERROR. The block then clears its 64 x ``PSUM_BANKS`` entries, which takes 64 cycles,
+before any ready rises again. After the clear the tile state is LOAD. The stream engine must
+restart the pass, with its first fill beat. It discards the pairs it has received of the cut
+pass, since the restarted pass sends every sum again. CTRL and TILE_BASE keep their values,
 STATUS shows the core in reset, and the copies of CTRL and TILE_BASE reach the core again by
 themselves. BUS_ERROR belongs to the slave and keeps its value through a core reset, so a read of
 STATUS in the first ``hclk`` cycle after the core leaves reset shows bit 6 as it was before. A pass therefore restarts without a register write as long as TILE_BASE still holds
@@ -422,8 +436,7 @@ write. A copy of CTRL that was in flight when ``hresetn`` fell either lands befo
 output falls, and ENABLE is then cleared with the rest, or never lands, because the reset clears
 the word in flight. It cannot set ENABLE again, even when the reset is released before it would
 have landed. A CTRL write in the first cycle after the rise is
-taken, and its copy reaches the core within 16 ``hclk`` cycles plus 16 ``clk_core`` cycles, as
-any write's does; ``fill_ready`` rises within two more ``clk_core`` edges when a tile is in LOAD.
+taken, and its copy reaches the core as any write's does.
 
 The bus reset leaves the core's tile state, its queues, its partial sums and the base of the
 pass in progress alone. What it does to a tile depends on where the tile is:
