@@ -118,8 +118,8 @@ reason = "request and acknowledge toggles of the register handshakes, each into 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*assert_stage*"]
-reason = "the synchronized core reset, seen in hclk through its own two-flop synchronizer for the status copy"
+from = ["*control_restart", "*control_restart_ack", "*status_restart", "*status_restart_ack"]
+reason = "restart flags of the register handshakes, by which each side stops its loop for the other side's reset, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
