@@ -90,8 +90,8 @@ All stream ports are on ``clk_core``. All AHB ports are on ``hclk``.
      - scan chains 0 to 15 on ``clk_core``, chain 16 on ``hclk``
 
 ``FEATURE_BANKS`` and ``PSUM_BANKS`` are the size parameters of the top module ``sgu``. Each may
-be 5, 6 or 7. Two blocks are delivered: the product with 5 and 5 (ID 0x5347_5504 in release
-2.2), and from release 1.5 the six-bank derivative with 6 and 6 (ID 0x5347_6604). Both have the
+be 5, 6 or 7. Two blocks are delivered: the product with 5 and 5 (ID 0x5347_5505 in release
+2.3), and from release 1.5 the six-bank derivative with 6 and 6 (ID 0x5347_6605). Both have the
 same ports and the same south pin order, and the ID register reports the counts.
 
 Streams
@@ -247,8 +247,8 @@ releases 1.0 to 1.2 a word write to a read-only register was ignored with an OKA
      - ID
      - RO
      - 0x5347_0000 + ``FEATURE_BANKS`` x 0x1000 + ``PSUM_BANKS`` x 0x100 + release code
-       (0x5347_5504 at five banks, 0x5347_6604 at six). The release code is 0x04 in release 2.2,
-       0x03 in releases 1.3 to 2.1, 0x02 in releases 1.1 and 1.2, and 0x01 in 1.0.
+       (0x5347_5505 at five banks, 0x5347_6605 at six). The release code is 0x05 in release 2.3,
+       0x04 in 2.2, 0x03 in releases 1.3 to 2.1, 0x02 in releases 1.1 and 1.2, and 0x01 in 1.0.
    * - 0x004
      - CTRL
      - RW
@@ -362,25 +362,36 @@ The release history of the register map:
    * - 2.2
      - ``hresetn`` alone clears ENABLE in the core and stops the fill (see Resets); release code
        0x04; both blocks changed in metal only
+   * - 2.3
+     - register copies keep their words and events through a reset of either side of any
+       allowed width, and the stream readies and ``psum_valid`` are low at the third edge of a
+       core reset (see Resets); release code 0x05; new layouts of both blocks
 
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. After a reset of either side
+alone, of any width allowed below, the register copies keep the bounds of Registers, every clear
+written after the reset ends is applied exactly once, and the core's CTRL and TILE_BASE copies
+hold only values that software wrote or their reset values.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 ``rst_core_n`` may fall at any time and must stay low for at least one ``clk_core`` cycle. It
-passes through a synchronizer for both edges, so ``clk_core`` must run. By the third ``clk_core`` edge after the pin falls, ``edge_ready``,
-``active_ready``, ``fill_ready`` and ``psum_valid`` are low, and they change only on clock
-edges. The core leaves reset on the fourth edge after the pin rises.
+passes through a synchronizer for both edges, so ``clk_core`` must run. Count ``clk_core`` edges
+from the pin's fall, which lies between edges 0 and 1. ``edge_ready``, ``active_ready``,
+``fill_ready`` and ``psum_valid`` are low at edge 3 and change only on clock edges, so the last
+transfer on these ports is at edge 2, and pairs of a cut pass can leave on ``psum_data`` up to
+edge 2. The logic behind the ports is reset at edge 3. The core leaves reset on the fourth edge
+after the pin rises.
 The reset clears the tile state, every queue and every partial sum. It also clears RANGE_ERROR
 and ORDER_ERROR. The block then clears its 64 x ``PSUM_BANKS`` entries, which takes 64 cycles,
 before any ready rises again. After the clear the tile state is LOAD. The stream engine must
 restart the pass, with its first fill beat. It discards the pairs it has received of the cut
 pass, since the restarted pass sends every sum again. CTRL and TILE_BASE keep their values,
-STATUS shows the core in reset, and the copies of CTRL and TILE_BASE reach the core again by
+STATUS shows the core in reset after any core reset, one cycle long or more, until the first
+copy after the core leaves reset, and the copies of CTRL and TILE_BASE reach the core again by
 themselves. BUS_ERROR belongs to the slave and keeps its value through a core reset, so a read of
 STATUS in the first ``hclk`` cycle after the core leaves reset shows bit 6 as it was before. A pass therefore restarts without a register write as long as TILE_BASE still holds
 its base. If software has already written the next pass's base, it must write the restarted
@@ -400,9 +411,9 @@ cut short by the reset leaves BUS_ERROR clear. The counters themselves live in t
 counting through the bus reset. A COUNTER_CLEAR or STATUS clear whose write came before the reset
 may be applied or dropped, and the bus reset never clears a counter or a flag by itself.
 
-From release 2.2 the bus reset also reaches the core. A register samples ``hresetn`` on every
-``hclk`` edge, its output enters ``clk_core`` through a two-flop synchronizer, and while the
-synchronizer's output is low the core's copy of ENABLE is held at 0. Let H be the ``hclk`` edge at
+From release 2.2 the bus reset also reaches the core. ``hresetn`` sets a restart flag of the
+control copy on ``hclk``, the flag enters ``clk_core`` through a two-flop synchronizer, and while
+the synchronizer's output is high the core's copy of ENABLE is held at 0. Let H be the ``hclk`` edge at
 which ``hresetn`` is first sampled low, and count ``clk_core`` edges from the first one after H.
 The table gives the latest edge for each step. Since the bus drove the pin low one ``hclk`` cycle
 before H, ENABLE reads 0 in the core within one ``hclk`` cycle plus four ``clk_core`` cycles of
@@ -414,7 +425,7 @@ that launch.
 
    * - step
      - latest ``clk_core`` edge after H
-   * - the synchronizer's output is low
+   * - the synchronizer's output is high
      - third
    * - ENABLE reads 0 in the core
      - fourth
@@ -425,17 +436,17 @@ that launch.
      - after the fifth
 
 A beat taken up to that edge is written to its bank as usual. A beat offered after it is not
-taken, whether or not ``fill_valid`` was high before H. The register changes at H, and
+taken, whether or not ``fill_valid`` was high before H. The flag is set at H, and
 the path from it to the synchronizer is bounded to one ``clk_core`` cycle like every crossing of
-the block, so the synchronizer's first flop holds the low value from the second edge on.
+the block, so the synchronizer's first flop holds the flag from the second edge on.
 ``hresetn`` itself is timed against ``hclk`` alone, as before.
 
 ENABLE stays 0 in the core after ``hresetn`` rises, until software writes CTRL with ENABLE set.
 Every copy sent after the rise carries the registers' values, so ENABLE is 0 in them until that
 write. A copy of CTRL that was in flight when ``hresetn`` fell either lands before the synchronizer's
-output falls, and ENABLE is then cleared with the rest, or never lands, because the reset clears
-the word in flight. It cannot set ENABLE again, even when the reset is released before it would
-have landed. A CTRL write in the first cycle after the rise is
+output rises, and ENABLE is then cleared with the rest, or never lands, because the core takes no
+copy from then until the control copy has restarted. It cannot set ENABLE again, even when the
+reset is released before it would have landed. A CTRL write in the first cycle after the rise is
 taken, and its copy reaches the core as any write's does.
 
 The bus reset leaves the core's tile state, its queues, its partial sums and the base of the

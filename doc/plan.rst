@@ -172,12 +172,16 @@ register copies. The clocks are asynchronous, and every crossing is bounded in t
 - CTRL and TILE_BASE reach the core, and STATUS and the counters reach ``hclk``, through
   request and acknowledge handshakes that repeat continuously. Each side holds its data while a
   request is in flight. A copy follows its register within a few cycles, a write never waits, and
-  a copy recovers by itself after either side alone is reset.
+  a copy recovers by itself after either side alone is reset: the launching side's reset stops
+  its loop and restarts it with the other side (Release 2.3 re-implementation), so a loop never
+  carries more than one request.
 - STATUS clears and COUNTER_CLEAR are events. Each is held as a request in ``hclk`` until the
   handshake has delivered it, and the core applies it once.
 - ``rst_core_n`` passes through ``sgu_reset_sync``, two flops with an asynchronous clear followed
   by two plain flops. Both the assertion and the release are therefore synchronous, and every
-  ready and ``psum_valid`` stays a flop output that changes only on a clock edge. Only the two
+  ready and ``psum_valid`` stays a flop output that changes only on a clock edge. The port
+  readies and ``psum_valid`` take their reset from the first plain flop and the rest of the core
+  from the second, so the ports close one edge before the logic behind them is reset. Only the two
   first flops have an asynchronous clear, because ASAP7 has no scan flop with one. In
   ``test_mode`` the synchronizer is bypassed so scan controls the reset.
 - ``hresetn`` is released by the bus on an ``hclk`` edge, so the ``hclk`` flops use it directly as
@@ -2849,6 +2853,113 @@ M2, V2, M3, V3 and M4 alone. Each of the three sign-off runs gave SIGNOFF PASS w
 goals met (``runs/eco_2_2.rst``). Two points were added on the way: the four-state check now
 probes the three spare flops through each reset alone, and the bind stage refuses a new D term on
 a register behind a clock gate (R22-2).
+
+Release 2.3 re-implementation
+-----------------------------
+
+Release 2.3 changes two reset paths in the RTL and lays out both blocks again with the 2.1 flow,
+floorplan, grid and pins. It keeps 2.2's behaviour of the bus reset in the core, which until now
+was a patch on a copy, and raises the release code to 0x05. The 2.2 ECO's patches and stages stay
+in ``eco/`` and ``flow/eco/`` as its record, and run at its commit, 558a0d7.
+
+Register copies across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each copy is a loop of a request toggle, a synchronizer, an acknowledge toggle and a second
+synchronizer, and the launching side toggles again when the returned acknowledge equals its
+request, so exactly one transition runs round the loop. Only the launching side's reset matters
+to a loop: ``hresetn`` for the control copy and the core's synchronized reset for the status
+copy. The other side's toggle has no reset, so that a reset there never replays a word. The
+launching side's reset must therefore never move the request alone, since the acknowledge and
+both synchronizers would then be out of step with it and the loop would carry three
+transitions. Both loops restart in the same four steps, named here for the control copy:
+
+#. ``hresetn`` sets ``control_restart`` on ``hclk``. The request and the held word stay as they
+   are, and nothing is launched while the flag is set.
+#. The flag crosses to ``clk_core``. From the edge it is seen, the core side takes no word,
+   forces its acknowledge to 0 and sets ``control_restart_ack``. A word in flight is taken once
+   before that edge or not at all, and it cannot change, because the held word changes only at a
+   launch.
+#. The acknowledge crosses back. On seeing it, with ``hresetn`` high, ``hclk`` returns the
+   request to 0 and clears the flag in the same cycle. The core side keeps
+   ``control_restart_ack`` until it sees the flag low and the request at 0.
+#. The cleared acknowledge crosses back, and ``hclk`` launches the next word from the registers.
+   Every toggle and synchronizer stage of the loop is then 0, so the loop carries one request.
+
+A reset in any step returns the launching side to step 1, and the request is only ever moved to 0
+while the other side is stopped, so no sequence of resets adds a transition. The core holds
+ENABLE at 0 from the edge at which it sees ``control_restart``, which is where 2.2's registered
+bus reset acted, so the bus reset's bound (the fifth ``clk_core`` edge after H) is unchanged.
+The status copy shows the core in reset from its step 2 until the first word after the restart,
+so a core reset of one cycle is seen on ``hclk`` however short it is, where 2.1 sampled the core
+reset itself and could miss it at 1.0 GHz.
+
+With every crossing at its 1.0 ns bound, a restart takes at most seven ``hclk`` and twelve
+``clk_core`` cycles plus 5 ns from H, about 42 ns at 900 MHz, so a CTRL or TILE_BASE write in the
+first cycle after the rise still reaches the core within the interface's 16 ``hclk`` plus 16
+``clk_core`` cycles. Events written before the bus reset are dropped with the pending set,
+unless their word was already in flight and is taken in step 2. Each loop gains a flag, its
+synchronizer, the other side's acknowledge flop and its synchronizer, twelve flops in all, and
+the core reset's own synchronizer into ``hclk`` goes. The four flags cross as the toggles do,
+under the same bound, and are listed as synchronizer crossings in the sign-off configurations.
+
+Port readies and the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sgu_reset_sync`` gives a second reset, ``port_rst_n``, from its first plain flop through its
+own test-mode mux. In the four stream skid buffers it clears ``in_ready`` and ``head_valid``,
+while the spare entry and the data keep ``core_rst_n``. The ports are then low at edge 3 after
+the pin falls, and the last transfer is at edge 2, one edge before the buffers are reset. On
+release the ports come out one edge before the core. The edge, active and fill readies stay low,
+because their ``allow`` terms are registers of ``sgu_ctrl`` still in reset at that edge and then
+held low by the 64-cycle partial-sum clear, and ``psum_valid`` stays low because nothing can enter
+the output buffer before the evict unit leaves reset. The request buffer inside the
+dispatch takes ``core_rst_n`` for both. The new net runs from the reset synchronizer to eight
+flops along the south edge within one ``clk_core`` cycle, as ``core_rst_n`` does.
+
+Layout and targets of 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change adds about 30 cells to each block, so the layouts are new runs of the 2.1 scripts and
+settings from the new RTL, with no flow change. Sign-off's frozen check holds outline, signal
+pins and pin order to 2.0's final DEF as for 2.1, and ``make port-diff`` holds the LEF, supply
+pins included, and the routed pin order to 2.0's. The targets are 2.1's goals, unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - figure
+     - goal
+     - checked by
+   * - setup slack, func at SS
+     - at least +20 ps at 1.0 GHz, +55 ps at 900 MHz, +40 ps on the derivative
+     - sign-off goal ``setup_slack_func_SS_ns``
+   * - setup and hold at SS, TT and FF in both modes
+     - at least 0
+     - sign-off
+   * - port skew
+     - at most 40 ps
+     - sign-off goal ``port_skew_ns``
+   * - power on the workload at TT
+     - at most 91.5 mW at 1.0 GHz, 82.5 mW at 900 MHz, 92.0 mW on the derivative (estimates)
+     - sign-off goal ``power_mw``
+   * - static drop on each rail
+     - at most 1.9% at 1.0 GHz, 1.8% at 900 MHz and on the derivative (estimates)
+     - sign-off goal ``ir_drop_pct`` and the drop check
+   * - sustained rate
+     - at least 3.652 edges per cycle at five banks, 3.773 at six
+     - sign-off goal ``bench_edges_per_cycle``
+   * - outline, pins and pin order
+     - 2.0's, as 2.1 and 2.2 have
+     - sign-off ``[frozen]`` and ``make port-diff``
+   * - every other target and locked limit
+     - met as in 2.1
+     - sign-off and the project's checks
+
+Verification adds a unit test of ``sgu_core_cdc`` with one-edge bus resets and one-cycle core
+resets swept across both handshakes, with per-bit delays on the crossings, and a testbench run
+that checks the four port signals at edge 3 of a core reset in mid-traffic.
 
 Verification
 ------------
