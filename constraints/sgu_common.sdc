@@ -44,6 +44,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 
+# The bus reset's restart flag must reach the first flop of its synchronizer at the second
+# clk_core edge after the hclk edge that raises it, where the interface counts its steps, so
+# at 1.0 GHz its bound is half a core cycle, leaving the rest for the trees' skew and setup.
+set_max_delay 500 -ignore_clock_latency -from [get_clocks hclk] -to [get_cells {u_core_cdc.u_control_restart_sync.stage?0?*}]
+
 # CORE RESET
 # rst_core_n is asynchronous to both clocks. In functional operation it enters only the reset
 # synchronizer, whose first two flops clear on it, and in test mode it drives the core reset
