@@ -1013,3 +1013,112 @@ findings below were settled before the first ECO layout.
      - low
      - Corrected to 0x5347_5504 and 0x5347_6604.
      - the bench's ID check
+
+Release 2.2 findings settled in 2.3
+-----------------------------------
+
+Two faults in the 2.2 RTL of both blocks were settled in release 2.3 on new layouts. The last
+column names the test or target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P22-1
+     - ``hresetn`` sampled low at one ``hclk`` edge while the last acknowledge was between the two
+       flops of its synchronizer reset the control request toggle alone, so the loop carried
+       three transitions, ran three times as fast and took words while they changed: TILE_BASE
+       values never written, COUNTER_CLEAR applied twice or lost. A one-cycle core reset did the
+       same to the status copy, mixing two snapshots, and could go unseen on ``hclk``.
+     - high
+     - A reset of the launching side raises a restart flag and leaves the request and word as
+       they are; the far side stops, the request returns to 0 while it is stopped, and the loop
+       starts again from all zeros (``plan.rst``, Release 2.3 re-implementation).
+     - ``make unit-cdc-reset`` and ``unit-cdc-reset-bad`` (the 2.2 module must fail)
+   * - P22-2
+     - ``edge_ready``, ``active_ready``, ``fill_ready`` and ``psum_valid`` were still high at the
+       third ``clk_core`` edge after ``rst_core_n`` fell, the edge at which the buffers behind
+       them are reset, so a beat was taken into a buffer in reset or handed out of one.
+     - medium
+     - The four flops take their reset from the synchronizer's first plain flop, one edge ahead
+       of the core; the interface states edge 3 and the last transfer at edge 2.
+     - bench ``reset_core_ports``; ``make bench-bad`` (the released reset must fail)
+
+Reset restart review (2.3)
+--------------------------
+
+The plan's Release 2.3 re-implementation section, in its first form, was reviewed before the
+first layout of the new RTL was kept, by reading only the requirements, ``interface.rst`` and
+the plan's Clocks and resets and Release 2.3 sections, with no part in the plan. The reviewer
+worked each restart step against resets of either side and of both in every step, with crossing
+delays up to the bound and synchronizers that resolve a changing input a cycle late, in a timing
+model run in memory, and worked the port readies edge by edge. The twelve-flop count, the
+latency of a single restart, a one-cycle flag pulse being seen, the normal handshake, resets of
+the far side, the readies on release and the ID values held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R23-1
+     - A second reset late in a restart, while the far side still showed the first restart's
+       acknowledge, was answered by it at once: the flag fell after one cycle, the far side
+       started again, the launching side launched, and the late flag stopped the far side
+       again. With two close core resets at 1.0 GHz the status copy stopped for good; three
+       one-edge bus resets at 900 MHz lost a word's events and took a word 51 ps after it
+       changed.
+     - high
+     - The flag rises on every cycle of the reset and falls only once it is 8 ``hclk`` (control)
+       or 32 ``clk_core`` (status) cycles old, longer than its round trip, so the acknowledge it
+       finds is its own; nothing is launched between a release and a later stop.
+     - ``make unit-cdc-reset`` (bursts of close resets, synchronizers that resolve late)
+   * - R23-2
+     - The plan did not say what stops the core side. If only the synchronized flag did, the
+       flag's fall arriving before the request's would let the core take the pre-reset word
+       again, setting ENABLE with no write and applying a clear twice.
+     - medium
+     - The core side stops while it sees the flag or its own acknowledge, clears ENABLE
+       throughout, and drops the acknowledge only when flag and request both read 0. The plan
+       says so.
+     - ``make unit-cdc-reset``
+   * - R23-3
+     - The bus reset's table at 1.0 GHz: with the flag's crossing at its 1.0 ns bound, which
+       equals the period and ignores the trees, the flag can miss edge 2, so ENABLE clears at
+       edge 5 and the last fill beat is at edge 6.
+     - medium
+     - The flag's path into its synchronizer is bounded to 500 ps in the constraints.
+     - sign-off ``slack`` and ``exceptions`` at every corner
+   * - R23-4
+     - Two clears merge: a second COUNTER_CLEAR written after the first was applied but before
+       its acknowledge returned would be lost if delivering the first cleared the pending bit.
+     - medium
+     - None needed in the logic: the launch that carries an event clears it, and a later write
+       lands in the pending set for the next word. The plan says so.
+     - ``make unit-cdc-reset`` (every clear counted)
+   * - R23-5
+     - A fall of ``rst_core_n`` just before edge 1 is captured only at edge 2, so the readies fall
+       and the core is reset one edge later than counted; the port flops now share the first
+       plain flop's output with the second.
+     - low
+     - The interface counts a fall within the setup time of edge 1 from edge 1 or edge 2. The
+       ports and the core take the same first flop's output one edge apart, so their order holds
+       either way.
+     - bench ``reset_core_ports`` (falls at several offsets in the cycle)
+   * - R23-6
+     - At power-on with a one-edge ``hresetn`` and no core reset, the ``hclk`` side could take a
+       status word of random state before the status flag arrives.
+     - low
+     - None in the logic: at power-on the core reset is applied too, and its restart flag holds
+       the status copy at the reset word until the first snapshot after it. The four-state check
+       applies both resets.
+     - ``make check-reset-x``

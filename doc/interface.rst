@@ -373,14 +373,17 @@ Resets
 No port accepts a transfer while the logic behind it is in reset. After a reset of either side
 alone, of any width allowed below, the register copies keep the bounds of Registers, every clear
 written after the reset ends is applied exactly once, and the core's CTRL and TILE_BASE copies
-hold only values that software wrote or their reset values.
+hold only values that software wrote or their reset values. Both clocks must run at their
+stated rates through either reset and for 100 ns after it. At power-on both resets must be
+applied, and each must stay low for at least 100 ns with its clock running.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 ``rst_core_n`` may fall at any time and must stay low for at least one ``clk_core`` cycle. It
 passes through a synchronizer for both edges, so ``clk_core`` must run. Count ``clk_core`` edges
-from the pin's fall, which lies between edges 0 and 1. ``edge_ready``, ``active_ready``,
+from the pin's fall, which lies between edges 0 and 1 (a fall within the synchronizer's setup
+time of edge 1 counts from edge 1 or from edge 2). ``edge_ready``, ``active_ready``,
 ``fill_ready`` and ``psum_valid`` are low at edge 3 and change only on clock edges, so the last
 transfer on these ports is at edge 2, and pairs of a cut pass can leave on ``psum_data`` up to
 edge 2. The logic behind the ports is reset at edge 3. The core leaves reset on the fourth edge
@@ -437,8 +440,8 @@ that launch.
 
 A beat taken up to that edge is written to its bank as usual. A beat offered after it is not
 taken, whether or not ``fill_valid`` was high before H. The flag is set at H, and
-the path from it to the synchronizer is bounded to one ``clk_core`` cycle like every crossing of
-the block, so the synchronizer's first flop holds the flag from the second edge on.
+the path from it to the synchronizer is bounded to 500 ps, so the synchronizer's first flop holds
+the flag from the second edge on.
 ``hresetn`` itself is timed against ``hclk`` alone, as before.
 
 ENABLE stays 0 in the core after ``hresetn`` rises, until software writes CTRL with ENABLE set.

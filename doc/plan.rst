@@ -2869,39 +2869,55 @@ Each copy is a loop of a request toggle, a synchronizer, an acknowledge toggle a
 synchronizer, and the launching side toggles again when the returned acknowledge equals its
 request, so exactly one transition runs round the loop. Only the launching side's reset matters
 to a loop: ``hresetn`` for the control copy and the core's synchronized reset for the status
-copy. The other side's toggle has no reset, so that a reset there never replays a word. The
+copy. The far side's toggle has no reset, so that a reset there never replays a word. The
 launching side's reset must therefore never move the request alone, since the acknowledge and
 both synchronizers would then be out of step with it and the loop would carry three
-transitions. Both loops restart in the same four steps, named here for the control copy:
+transitions. Both loops restart in the same way, named here for the control copy:
 
-#. ``hresetn`` sets ``control_restart`` on ``hclk``. The request and the held word stay as they
-   are, and nothing is launched while the flag is set.
+#. Every cycle of ``hresetn`` low raises ``control_restart`` on ``hclk`` and sets its age to 0.
+   The request and the held word stay as they are, and nothing is launched while the flag is
+   up.
 #. The flag crosses to ``clk_core``. From the edge it is seen, the core side takes no word,
-   forces its acknowledge to 0 and sets ``control_restart_ack``. A word in flight is taken once
-   before that edge or not at all, and it cannot change, because the held word changes only at a
-   launch.
-#. The acknowledge crosses back. On seeing it, with ``hresetn`` high, ``hclk`` returns the
-   request to 0 and clears the flag in the same cycle. The core side keeps
-   ``control_restart_ack`` until it sees the flag low and the request at 0.
+   forces its acknowledge to 0, clears the core's ENABLE copy and sets ``control_restart_ack``.
+   A word in flight is taken once before that edge or not at all, and it cannot change, because
+   the held word changes only at a launch.
+#. The acknowledge crosses back. At the first edge where ``hresetn`` is high, the flag is at
+   least 8 cycles old and the acknowledge reads high, ``hclk`` returns the request to 0 and drops
+   the flag. The core side keeps ``control_restart_ack`` until it sees both the flag and the
+   request at 0, and stays stopped until then.
 #. The cleared acknowledge crosses back, and ``hclk`` launches the next word from the registers.
    Every toggle and synchronizer stage of the loop is then 0, so the loop carries one request.
 
-A reset in any step returns the launching side to step 1, and the request is only ever moved to 0
-while the other side is stopped, so no sequence of resets adds a transition. The core holds
-ENABLE at 0 from the edge at which it sees ``control_restart``, which is where 2.2's registered
-bus reset acted, so the bus reset's bound (the fifth ``clk_core`` edge after H) is unchanged.
-The status copy shows the core in reset from its step 2 until the first word after the restart,
-so a core reset of one cycle is seen on ``hclk`` however short it is, where 2.1 sampled the core
-reset itself and could miss it at 1.0 GHz.
+The flag's age is what makes each acknowledge its own. A reset late in a restart, while the far
+side still shows the previous acknowledge or has just let it go, raises the flag again, and the
+flag cannot fall on the old acknowledge, since 8 ``hclk`` cycles (26.7 ns) exceed the flag's round
+trip of 2 ns plus four ``clk_core`` and three ``hclk`` cycles (16.4 ns at 900 MHz). The status
+copy's flag is 32 ``clk_core`` cycles old against a round trip of 2 ns plus four ``hclk`` and three
+``clk_core`` cycles (18.7 ns at 900 MHz). Both figures assume the stated clocks, 300 MHz and
+900 MHz or more. Nothing is launched between a release of the far side and a later stop, so a
+word is never launched into a side that is about to stop, and the request only moves to 0 while
+the far side is stopped. The flags reach a known state from any start while their reset is
+held, so a four-state start with both resets asserted resolves.
 
-With every crossing at its 1.0 ns bound, a restart takes at most seven ``hclk`` and twelve
-``clk_core`` cycles plus 5 ns from H, about 42 ns at 900 MHz, so a CTRL or TILE_BASE write in the
-first cycle after the rise still reaches the core within the interface's 16 ``hclk`` plus 16
-``clk_core`` cycles. Events written before the bus reset are dropped with the pending set,
-unless their word was already in flight and is taken in step 2. Each loop gains a flag, its
-synchronizer, the other side's acknowledge flop and its synchronizer, twelve flops in all, and
-the core reset's own synchronizer into ``hclk`` goes. The four flags cross as the toggles do,
-under the same bound, and are listed as synchronizer crossings in the sign-off configurations.
+The core holds ENABLE at 0 from the edge at which it sees ``control_restart``, which is where 2.2's
+registered bus reset acted, so the bus reset's bound (the fifth ``clk_core`` edge after H) is
+unchanged. The flag's path into its synchronizer is bounded to 500 ps, half a core cycle at
+1.0 GHz, so that the first flop holds it from the second edge after H with the rest of the cycle
+left for the trees' skew and setup; every other crossing keeps the 1.0 ns bound. The status copy
+shows the core in reset from its step 2 until the first word after the restart, so a core reset
+of one cycle is seen on ``hclk`` however short it is. Release 2.1 sampled the core reset itself
+and could miss it at either grade.
+
+With every crossing at its bound, a restart after a one-edge bus reset ends with the first word
+in the core about 12 ``hclk`` plus 8 ``clk_core`` cycles plus 3 ns after H, 52 ns at 900 MHz, so a
+CTRL or TILE_BASE write in the first cycle after the rise still reaches the core within the
+interface's 16 ``hclk`` plus 16 ``clk_core`` cycles of its data phase. A reset within a restart adds
+at most one more. Events written before the bus reset are dropped with the pending set, unless
+their word was in flight and is taken in step 2. A write in flight lands in the pending set and
+goes with the next word, since the launch that carries an event clears it. Each loop gains a
+flag with its age counter and synchronizer, and the far side's acknowledge flop with its
+synchronizer, and the core reset's own synchronizer into ``hclk`` goes. The four flags cross as
+the toggles do and are listed as synchronizer crossings in the sign-off configurations.
 
 Port readies and the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2958,8 +2974,9 @@ pins included, and the routed pin order to 2.0's. The targets are 2.1's goals, u
      - sign-off and the project's checks
 
 Verification adds a unit test of ``sgu_core_cdc`` with one-edge bus resets and one-cycle core
-resets swept across both handshakes, with per-bit delays on the crossings, and a testbench run
-that checks the four port signals at edge 3 of a core reset in mid-traffic.
+resets swept across both handshakes and in close bursts, with per-bit delays on the crossings
+and synchronizers that may see a changing input one cycle late, and a testbench run that checks
+the four port signals at edge 3 of a core reset in mid-traffic.
 
 Verification
 ------------
