@@ -4,9 +4,11 @@ VERILATOR ?= verilator
 UNIT_XBAR_BANKS := 5 6 7
 
 .PHONY: unit unit-latency unit-folded-row unit-psum-xbar unit-adder-cancel unit-adder-cancel-bad \
-  unit-sram-gate unit-sram-gate-bad unit-fill-after-reset unit-fill-after-reset-bad
+  unit-sram-gate unit-sram-gate-bad unit-fill-after-reset unit-fill-after-reset-bad \
+  unit-cdc-reset unit-cdc-reset-bad
 
-unit: unit-latency unit-folded-row unit-psum-xbar unit-adder-cancel unit-sram-gate unit-fill-after-reset
+unit: unit-latency unit-folded-row unit-psum-xbar unit-adder-cancel unit-sram-gate unit-fill-after-reset \
+  unit-cdc-reset
 
 # EDGE LATENCY
 unit-latency:
@@ -138,3 +140,62 @@ unit-fill-after-reset-bad:
 	  +sums_patch=tests/cases/fill_after_reset_wrong_sum.txt > $(FILL_RESET_BUILD)/banks_5/bad.log 2>&1
 	grep -E "^ERROR|FAILED" $(FILL_RESET_BUILD)/banks_5/bad.log
 	! grep -q "^fill after reset passes" $(FILL_RESET_BUILD)/banks_5/bad.log
+
+# REGISTER COPIES THROUGH A RESET OF ONE SIDE
+# The testbench brings its own sgu_sync with a wire delay on its input, so
+# rtl/ is only searched for the other modules. One build runs both core
+# clock periods (ps).
+CDC_SOURCE ?= rtl/sgu_core_cdc.sv
+CDC_RESET_BUILD ?= $(UNIT_BUILD)/cdc_reset
+CDC_RESET_PERIODS := 1111 1000
+CDC_RESET_ARGS ?=
+
+# $(1) folder, $(2) copy source
+define cdc_reset_build
+	mkdir -p $(1)
+	$(VERILATOR) --binary --timing -j 4 -Wall -Wno-fatal --top-module cdc_reset_tb -Mdir $(1)/obj \
+	  -y rtl $(2) tests/unit/cdc_reset_tb.sv > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+unit-cdc-reset:
+	$(call cdc_reset_build,$(CDC_RESET_BUILD)/rtl,$(CDC_SOURCE))
+	set -o pipefail && for period in $(CDC_RESET_PERIODS); do \
+	  timeout 300 $(CDC_RESET_BUILD)/rtl/obj/Vcdc_reset_tb +core_period=$$period $(CDC_RESET_ARGS) \
+	    | tee $(CDC_RESET_BUILD)/rtl/run_$$period.log || exit 1; \
+	  grep -q "^cdc reset [0-9.]* ns: [0-9]* bus resets, [0-9]* core resets, 0 errors$$" $(CDC_RESET_BUILD)/rtl/run_$$period.log || exit 1; \
+	done
+
+# A mutant of the current copy, run at 900 MHz.
+# $(1) name in tests/cases/mutant_cdc_$(1).patch
+define cdc_reset_mutant
+	rm -rf $(CDC_RESET_BUILD)/mutant_$(1)
+	mkdir -p $(CDC_RESET_BUILD)/mutant_$(1)/source/rtl
+	cp rtl/sgu_core_cdc.sv $(CDC_RESET_BUILD)/mutant_$(1)/source/rtl/
+	patch -p1 -s -d $(CDC_RESET_BUILD)/mutant_$(1)/source < tests/cases/mutant_cdc_$(1).patch
+	$(call cdc_reset_build,$(CDC_RESET_BUILD)/mutant_$(1),$(CDC_RESET_BUILD)/mutant_$(1)/source/rtl/sgu_core_cdc.sv)
+	! timeout 300 $(CDC_RESET_BUILD)/mutant_$(1)/obj/Vcdc_reset_tb +core_period=1111 $(CDC_RESET_ARGS) \
+	  > $(CDC_RESET_BUILD)/mutant_$(1)/run.log 2>&1
+	grep "^cdc reset [0-9.]* ns: [0-9]* bus resets, [0-9]* core resets, [1-9][0-9]* errors$$" $(CDC_RESET_BUILD)/mutant_$(1)/run.log
+endef
+
+# The released 2.2 copy, which resets a launching toggle alone, must report
+# errors at both periods. Each mutant of the restart must be caught by the
+# check that targets it: a status launch while the bus side still reads as
+# stopped hangs the loop, a core ENABLE that is not cleared while stopped
+# outlives the bus reset, and flags held 32 hclk and 256 clk_core cycles
+# make both copies late.
+unit-cdc-reset-bad:
+	$(call cdc_reset_build,$(CDC_RESET_BUILD)/release_2_2,tests/cases/sgu_core_cdc_2_2.sv)
+	for period in $(CDC_RESET_PERIODS); do \
+	  ! timeout 300 $(CDC_RESET_BUILD)/release_2_2/obj/Vcdc_reset_tb +core_period=$$period $(CDC_RESET_ARGS) \
+	    > $(CDC_RESET_BUILD)/release_2_2/run_$$period.log 2>&1 || exit 1; \
+	  grep "^ERROR" $(CDC_RESET_BUILD)/release_2_2/run_$$period.log | head -5; \
+	  grep "^cdc reset [0-9.]* ns: [0-9]* bus resets, [0-9]* core resets, [1-9][0-9]* errors$$" $(CDC_RESET_BUILD)/release_2_2/run_$$period.log || exit 1; \
+	done
+	$(call cdc_reset_mutant,launch_on_ack)
+	grep -m 1 "^ERROR .*: loop stopped: status loop" $(CDC_RESET_BUILD)/mutant_launch_on_ack/run.log
+	$(call cdc_reset_mutant,enable_kept)
+	grep -m 1 "^ERROR .*: core ENABLE set after a bus reset before a write set it: " $(CDC_RESET_BUILD)/mutant_enable_kept/run.log
+	$(call cdc_reset_mutant,long_restart)
+	grep -m 1 "^ERROR .*: CTRL and TILE_BASE written after a bus reset late in the core: " $(CDC_RESET_BUILD)/mutant_long_restart/run.log
+	grep -m 1 "^ERROR .*: status word after a core reset late: no word" $(CDC_RESET_BUILD)/mutant_long_restart/run.log
