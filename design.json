@@ -56,8 +56,8 @@
     "files": [
       "rtl/macros/fakeram7_256x32.sv",
       "rtl/macros/fakeregfile_64x64.sv",
-      "tb/sgu_tb_pkg.sv",
-      "tb/sgu_tb.sv"
+      "build/bench/tb/sgu_tb_pkg.sv",
+      "build/bench/tb/sgu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -69,13 +69,13 @@
       "+test=workload",
       "+test=sparse",
       "+test=stalls",
-      "+test=reset_core",
-      "+test=reset_bus",
+      "+test=reset_core,reset_both,reset_core_ports",
+      "+test=reset_bus,reset_bus_tiles",
       "+test=boundary",
       "+test=range",
       "+test=rounding",
-      "+test=ahb",
-      "+test=conflict",
+      "+test=ahb,reset_bus_copy",
+      "+test=conflict,reset_bus_fill",
       "+test=base_latch",
       "+test=psum_cases"
     ]
