@@ -12,6 +12,8 @@ RELEASE_1_3_COMMIT := 150a621
 RELEASE_1_4_COMMIT := f9f614d
 RELEASE_1_5_COMMIT := 1e4f841
 RELEASE_2_0_COMMIT := bac4ec8
+RELEASE_2_1_COMMIT := dcb547a
+RELEASE_2_2_COMMIT := 558a0d7
 RELEASE_1_0_DEF_SHA256 := 4d35ef83faad761154263b44b2e43357981c3b24dab8ab5c8e120b75e648f63f
 RELEASE_1_1_DEF_SHA256 := 81e4b4be3a411ae2a74e60a579f572ca37310fd15d2f42b77500d4abf67140dd
 RELEASE_1_2_DEF_SHA256 := 7a2bdf54a58939fc32490a3614121bf0123b0a9c57aefc5b00ed9e2a5c742cc6
@@ -19,6 +21,10 @@ RELEASE_1_3_DEF_SHA256 := dfb2d4b45ec81fe98720f50a31f4cc9a873c6249ae3df06dab3998
 RELEASE_1_4_DEF_SHA256 := eff968f94957e864ebe0250f169400b9a620449e3caa76ea30e3168fc9dbdfb0
 RELEASE_1_5_DEF_SHA256 := 188cda3ac2905383c3741c97f37af926099799c5ab230beb5c252cdd32bb53a1
 RELEASE_2_0_DEF_SHA256 := 000472283d0e24b2cda85dcd0b9dca3399f5ff94ddfac13a0a3cb2c176d7363b
+RELEASE_2_1_DEF_SHA256 := 38061d0154d1302e31e7b57102a5df428d7f0207f8da330da6dc81277ec67a09
+RELEASE_2_1_F6P6_DEF_SHA256 := 6e74fd3fe93a9b3e6b2ec5f3a7d368759f6f847c6df121d7a67d4a5e860d31fa
+RELEASE_2_2_DEF_SHA256 := 7e9ff23663083a64629a941fbf8bf75811747482e021c034f8475b0ab773a631
+RELEASE_2_2_F6P6_DEF_SHA256 := 402fa886ca489f6cdba145bdda9427d2b41bb986cb0cfbba4b74656f379fa61b
 RELEASE_1_0_DEF := $(RELEASE_DIR)/1.0/build/flow/f5p5/final.def
 RELEASE_1_1_VIEW_DIR := $(RELEASE_DIR)/1.1/build/eco/flow/f5p5/views
 RELEASE_1_2_DEF := $(RELEASE_DIR)/1.2/build/flow/f5p5/final.def
@@ -29,6 +35,10 @@ RELEASE_1_4_VIEW_DIR := $(RELEASE_DIR)/1.4/build/flow/f5p5/views
 RELEASE_1_5_DEF := $(RELEASE_DIR)/1.5/build/flow/f6p6/final.def
 RELEASE_2_0_DEF := $(RELEASE_DIR)/2.0/build/flow/f5p5/final.def
 RELEASE_2_0_VIEW_DIR := $(RELEASE_DIR)/2.0/build/flow/f5p5/views
+RELEASE_2_1_DEF := $(RELEASE_DIR)/2.1/build/flow/f5p5/final.def
+RELEASE_2_1_F6P6_DEF := $(RELEASE_DIR)/2.1/build/flow/f6p6/final.def
+RELEASE_2_2_DEF := $(RELEASE_DIR)/2.2/build/eco/flow/f5p5/final.def
+RELEASE_2_2_F6P6_DEF := $(RELEASE_DIR)/2.2/build/eco/flow/f6p6/final.def
 RELEASE_MAKE = env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" \
   PYTHON_EXE="$$PYTHON_EXE" make --no-print-directory THREADS=$(THREADS)
 
@@ -90,8 +100,23 @@ $(RELEASE_2_0_VIEW_DIR)/MANIFEST: | $(RELEASE_DIR)/2.0/Makefile
 $(RELEASE_2_0_DEF): $(RELEASE_2_0_VIEW_DIR)/MANIFEST
 	@test -s $@
 
+# Release 2.1, the power recovery, on both dies.  Release 2.2 is the
+# metal-only ECO of those layouts, which its worktree builds first and
+# holds to 2.1's DEFs before its ECO stages run.
+$(RELEASE_2_1_DEF): | $(RELEASE_DIR)/2.1/Makefile
+	$(call release_build,2.1,gds,$@,$(RELEASE_2_1_DEF_SHA256))
+
+$(RELEASE_2_1_F6P6_DEF): | $(RELEASE_DIR)/2.1/Makefile
+	$(call release_build,2.1,gds FEATURE_BANKS=6 PSUM_BANKS=6,$@,$(RELEASE_2_1_F6P6_DEF_SHA256))
+
+$(RELEASE_2_2_DEF): | $(RELEASE_DIR)/2.2/Makefile
+	$(call release_build,2.2,eco-layout,$@,$(RELEASE_2_2_DEF_SHA256))
+
+$(RELEASE_2_2_F6P6_DEF): | $(RELEASE_DIR)/2.2/Makefile
+	$(call release_build,2.2,eco-layout FEATURE_BANKS=6 PSUM_BANKS=6,$@,$(RELEASE_2_2_F6P6_DEF_SHA256))
+
 .PHONY: check-release-def release-1.0-def release-1.1-views release-1.2-def release-1.3-views release-1.4-views release-1.5-def release-2.0-views
-.PHONY: releases port-diff
+.PHONY: release-2.1-defs release-2.2-defs releases port-diff
 release-1.0-def: $(RELEASE_1_0_DEF)
 release-1.1-views: $(RELEASE_1_1_VIEW_DIR)/MANIFEST
 release-1.2-def: $(RELEASE_1_2_DEF)
@@ -99,17 +124,10 @@ release-1.3-views: $(RELEASE_1_3_VIEW_DIR)/MANIFEST
 release-1.4-views: $(RELEASE_1_4_VIEW_DIR)/MANIFEST
 release-1.5-def: $(RELEASE_1_5_DEF)
 release-2.0-views: $(RELEASE_2_0_VIEW_DIR)/MANIFEST
+release-2.1-defs: $(RELEASE_2_1_DEF) $(RELEASE_2_1_F6P6_DEF)
+release-2.2-defs: $(RELEASE_2_2_DEF) $(RELEASE_2_2_F6P6_DEF)
 releases: release-1.0-def release-1.1-views release-1.2-def release-1.3-views release-1.4-views release-1.5-def \
-  release-2.0-views release-2.1-defs
-
-# Release 2.1 is this checkout's own layout of both dies, where the 2.2 ECO
-# starts; each final DEF must be the released one.
-.PHONY: release-2.1-defs
-release-2.1-defs:
-	$(MAKE) gds
-	$(MAKE) eco-start-check
-	$(MAKE) gds $(F6P6)
-	$(MAKE) eco-start-check $(F6P6)
+  release-2.0-views release-2.1-defs release-2.2-defs
 
 # PORT DIFFERENCES
 # This layout's timing models against release 2.0's, arc by arc at SS and

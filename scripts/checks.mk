@@ -457,24 +457,27 @@ power-census-bad:
 	grep "IDLE FAIL: 0 of 320 fill beats accepted" $(POWER_BAD_DIR)/idle_no_fill.log
 	@echo "power census: every script stopped on its bad input"
 
-# RTL AGAINST RELEASE 2.0
-# Outside the two SRAM wrappers, which equiv-sram-wrappers proves, every
-# RTL file must be release 2.0's, so that the proofs of 2.0 carry over.
-RTL_BASE_COMMIT ?= $(RELEASE_2_0_COMMIT)
-RTL_CHANGED_FROM_BASE ?= rtl/sgu_feature_ram.sv rtl/sgu_psum_ram.sv
+# RTL AGAINST RELEASE 2.1
+# Outside the files of release 2.3's two reset changes and its release
+# code, every RTL file must be release 2.1's, so that the SRAM wrappers'
+# proof against 2.0 and the adder's against 1.4 carry over.
+RTL_BASE_COMMIT ?= $(RELEASE_2_1_COMMIT)
+RTL_CHANGED_FROM_BASE ?= rtl/sgu.sv rtl/sgu_ahb_regs.sv rtl/sgu_core_cdc.sv rtl/sgu_dispatch.sv rtl/sgu_reset_sync.sv \
+  rtl/sgu_skid.sv rtl/sgu_stream_in.sv
 
-.PHONY: check-rtl-2.0 check-rtl-2.0-bad
-check-rtl-2.0:
+.PHONY: check-rtl-2.1 check-rtl-2.1-bad
+check-rtl-2.1:
 	@git diff --quiet $(RTL_BASE_COMMIT) -- rtl $(addprefix :!,$(RTL_CHANGED_FROM_BASE)) \
 	  || { git diff --stat $(RTL_BASE_COMMIT) -- rtl $(addprefix :!,$(RTL_CHANGED_FROM_BASE)); \
 	       echo "RTL: differs from $(RTL_BASE_COMMIT) outside $(RTL_CHANGED_FROM_BASE)"; exit 1; }
 	@echo "RTL: the same as $(RTL_BASE_COMMIT) outside $(RTL_CHANGED_FROM_BASE)"
 
-# Release 1.5's RTL has the adder before 2.0's rebuild, so it must differ.
-check-rtl-2.0-bad:
+# Release 2.0's RTL has the SRAM wrappers before 2.1's clock gates, so it
+# must differ.
+check-rtl-2.1-bad:
 	@mkdir -p $(CHECK_DIR)
-	! $(MAKE) --no-print-directory check-rtl-2.0 RTL_BASE_COMMIT=$(RELEASE_1_5_COMMIT) > $(CHECK_DIR)/rtl_base_bad.log 2>&1
-	grep "RTL: differs from $(RELEASE_1_5_COMMIT)" $(CHECK_DIR)/rtl_base_bad.log
+	! $(MAKE) --no-print-directory check-rtl-2.1 RTL_BASE_COMMIT=$(RELEASE_2_0_COMMIT) > $(CHECK_DIR)/rtl_base_bad.log 2>&1
+	grep "RTL: differs from $(RELEASE_2_0_COMMIT)" $(CHECK_DIR)/rtl_base_bad.log
 
 # HOLD AT FF, THE FLOW AGAINST SIGN-OFF
 # The flow's hold slack at FF on its own extraction against sign-off's at
