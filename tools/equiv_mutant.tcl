@@ -65,9 +65,11 @@ foreach line [split [read_file [file join $work mutant.findings]] \n] {
 }
 
 # The patched unit as Yosys gate cells, since eqcheck takes word cells in
-# the golden design only.
+# the golden design only.  A register with an enable gets an x on the
+# data branch that its enable never selects, which eqcheck refuses in the
+# candidate, so each such mux takes its other input.
 run_logged [file join $work gates.log] yosys -q -p \
-    "read_verilog -icells [file join $inputs mutant.v]; hierarchy -top $top; proc; techmap; opt_clean; write_verilog -noattr -noexpr [file join $inputs mutant_gates.v]"
+    "read_verilog -icells [file join $inputs mutant.v]; hierarchy -top $top; proc; opt_expr -mux_undef; techmap; opt_clean; write_verilog -noattr -noexpr [file join $inputs mutant_gates.v]"
 
 # JOB
 # Registers are free, so a survivor that moves a load from one register to
