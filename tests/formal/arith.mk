@@ -33,8 +33,9 @@ equiv-arith-bad:
 # Each survivor of sign-off's mutant run is a patch to a copy of the RTL,
 # compared with its unit after a reset.  One listed as equal must prove
 # equal.  One listed as different must show a difference, and is either
-# killed by a unit test (lzc_group by unit-adder-cancel) or explained in
-# tb/README.rst (launch_gate_clock).  Any other end of a proof fails.
+# killed by a unit test (lzc_group by unit-adder-cancel, cdc_idle_stuck by
+# unit-cdc-reset) or explained in the release bench's README
+# (launch_gate_clock).  Any other end of a proof fails.
 MUTANT_DIR ?= $(BUILD)/mutants
 MUTANT_BUDGET_S ?= 600
 MUTANT_SCRIPT_FILES := tools/equiv_mutant.tcl
@@ -42,7 +43,9 @@ MUTANT_RUN = tclsh tools/equiv_mutant.tcl
 
 # name:unit:clocks:resets:held inputs:verdict, lists joined by commas
 MUTANTS ?= lzc_group:sgu_fp32_add:clk:rst_n::different \
-  launch_gate_clock:sgu_core_cdc:clk,hclk:rst_n,hresetn:test_enable:different
+  launch_gate_clock:sgu_core_cdc:clk,hclk:rst_n,hresetn:test_enable:different \
+  cdc_idle_stuck:sgu_core_cdc:clk,hclk:rst_n,hresetn:test_enable:different \
+  cdc_age_bit:sgu_core_cdc:clk,hclk:rst_n,hresetn:test_enable:equal
 
 .PHONY: equiv-mutants equiv-mutants-bad
 
