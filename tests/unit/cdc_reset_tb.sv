@@ -132,7 +132,9 @@ module cdc_reset_tb;
   localparam realtime CORE_DRIFT = 1.41421356;     // ps added to clk_core, so its phase against hclk sweeps
   localparam realtime CROSSING_BOUND = 1000.0;     // set_max_delay of every crossing
   localparam realtime WIRE_DELAY_MAX = 250.0;
-  localparam realtime EXACT_AFTER_RESET = 300000.0;
+  localparam realtime EARLY_WINDOW = 100000.0;     // clears written this soon after a reset are counted apart
+  localparam int      EARLY_EDGES = 30;            // hclk edges in the early window
+  localparam int      EVENT_SPACING = 25;          // hclk edges between two writes of one event
   localparam realtime LOOSE_EVENT_LIMIT = 400000.0;
   localparam realtime WARM_UP = 3000000.0;
   localparam realtime LIVE_LIMIT = 1000000.0;      // a loop takes a new word this soon after a reset or burst
@@ -201,9 +203,11 @@ module cdc_reset_tb;
   logic         hresetn = 1'b0;
   logic         enable = 1'b0;
   logic [15:0]  tile_base = '0;
-  logic         write_counter_clear = 1'b0;
-  logic         write_range_clear = 1'b0;
-  logic         write_order_clear = 1'b0;
+  logic [2:0]   slave_clears = '0;      // order, range, counter
+  logic [2:0]   planned_clears = '0;    // placed next to a reset
+  logic         write_counter_clear;
+  logic         write_range_clear;
+  logic         write_order_clear;
   logic [2:0]   status_state;
   logic         status_in_reset;
   logic         status_range_error;
@@ -220,6 +224,8 @@ module cdc_reset_tb;
   logic         core_range_error = 1'b0;
   logic         core_order_error = 1'b0;
   logic [287:0] core_counter_values = '0;
+
+  assign {write_order_clear, write_range_clear, write_counter_clear} = slave_clears | planned_clears;
 
   sgu_core_cdc u_dut (
     .hclk                (hclk),
@@ -470,24 +476,37 @@ module cdc_reset_tb;
   localparam int RING = 8;
 
   realtime     write_time [3][RING];
+  realtime     write_after_reset [3][RING];
   bit          write_exact [3][RING];
   bit          write_applied [3][RING];
   bit          write_closed [3][RING];
   int unsigned write_count [3];
   int unsigned exact_applied = 0;
+  int unsigned early_applied = 0;
+  realtime     exact_worst = 0.0;
   int unsigned loose_applied = 0;
   int unsigned loose_dropped = 0;
 
-  function automatic void record_write(int index, bit in_reset);
+  // A write taken with hresetn sampled high and rst_n high must be applied
+  // exactly once, however soon after a reset of either side it comes. A
+  // pulse taken while hresetn is low is no write, and one taken while rst_n
+  // is low may be lost, so both are only held to at most once.
+  function automatic void record_write(int index, bit bus_high);
     int slot = int'(write_count[index] % RING);
     write_time[index][slot] = $realtime;
-    write_exact[index][slot] = !in_reset && $realtime - any_low_at() >= EXACT_AFTER_RESET;
+    write_after_reset[index][slot] = $realtime - any_low_at();
+    write_exact[index][slot] = bus_high && rst_n && $realtime > core_low_at;
     write_applied[index][slot] = 1'b0;
     write_closed[index][slot] = 1'b0;
     write_count[index]++;
   endfunction
 
-  // A write stays exact only if no reset began after it.
+  function automatic string write_name(int index, int slot);
+    return $sformatf("event %0d written at %.3f ns, %.3f ns after the last edge in reset", index,
+                     write_time[index][slot] / 1000.0, write_after_reset[index][slot] / 1000.0);
+  endfunction
+
+  // A write stays exact only if no reset of either side began before it was applied.
   function automatic bit still_exact(int index, int slot);
     return write_exact[index][slot] && any_low_at() < write_time[index][slot];
   endfunction
@@ -497,14 +516,21 @@ module cdc_reset_tb;
     if (write_count[index] == 0) begin
       fail(EVENT_UNWRITTEN, $sformatf("event %0d applied, never written", index));
     end else if (write_applied[index][slot]) begin
-      fail(EVENT_TWICE, $sformatf("event %0d written at %.3f ns applied again", index, write_time[index][slot] / 1000.0));
+      fail(EVENT_TWICE, $sformatf("%s applied again", write_name(index, slot)));
     end else if (write_closed[index][slot]) begin
       fail(EVENT_UNWRITTEN, $sformatf("event %0d applied after its write at %.3f ns had expired", index, write_time[index][slot] / 1000.0));
     end else begin
       write_applied[index][slot] = 1'b1;
-      if (!still_exact(index, slot)) loose_applied++;
-      else if ($realtime - write_time[index][slot] <= copy_limit) exact_applied++;
-      else fail(EVENT_LATE, $sformatf("event %0d written at %.3f ns", index, write_time[index][slot] / 1000.0));
+      if (!still_exact(index, slot)) begin
+        loose_applied++;
+      end else if ($realtime - write_time[index][slot] <= copy_limit) begin
+        exact_applied++;
+        if (write_after_reset[index][slot] <= EARLY_WINDOW) early_applied++;
+        if ($realtime - write_time[index][slot] > exact_worst) exact_worst = $realtime - write_time[index][slot];
+      end else begin
+        fail(EVENT_LATE, $sformatf("%s applied %.3f ns later", write_name(index, slot),
+                                   ($realtime - write_time[index][slot]) / 1000.0));
+      end
     end
   endfunction
 
@@ -514,7 +540,7 @@ module cdc_reset_tb;
         if (slot < write_count[index] && !write_applied[index][slot] && !write_closed[index][slot]) begin
           if (still_exact(index, slot) && $realtime - write_time[index][slot] > copy_limit) begin
             write_closed[index][slot] = 1'b1;
-            fail(EVENT_LOST, $sformatf("event %0d written at %.3f ns", index, write_time[index][slot] / 1000.0));
+            fail(EVENT_LOST, $sformatf("%s", write_name(index, slot)));
           end else if ($realtime - write_time[index][slot] > LOOSE_EVENT_LIMIT) begin
             write_closed[index][slot] = 1'b1;
             loose_dropped++;
@@ -528,7 +554,8 @@ module cdc_reset_tb;
   // The register slave: TILE_BASE and ENABLE written now and then, and event
   // pulses of one hclk cycle. Writes of one event are at least 25 hclk
   // cycles apart, longer than the copy limit, so each application has one
-  // write to answer.
+  // write to answer. Clears placed next to a reset hold off the countdown
+  // writes until they are done.
   typedef struct {
     logic [16:0] value;   // tile_base, enable
     realtime     start;
@@ -540,6 +567,15 @@ module cdc_reset_tb;
   bit          write_request = 1'b0;
   int unsigned bus_edges = 0;
   bit          bus_was_low = 1'b0;
+  int          event_edge [3] = '{-1000, -1000, -1000};   // hclk edge that took the last write of each event
+  bit          clears_planned = 1'b0;
+
+  // Events whose last write is far enough back for one taken at the next edge
+  function automatic logic [2:0] free_events();
+    logic [2:0] free;
+    for (int i = 0; i < 3; i++) free[i] = int'(bus_edges) + 1 - event_edge[i] >= EVENT_SPACING;
+    return free;
+  endfunction
 
   function automatic void present(logic [16:0] value);
     presented_t entry;
@@ -555,9 +591,15 @@ module cdc_reset_tb;
     bus_edges++;
 
     // Writes taken at this edge
-    if (write_counter_clear) record_write(0, !hresetn);
-    if (write_range_clear) record_write(1, !hresetn);
-    if (write_order_clear) record_write(2, !hresetn);
+    begin
+      automatic logic [2:0] taken = {write_order_clear, write_range_clear, write_counter_clear};
+      for (int i = 0; i < 3; i++) begin
+        if (taken[i]) begin
+          record_write(i, hresetn);
+          event_edge[i] = int'(bus_edges);
+        end
+      end
+    end
 
     // Reset pin
     if (bus_reset_request != 0) begin
@@ -568,9 +610,7 @@ module cdc_reset_tb;
     if (bus_reset_left != 0) bus_reset_left--;
 
     // Register slave
-    write_counter_clear <= 1'b0;
-    write_range_clear <= 1'b0;
-    write_order_clear <= 1'b0;
+    slave_clears <= '0;
     if (!hresetn) begin
       if (!bus_was_low) begin
         bus_pulses++;
@@ -602,15 +642,11 @@ module cdc_reset_tb;
         write_countdown = random_range(25, 40);
         since_write = 0;
       end
-    end else if (write_countdown == 0 || (write_request && since_write >= 25)) begin
-      logic [2:0] events;
+    end else if ((write_countdown == 0 && !clears_planned) || (write_request && since_write >= EVENT_SPACING)) begin
       logic [16:0] value;
-      write_countdown = random_range(25, 40);
+      write_countdown = random_range(EVENT_SPACING, 40);
       since_write = 0;
-      events = 3'(random_range(0, 7));
-      write_counter_clear <= events[0];
-      write_range_clear <= events[1];
-      write_order_clear <= events[2];
+      slave_clears <= 3'(random_range(0, 7)) & free_events();
       if (random_range(0, 1) == 0) begin
         value = 17'(random32());
         tile_base <= value[16:1];
@@ -618,7 +654,7 @@ module cdc_reset_tb;
         present(value);
         if (value[0]) enable_written_after_fall = 1'b1;
       end
-    end else begin
+    end else if (write_countdown != 0) begin
       write_countdown--;
     end
     write_request = 1'b0;
@@ -899,6 +935,43 @@ module cdc_reset_tb;
     end
   endtask
 
+  // Each event is written once, at the first, second or third hclk edge
+  // after the reset pin rises or at a random edge up to 100 ns later. The
+  // pulses change 1 ps after an edge, so the next edge takes them.
+  int unsigned early_clears [2][4];    // bus or core reset; edge 1, 2, 3 or later
+
+  task automatic write_clears_after_reset(bit core_side);
+    int unsigned edge_of [3];
+    int unsigned last = 0;
+    logic [2:0]  free;
+    logic [2:0]  events;
+    clears_planned = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      edge_of[i] = random_range(0, 3) != 0 ? random_range(1, 3) : random_range(4, EARLY_EDGES);
+      if (edge_of[i] > last) last = edge_of[i];
+    end
+    if (core_side) @(posedge rst_n);
+    else @(posedge hresetn);
+    #1.0;
+    for (int n = 1; n <= int'(last); n++) begin
+      free = free_events();
+      events = '0;
+      for (int i = 0; i < 3; i++) begin
+        if (edge_of[i] == n && free[i]) begin
+          events[i] = 1'b1;
+          early_clears[core_side][n > 3 ? 3 : n - 1]++;
+        end
+      end
+      planned_clears = events;
+      @(posedge hclk);
+      #1.0;
+    end
+    planned_clears = '0;
+    write_countdown = random_range(EVENT_SPACING, 40);
+    since_write = 0;
+    clears_planned = 1'b0;
+  endtask
+
   task automatic wait_reset_done();
     #(6.0 * BUS_PERIOD);
   endtask
@@ -1087,8 +1160,18 @@ module cdc_reset_tb;
           core_reset_total++;
         end
       endcase
-      if (schedule[i] inside {BUS_ONE, BUS_TWO, BUS_FOUR, BUS_WRITE}) bus_reset_total++;
-      if (schedule[i] inside {CORE_ONE, CORE_TWO, CORE_THREE}) core_reset_total++;
+      if (schedule[i] inside {BUS_ONE, BUS_TWO, BUS_FOUR, BUS_WRITE}) begin
+        bus_reset_total++;
+        fork
+          write_clears_after_reset(1'b0);
+        join_none
+      end
+      if (schedule[i] inside {CORE_ONE, CORE_TWO, CORE_THREE}) begin
+        core_reset_total++;
+        fork
+          write_clears_after_reset(1'b1);
+        join_none
+      end
       wait_reset_done();
       expect_new_words();
     end
@@ -1110,6 +1193,12 @@ module cdc_reset_tb;
     if (bus_writes_made != bus_write_resets || core_bounds_seen + kind_errors[STATUS_RESTART_LATE] < core_bounds_armed)
       fail(BENCH, $sformatf("%0d of %0d writes after a bus reset made, %0d of %0d core resets followed to a new word",
                             bus_writes_made, bus_write_resets, core_bounds_seen, core_bounds_armed));
+    for (int side = 0; side < 2; side++)
+      if ((side == 0 ? one_edge_bus_resets + long_bus_resets + bus_write_resets : core_resets) >= 30)
+        for (int bin = 0; bin < 4; bin++)
+          if (early_clears[side][bin] == 0)
+            fail(BENCH, $sformatf("no clear written %s after a %s reset", bin == 3 ? "4 to 30 hclk edges" : $sformatf("at hclk edge %0d", bin + 1),
+                                  side == 0 ? "bus" : "core"));
     if (bursts >= 30) begin
       for (int earlier = 0; earlier < 2; earlier++)
         for (int later = 0; later < 2; later++)
@@ -1120,8 +1209,11 @@ module cdc_reset_tb;
     end
 
     // SUMMARY
-    $display("%s: %0d control and %0d status captures; events applied once %0d, near a reset %0d applied and %0d dropped",
-             rate_name, control_captures, status_captures, exact_applied, loose_applied, loose_dropped);
+    $display("%s: %0d control and %0d status captures; events applied once %0d, at most %.3f ns after the write; written before a reset or in one %0d applied and %0d dropped",
+             rate_name, control_captures, status_captures, exact_applied, exact_worst / 1000.0, loose_applied, loose_dropped);
+    $display("%s: %0d events written within %.0f ns after a reset applied once; clears written at hclk edge 1, 2, 3 and 4 to %0d after a bus reset %0d, %0d, %0d and %0d, after a core reset %0d, %0d, %0d and %0d",
+             rate_name, early_applied, EARLY_WINDOW / 1000.0, EARLY_EDGES, early_clears[0][0], early_clears[0][1], early_clears[0][2], early_clears[0][3],
+             early_clears[1][0], early_clears[1][1], early_clears[1][2], early_clears[1][3]);
     for (int i = 0; i < KIND_COUNT; i++)
       if (kind_errors[i] != 0) $display("%s: %s after %0d resets", rate_name, KIND_NAME[i], kind_errors[i]);
     for (int i = BUS_ONE; i < EPOCH_KIND_COUNT; i++)

@@ -183,7 +183,8 @@ endef
 # check that targets it: a status launch while the bus side still reads as
 # stopped hangs the loop, a core ENABLE that is not cleared while stopped
 # outlives the bus reset, and flags held 32 hclk and 256 clk_core cycles
-# make both copies late.
+# make both copies late. A control loop that launches through a bus reset and
+# its restart drops a clear written in the first cycles after the rise.
 unit-cdc-reset-bad:
 	$(call cdc_reset_build,$(CDC_RESET_BUILD)/release_2_2,tests/cases/sgu_core_cdc_2_2.sv)
 	for period in $(CDC_RESET_PERIODS); do \
@@ -199,3 +200,5 @@ unit-cdc-reset-bad:
 	$(call cdc_reset_mutant,long_restart)
 	grep -m 1 "^ERROR .*: CTRL and TILE_BASE written after a bus reset late in the core: " $(CDC_RESET_BUILD)/mutant_long_restart/run.log
 	grep -m 1 "^ERROR .*: status word after a core reset late: no word" $(CDC_RESET_BUILD)/mutant_long_restart/run.log
+	$(call cdc_reset_mutant,idle_stuck)
+	grep -m 1 "^ERROR .*: event lost: " $(CDC_RESET_BUILD)/mutant_idle_stuck/run.log
