@@ -974,6 +974,76 @@ group of ``hrdata[0]`` (the fall at SS) is in one model only, and is listed with
 ``port_diff/``. No other interface moves by more than about a picosecond. The die must time its
 neighbours against the 2.2 models, which was not run here.
 
+Reset fixes (release 2.3)
+-------------------------
+
+Release 2.3 replaces 2.2 in the die on both blocks, on new layouts made by the 2.1 flow from the
+2.3 RTL. The die, signal and supply pins, LEF and routed pin order are 2.0's, as 2.1's and 2.2's
+are: ``make port-diff`` finds the LEF, supply pins included, and the routed pin order byte for
+byte 2.0's, sign-off's frozen check passes against the 2.0 final DEF, and the derivative's pin
+order equals the product's (``make port-diff-f6p6``). Figures come from the layouts ``impl23_b``
+and ``impl23_f6_b`` with the sign-off runs of ``record23`` (``runs/reset_2_3.rst``).
+
+As software and the die see it:
+
+- A reset of either side alone, one ``hclk`` edge or one ``clk_core`` cycle long, no longer
+  disturbs the register copies. After it the core's ENABLE and TILE_BASE are values that
+  software wrote, every clear written after the reset is applied exactly once, and STATUS and
+  the counters are the words of one ``clk_core`` edge. STATUS shows every core reset, however
+  short. Both clocks must run at their stated rates through either reset and for 100 ns after
+  it, and both resets are applied at power-on (``interface.rst``, Resets).
+- After a bus reset the control copy restarts before it carries the next word: a CTRL or
+  TILE_BASE write in the first cycle after the rise reached the core within 37 ns in the unit
+  test, against the interface's 16 ``hclk`` plus 16 ``clk_core`` cycles. The bus reset's table of
+  edges is unchanged.
+- ``edge_ready``, ``active_ready``, ``fill_ready`` and ``psum_valid`` are low at the third
+  ``clk_core`` edge after ``rst_core_n`` falls, so the last transfer on those ports is at the
+  second edge. A stream engine that counted a transfer at the third edge must stop doing so, and
+  pairs of a cut pass may leave up to the second edge.
+- ID reads 0x5347_5505 on the product and 0x5347_6605 on the derivative (release code 0x05).
+- The layout is new, so the scan chains' order changed and test patterns must be generated again;
+  the chain lists are in the views.
+
+Nothing changes in the port budgets or their constraints, and sign-off meets every budget on both
+blocks. The one new exception bounds the bus reset's restart flag inside the block to 500 ps. The
+timing models move as a new layout's do. Against 2.0's views (``make port-diff``), 3,972 arcs at SS
+and 3,894 at FF moved by 0.5 ps or more; by interface at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - interface
+     - setup
+     - hold
+     - clock to output
+   * - edge stream inputs, edge_ready
+     - -45.9 to +36.5
+     - -36.1 to +62.9
+     - +73.7 (rise)
+   * - active stream inputs, active_ready
+     - -53.6 to +16.4
+     - -28.4 to +31.8
+     - -11.7 to -6.5
+   * - fill stream inputs, fill_ready
+     - -7.9 to +61.9
+     - -74.3 to +28.7
+     - +73.4 (rise)
+   * - partial-sum stream
+     - psum_ready +17.4 to +23.0
+     - psum_ready -26.2 to +3.7
+     - psum_valid +92.4 (rise), psum_data -47.4 to +52.9
+   * - AHB
+     - -34.7 to +37.1
+     - -7.7 to +36.7
+     - -40.8 to +114.0
+
+The falling clock-to-output arc of ``edge_ready``, ``fill_ready`` and ``psum_valid`` is in one
+model only, as are a few dozen ``psum_data``, ``hrdata`` and ``scan_out`` arcs; they are listed in
+``build/port_diff/`` without a figure. The models were not compared with
+2.2's, which 558a0d7 rebuilds (``make eco-views`` there), and the die must time its neighbours
+against the 2.3 models at each grade, which was not run here.
+
 Software
 --------
 
@@ -985,7 +1055,7 @@ Software
 - From release 2.2, a bus reset alone stops the fill until CTRL.ENABLE is set again. To go on
   with the cut pass, set ENABLE and let the stream engine offer the rest of the cut tile; to drop
   it, pulse ``rst_core_n`` as well, write TILE_BASE and CTRL, and restart the pass. Check the
-  ID's release code (0x04) before relying on this.
+  ID's release code (0x04 or later) before relying on this.
 - From release 1.3, a write to a read-only register gets ERROR and sets STATUS.BUS_ERROR; clear
   it by writing 1 to STATUS bit 6. Software that writes the counters to no effect must stop
   doing so.

@@ -2936,8 +2936,9 @@ flops along the south edge within one ``clk_core`` cycle, as ``core_rst_n`` does
 Layout and targets of 2.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change adds about 30 cells to each block, so the layouts are new runs of the 2.1 scripts and
-settings from the new RTL, with no flow change. Sign-off's frozen check holds outline, signal
+The change is small in cells (the product's synthesis grew from 2.2's 56,579 to 56,775), but it
+changes the reset of eight port flops along the south edge and adds flops to both copies, so the
+layouts are new runs of the 2.1 scripts and settings from the new RTL, with no flow change. Sign-off's frozen check holds outline, signal
 pins and pin order to 2.0's final DEF as for 2.1, and ``make port-diff`` holds the LEF, supply
 pins included, and the routed pin order to 2.0's. The targets are 2.1's goals, unchanged:
 

@@ -5,7 +5,8 @@ Backsaw-SGU has had nine releases. Each release is a tagged commit that we built
 checkout and signed off in a release run, and each run has its own record in ``runs/``. Releases
 1.0 to 1.4 are the five-bank product. Release 1.5 keeps the 1.4 product and adds a six-bank
 derivative. Release 2.0 is the product's 1.0 GHz grade, 2.1 its power recovery, and 2.2 a
-metal-only ECO of 2.1 on both dies.
+metal-only ECO of 2.1 on both dies. Release 2.3, the reset fixes on new layouts of both blocks, is
+signed off in the working build (``runs/reset_2_3.rst``) and has no release run or tag yet.
 
 .. list-table:: Releases
    :header-rows: 1

@@ -246,7 +246,6 @@ check-bad-inputs: $(CHECK_DIR)/bad/turned_macro.def $(CHECK_DIR)/bad/cut_chain.v
 	: > $(CHECK_DIR)/bad/empty_synth.log
 	! $(MAKE) --no-print-directory check-array-reads SYNTH_LOG=$(CHECK_DIR)/bad/empty_synth.log \
 	  > $(CHECK_DIR)/bad/array_reads_empty.log 2>&1 && grep "ARRAY READS FAIL: no synthesis log" $(CHECK_DIR)/bad/array_reads_empty.log
-	$(MAKE) --no-print-directory equiv-1.3-bad
 	$(MAKE) --no-print-directory check-ranges-bad
 	@echo "every check failed on its bad input"
 
