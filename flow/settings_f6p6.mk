@@ -41,3 +41,10 @@ SCAN_HOLD_BUFFERS_MAX := 300
 # The derivative's goal keeps +40 ps of setup slack at SS, so power takes
 # only the slack beyond 55 ps.
 RECOVER_POWER_MARGIN := 55
+
+# PORT BUFFERS
+# Setup repair at placement took out rst_core_n's own buffer on this die,
+# where the pin reaches both test-mode reset muxes and the synchronizer's
+# first flops directly; the final stage puts it back.  The product kept
+# every port buffer.
+ECO_EDITS := flow/port_buffers.tcl
