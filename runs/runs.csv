@@ -162,3 +162,21 @@ release_2_2,5/5 and 6/6,release make signoff with the release bars (2.1 layouts 
 citest22,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,558a0d7,2026-12-22T15:11:16Z
 release_2_2_releases,all,make releases in the release clone (1.0 to 2.0 rebuilt beside the sign-off; 2.1 by make signoff),-,-,-,-,-,-,-,-,runs/reproducible_build.rst,558a0d7,2026-12-22T16:42:23Z
 citest22b,both,ci-test-pass,-,-,-,-,-,-,-,-,runs/reproducible_build.rst,bea72b7,2026-12-22T17:41:33Z
+impl23_a,5/5,route-final (first restart; not kept),26.9,0,4.8,-,-,65719,-,-,runs/reset_2_3.rst,342830c (RTL of 61b8282) with uncommitted Makefile and checks,2026-12-23T02:42:41Z
+impl23_f6_a,6/6,route-final (first restart; not kept),68.5,0,5.1,-,-,70530,-,-,runs/reset_2_3.rst,342830c (RTL of 61b8282) with uncommitted Makefile and checks,2026-12-23T02:42:41Z
+checks23_a,5/5 and 6/6,project checks on impl23_a and impl23_f6_a (layout floorplan scan reset-x),-,-,-,-,-,-,-,-,runs/reset_2_3.rst,342830c with uncommitted files,2026-12-23T02:51:00Z
+rebuild20_r23,5/5,release 2.0 rebuilt in a worktree (make release-2.0-views; the released DEF),-,-,-,-,-,-,-,-,runs/reset_2_3.rst,bac4ec8 (worktree of 342830c),2026-12-23T02:51:00Z
+so23_pre_1ghz,5/5,signoff --only logic and timing at 1.0 GHz on impl23_a (stopped after the RTL check for the new RTL),-,-,-,-,-,-,-,-,runs/reset_2_3.rst,342830c with uncommitted files,2026-12-23T03:10:40Z
+review23,-,review of the plan's Release 2.3 section (R23-1 to R23-6),-,-,-,-,-,-,-,-,doc/design_review.rst,342830c,2026-12-23T03:15:00Z
+unit23_cdc,-,make unit-cdc-reset on the first restart and on the aged restart,-,-,-,-,-,-,-,-,runs/reset_2_3.rst,20a0273 and 11f58d2,2026-12-23T03:24:00Z
+impl23_b,5/5,route-final,40.8,0,5.1,-,-,65501,-,-,runs/reset_2_3.rst,11f58d2,2026-12-23T03:27:16Z
+impl23_f6_b,6/6,route-final,57.4,0,5.1,-,-,70132,-,-,runs/reset_2_3.rst,11f58d2,2026-12-23T03:27:16Z
+so23_b_1ghz,5/5,signoff --only logic layout and timing at 1.0 GHz on impl23_b (20 passed),49.6,0,2.5,-,0,66353,49.26,1.63,runs/reset_2_3.rst,ff6e964 with uncommitted files,2026-12-23T03:35:30Z
+bench23,5/5 and 6/6,make bench-runs and bench-bad at both periods (84 runs),-,-,-,-,-,-,-,-,runs/reset_2_3.rst,11f58d2 with the uncommitted bench patch,2026-12-23T03:50:00Z
+record23_sgu_1ghz,5/5,whole sign-off at 1.0 GHz on impl23_b with --record (SIGNOFF PASS),49.6,0,2.5,-,0,66353,49.26,1.63,runs/reset_2_3.rst,9a3aa7f,2026-12-23T04:19:12Z
+record23_sgu,5/5,whole sign-off at 900 MHz on impl23_b with --record (SIGNOFF PASS),160.6,0,2.5,-,0,66353,49.26,1.63,runs/reset_2_3.rst,9a3aa7f,2026-12-23T05:06:03Z
+citest23,both,ci-test-fail (equiv-mutants: the survivor's proof refused an x in the candidate),-,-,-,-,-,-,-,-,runs/reset_2_3.rst,9a3aa7f,2026-12-23T04:19:04Z
+citest23b,both,ci-test-pass (46 minutes on four cores),-,-,-,-,-,-,-,-,runs/reset_2_3.rst,b329aa0,2026-12-23T05:10:56Z
+record23_sgu_f6p6_b,6/6,whole sign-off at 900 MHz on impl23_f6_b within record23 (stopped after the electrical check failed on rst_core_n's missing port buffer),-,-,-,-,-,70132,-,-,runs/reset_2_3.rst,9a3aa7f,2026-12-23T06:30:00Z
+impl23_f6_c,6/6,final stage again with flow/port_buffers.tcl (rst_core_n and test_mode buffered),57.4,0,5.1,-,-,70134,-,-,runs/reset_2_3.rst,9eea062 with uncommitted flow/port_buffers.tcl and settings (80c6cb3),2026-12-23T06:49:30Z
+record23_f6,6/6,whole sign-off at 900 MHz on impl23_f6_c with --record (SIGNOFF PASS) and the derivative's project checks,78.1,0,3.2,-,0,71126,49.10,1.15,runs/reset_2_3.rst,80c6cb3,2026-12-23T06:54:26Z
